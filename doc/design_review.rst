@@ -1,0 +1,173 @@
+==========================
+Easelo-RNC design review
+==========================
+
+The specification was reviewed against the requirements before design work, by
+reviewers who had no part in it. Each finding below was shown with a concrete
+case, and the specification was changed to fix it. Tests are testbench runs,
+named by their ``+test=`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - With D = 7, a sink channel at positions 200 to 203 and a source channel at
+       207 to 210 on one stream buffer put a drop write and a replace read on the
+       single port in the same clock, and four accesses a frame were lost. The
+       old rule, which forbade one position's pair, missed this.
+     - One access per macro per clock. Replace reads first, drop writes through
+       an eight-word merging write queue, then mapper and host. A full queue
+       loses the byte and counts it. The specification states D and a safe
+       configuration.
+     - ``+test=stream`` (channels D apart, and a queue overflow), assertion of
+       one access per clock in each run
+   * - R2
+     - serious
+     - A reset held the stage 1 to 3 registers, so the transmit pads sent a
+       constant, downstream nodes lost sync, and bypass did not keep the ring
+       up.
+     - Byte-path and bypass delay registers have no reset, and each reset
+       forces the bypass select on.
+     - ``+test=resets`` (each reset in mid-traffic, downstream frames stay
+       locked)
+   * - R3
+     - serious
+     - The SPI reset was released through a synchronizer on ``spi_sck``, which
+       only runs during a transfer, so the first two bits after a reset were
+       lost.
+     - The SPI logic is reset asynchronously and released while ``spi_sck`` is
+       idle, and the release is timed as recovery against ``spi_sck``.
+     - ``+test=resets`` (access in the first transfer after each reset),
+       recovery in sign-off timing
+   * - R4
+     - serious
+     - The routing-memory initialisation overwrote a host write made during it
+       (entry 700 written near clock 200).
+     - Routing-memory and stream-buffer accesses are refused until init done,
+       and the initialisation runs after chip reset only.
+     - ``+test=spi`` (write during the initialisation, then read back)
+   * - R5
+     - serious
+     - Two writes made while ``ring_clk`` was stopped, or while a control-buffer
+       access waited, toggled the request twice and cancelled each other.
+     - No new request while one is pending, a status byte with busy and last
+       write dropped at the start of each transfer, and the host served within
+       eight clocks on a control buffer.
+     - ``+test=spi`` (back-to-back writes with ``ring_clk`` stopped),
+       ``+test=ctrl`` (writes while the control buffer is busy)
+   * - R6
+     - serious
+     - A packet-buffer pair facing one 40 um channel brings 173 to 237 nets and
+       the DOUT flops into about 128 usable tracks, which fails global route on
+       this kit.
+     - 80 um channels in the packet column, which is 1,119 um tall.
+     - global-route overflow in the first placed and routed run
+   * - R7
+     - minor
+     - ``spi_cs_n`` rising about 20 ns after the last edge cleared the write
+       address and data before ``ring_clk`` sampled them.
+     - Command, address and data go to a hold register outside the transfer
+       reset.
+     - ``+test=spi`` (``spi_cs_n`` raised at the minimum lag)
+   * - R8
+     - minor
+     - A change to the master role in mid-frame sent a short frame, and
+       downstream nodes slipped.
+     - The counter is loaded from the locked receiver, and a start without lock
+       leaves bypass at position 0.
+     - ``+test=master`` (role change in mid-frame)
+   * - R9
+     - minor
+     - The stream buffers were read before any write, so the ring carried
+       unknown bytes for up to three frames.
+     - The initialisation zeroes both stream buffers.
+     - four-state simulation from reset, ``+test=stream`` (replace before the
+       first TDM frame)
+   * - R10
+     - minor
+     - A spare within 150 um of each core point cannot hold inside a 1024x32
+       memory, whose centre is 193 um from its edge (about 32,900 um2 each).
+     - The rule is met over the standard-cell rows, and the memory interiors
+       are listed as a miss with their figure.
+     - spare-cell map and its distance script on the final routed run
+   * - R11
+     - minor
+     - Port registers allowed 0.5 ns from the mean arrival sat on the sign-off
+       bar.
+     - Target 0.3 ns.
+     - sign-off clocks check and its port-skew figure, on the final routed run
+   * - R12
+     - minor
+     - The core size counted decap into utilization, which the sign-off figure
+       does not (51.5% instead of 53%).
+     - Utilization is standard cells and macros over the core, about 3.9 mm2.
+     - utilization script at RTL freeze, floorplan check in CI
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - A node set to timing master waited for its forward receiver to lock
+       before leaving bypass. The master is the source of the ring's frames, so
+       that lock never came and the ring never started.
+     - In the master role the forward direction takes its frame boundaries from
+       the local counter and leaves bypass after the initialisation without a
+       received lock. The counter is loaded from the receiver only if it is
+       locked.
+     - ``+test=master`` (start from a master with no upstream signal)
+   * - S2
+     - serious
+     - A write started while the previous one was pending could have part of
+       its fields captured before the acknowledge arrived and the rest after,
+       so the request carried one write's address with another's data.
+     - The pending decision is made once per transfer at edge 8, the end of the
+       command byte, and a refused transfer captures nothing.
+     - ``+test=spi`` (write issued while pending, then the next write read
+       back)
+   * - S3
+     - serious
+     - A buffer access during the datapath reset waited for a unit held in
+       reset. The request stayed pending, each later transfer was refused, and
+       the host could not even clear ``dp_reset``.
+     - The bridge refuses each datapath-memory access at once during the
+       datapath reset. Registers stay accessible.
+     - ``+test=resets`` (buffer access during the datapath reset, then a
+       register write that ends it)
+   * - S4
+     - serious
+     - A chip reset of the last node cleared its role, so the return receiver
+       switched from the looped stream to the idle ``ds_rxd`` and the ring was
+       open until the host set the role again.
+     - Loopback is selected when the synchronized ``ds_sd`` shows no downstream
+       signal, or by the role, in flops that chip reset does not clear.
+     - ``+test=lastnode`` (chip reset of the last node in mid-traffic, return
+       frames stay locked)
+   * - S5
+     - serious
+     - After a relock the ring side's frame index could equal the TDM side's,
+       so both sides used the same stream-buffer words and audio was read while
+       it was written.
+     - At each lock, before leaving bypass, the ring-side index is loaded with
+       the TDM index plus two and then advances at each ring frame.
+     - ``+test=lock`` (relock with TDM running, at several phases),
+       ``+test=stream``

@@ -1,0 +1,911 @@
+========================
+Easelo-RNC specification
+========================
+
+Easelo-RNC is the node controller of a coaxial infotainment quasi-ring on
+IHP SG13G2. It sits in each ECU on the ring (head unit, amplifiers, cameras)
+between an external dual-link coax transceiver and the ECU's host. The chip
+relays two byte streams at 100 MHz, one per ring direction, and adds or removes
+streaming audio, packets and control messages at byte positions that the host
+configures over SPI.
+
+The chip is one flat level, ``easelo_rnc``. The pad ring, the seal ring and the
+core ``rnc_core`` are built and signed off together. All core flops run on
+the rising edge of ``ring_clk`` except the SPI shift logic. The ports,
+registers and message formats are specified in *Easelo-RNC interface*.
+
+Directions and frames
+=====================
+
+We call the stream from the upstream port to the downstream port the forward
+direction (``fwd``) and the stream back the return direction (``ret``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - receive pads
+     - transmit pads
+     - receiver, engine, framer
+   * - forward
+     - ``us_rxd[7:0]``
+     - ``ds_txd[7:0]``, ``ds_tx_clk``
+     - ``u_rx_fwd``, ``u_route_fwd``, ``u_tx_fwd``
+   * - return
+     - ``ds_rxd[7:0]``, or the forward transmit register in loopback
+     - ``us_txd[7:0]``, ``us_tx_clk``
+     - ``u_rx_ret``, ``u_route_ret``, ``u_tx_ret``
+
+A frame has 1,024 byte positions, one per clock, so it lasts 10.24 us and the
+frame rate is 97.656 kHz. Each direction carries 800 Mb/s. Positions 0 to 7 are
+the header and positions 8 to 1023 are payload.
+
+.. list-table:: Frame header
+   :header-rows: 1
+
+   * - position
+     - content
+     - when originated by the timing master
+   * - 0, 1
+     - sync word ``F6``, ``28``
+     - ``F6``, ``28``
+   * - 2
+     - frame count
+     - 0 for the first frame, then +1 per frame
+   * - 3
+     - hop count
+     - 0
+   * - 4
+     - flags
+     - 0
+   * - 5, 6
+     - reserved
+     - 0
+   * - 7
+     - CRC-8 over positions 0 to 6
+     - computed
+
+A relay that is locked and out of bypass regenerates the header. The sync word,
+frame count, flags and reserved bytes go out as received, the hop count goes out
+as received plus one (255 wraps to 0), and the CRC-8 is recomputed over the
+outgoing bytes 0 to 6. In bypass the raw received byte leaves unchanged, header
+included.
+
+Scrambler
+---------
+
+The payload is scrambled by a frame-synchronous additive scrambler. The header
+is never scrambled. A 15-bit register ``s[14:0]`` is set to ``7FFF`` at the
+start of position 8. For each bit the key bit is ``k = s[14] ^ s[13]`` and the
+register shifts to ``{s[13:0], k}``. A position's key byte is eight successive
+key bits, the first being bit 7, and the wire byte is the data byte XOR the key
+byte. Descrambling is the same operation. The key bytes of positions 8 to 15
+are ``00 02 00 0C 00 28 00 F0``. The sequence has a period of 32,767 bits, so it
+does not repeat within one frame's 8,128 payload bits.
+
+A relay descrambles at stage 2 and scrambles again at stage 4 with the same
+position, so a relayed byte leaves exactly as it arrived. Routing, replace and
+drop work in the descrambled domain. The idle byte is ``00`` before scrambling.
+
+Check codes
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - covers
+     - polynomial
+     - initial value
+     - notes
+   * - CRC-8
+     - header positions 0 to 6
+     - ``07``
+     - ``00``
+     - MSB first, no reflection, no final XOR (CRC-8/SMBUS, check value ``F4``)
+   * - CRC-16
+     - control message, destination to payload
+     - ``1021``
+     - ``FFFF``
+     - CRC-16/CCITT-FALSE, check value ``29B1``
+   * - CRC-32
+     - ring packet frame
+     - IEEE 802.3
+     - IEEE 802.3
+     - the Ethernet FCS, carried in the frame
+
+A master's first header is ``F6 28 00 00 00 00 00 05``, and after one relay it is
+``F6 28 00 01 00 00 00 13``.
+
+Receiver lock
+-------------
+
+A receiver in hunting looks for ``F6 28`` in consecutive bytes and takes the
+next six bytes as positions 2 to 7. A header whose CRC-8 matches is a
+candidate. If the header 1,024 clocks later also has a good sync word and CRC,
+the receiver is locked. A bad second header returns it to hunting.
+
+While locked, each header is checked. A bad sync word or CRC is a header error,
+and three bad headers in a row lose lock and restart the hunt. Signal detect
+low, after its synchronizer, forces hunting at once. The forward receiver
+follows ``us_sd`` and the return receiver ``ds_sd``, except in loopback, where
+the return receiver takes the signal as present. The stage 2 position is valid
+only while locked.
+
+Ring roles
+==========
+
+A node has one of three roles, set in ``CTRL.role`` (*Easelo-RNC interface*,
+section Registers). The routing engines behave the same in all roles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - forward direction
+     - return direction
+   * - relay (0, or 3)
+     - relays from ``us_rxd`` to ``ds_txd``
+     - relays from ``ds_rxd`` to ``us_txd``
+   * - last node (1)
+     - relays, and its stage 5 register also feeds the return receiver
+     - receives the looped forward stream, relays it to ``us_txd``
+   * - timing master (2)
+     - originates frames from a local position counter
+     - relays from ``ds_rxd`` to ``us_txd``
+
+The master's upstream port normally has no neighbour, so the return stream ends
+there.
+
+Loopback is selected when the synchronized ``ds_sd`` shows no downstream
+signal, or when the role is last node. The select and the ``us_sd`` and
+``ds_sd`` synchronizers are flops that chip reset does not clear. A last node
+sees no downstream signal, so it keeps the ring closed through a chip
+reset, while ``CTRL`` reads relay. A relay node with a downstream neighbour
+keeps the select off through a reset for the same reason.
+
+In the master role the forward receiver hands stage 2 a local frame. The
+position comes from a free-running counter, the byte is idle and the frame
+counts as locked, while the raw path still carries ``us_rxd`` for bypass. The
+forward direction therefore takes its frame boundaries from the counter and
+leaves bypass once the initialisation is done, without waiting for a received
+lock. The return direction keeps the ordinary rules.
+
+Role changes
+------------
+
+- To timing master: if the forward receiver is locked, the counter is loaded
+  from the received position, so the outgoing frame continues without a short
+  frame. If it is not locked, the counter starts from 0 at once and the forward
+  direction leaves bypass at the counter's next position 0.
+- From timing master: the forward receiver returns to hunting, and the forward
+  direction enters bypass at once.
+- To or from last node: the loopback select follows at the next clock. The
+  return receiver then sees a different stream and keeps its old lock until
+  three bad headers, or until signal detect drops.
+
+After a chip reset ``CTRL`` reads relay, so the host must set the master role
+again. Until it does, the forward stream out of that node is the raw
+``us_rxd`` in bypass.
+
+Bypass and wake
+---------------
+
+``u_bypass`` holds one bypass select per direction. A direction enters bypass at
+once when any of these hold:
+
+- chip reset or datapath reset (the select is forced on asynchronously),
+- its force bit in ``CTRL``, or ``CTRL.sleep``,
+- its receiver not locked (the forward direction in the master role is always
+  locked from its counter),
+- the initialisation not done.
+
+It leaves bypass only when none holds, at a frame boundary (stage 2 position 0
+while locked). Entering bypass mid-frame can cut that frame's payload, but the
+next sync word and header pass intact, so downstream nodes stay locked.
+Leaving bypass at a boundary neither drops nor repeats a byte.
+
+While ``CTRL.sleep`` is set, ``wake_out`` goes high on a rising edge of either
+synchronized signal detect and stays high until sleep is cleared.
+
+The byte pipeline
+=================
+
+A byte passes five registers in its own direction. The byte-path registers of
+stages 1 to 5 and the bypass delay registers have no reset, so bytes keep
+flowing through a node in bypass during any reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - owner
+     - work
+   * - 1
+     - receive capture, near the receive pads
+     - ``rnc_ring_rx``
+     - pad to flop, with hold delay on the data
+   * - 2
+     - align
+     - ``rnc_ring_rx``
+     - position, sync compare, descramble, raw byte kept for bypass
+   * - 3
+     - route
+     - ``rnc_route_engine``
+     - relay, replace or drop by the prefetched entry
+   * - 4
+     - frame
+     - ``rnc_ring_tx``
+     - header regeneration, CRC-8, scramble, bypass select
+   * - 5
+     - transmit, near the transmit pads
+     - ``rnc_ring_tx``
+     - flop to pad, through the scan-out mux
+
+Latency
+-------
+
+The requirement is ten clocks from a receive pad to the opposite transmit pad,
+with bypass on or off. Counted from the clock cycle in which a byte is at the
+receive pad to the cycle in which it is at the transmit pad, the five stages
+give a hop of five clocks. Bypass takes the raw path through the same registers,
+so it gives the same hop.
+
+.. list-table:: Hop budget
+   :header-rows: 1
+
+   * - item
+     - clocks
+   * - register stages 1 to 5, pads included
+     - 5
+   * - transport stages allowed for wire between the west and south edges
+     - up to 3
+   * - hop at most
+     - 8
+   * - margin to the requirement
+     - 2
+
+The transmit pad holds the byte for one more clock before the transceiver takes
+it at the next forwarded clock edge, which the margin covers. Wire delay to far
+memories is absorbed in the prefetch distance K, not in the byte's path, because
+the routing-memory read, the buffer read and the replace mux would otherwise sit
+in series in stage 3.
+
+In the last node a looped byte passes stage 5 of the forward direction and then
+stages 1 to 5 of the return direction, so it reaches ``us_txd`` ten clocks after
+it entered ``us_rxd``. This turn is not a hop in the sense of the requirement,
+since it returns to the same port. The testbench reports ``hop_clocks`` from a
+receive pad to the opposite transmit pad only.
+
+Routing
+=======
+
+Each direction has a routing memory with one entry per position (format in
+*Easelo-RNC interface*, section Routing entry). Entries act only on payload
+positions. Header positions always relay, since the framer regenerates them.
+
+The entry and the replace data depend only on the position, which is known once
+the receiver is locked. The engine therefore reads the entry for position
+p + K while byte p is in stage 2, and reads the replace word as soon as the entry
+is decoded. K covers the SRAM read (7.4 ns from clock to output at the slow
+corner for the 1024x32), the output register at each macro, the transport stages
+across the die and the buffer read.
+
+Each SRAM wrapper registers DOUT in flops at the macro's pin edge with no logic
+on that path. The 7.4 ns read leaves about 1.5 ns of the 10 ns cycle after OCV,
+the 0.3 ns uncertainty and the 0.3 ns setup margin.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port A
+     - port B
+     - collision rule
+   * - ``u_rmem_fwd``, ``u_rmem_ret``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - engine read, each clock
+     - initialisation, host read and write
+     - a host access to the address that port A reads in that clock waits one
+       clock
+   * - ``u_pkt_rx_fwd``, ``u_pkt_rx_ret``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - engine write
+     - MII side read
+     - FIFO pointers in one clock domain
+   * - ``u_pkt_tx_fwd``, ``u_pkt_tx_ret``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - MII side write
+     - engine read
+     - FIFO pointers in one clock domain
+   * - ``u_strm_fwd``, ``u_strm_ret``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - single port
+     -
+     - one access per clock, fixed priority
+   * - ``u_ctl_fwd``, ``u_ctl_ret``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - single port
+     -
+     - one access per clock, host served within eight clocks
+
+The BIST ports are tied off and A_DLY and B_DLY are tied to 1. Each macro is
+reached through its wrapper (``rnc_sram_2p_1024x32``, ``rnc_sram_2p_512x32``,
+``rnc_sram_1p_256x32``), whose read data is valid two clocks after the read and
+held until the next read's data arrives. The testbench asserts one access per
+clock on each single-port macro.
+
+Stream buffers
+--------------
+
+A stream buffer holds four frames of up to 64 channel words. The word address is
+``{frame_index[1:0], channel[5:0]}``, and byte lane l is bits 8l+7 to 8l. The
+TDM side uses a frame index ``tdm_fidx``, which advances at each TDM frame
+start. The ring side of each direction holds ``rfidx``.
+
+While the direction is in bypass, the engine loads ``rfidx`` with ``tdm_fidx``
++ 2 (mod 4) at every ring frame boundary, so the value is fresh when the
+direction leaves bypass at a boundary after a lock, or at the start of the
+master role. Once the direction is active, ``rfidx`` advances by one at each
+ring frame boundary. ``rfidx`` is the index of the frame whose byte is in stage
+2; the prefetch for positions 0 to 8 of the next frame uses the next frame's
+value. Drop writes use the index of their own position.
+
+The ring side of a frame with index R runs from a point in TDM frame R - 2 to
+the same point in TDM frame R - 1. A source channel's replace reads of word R
+therefore find the word that TDM frame R - 4 wrote, which was complete at least
+one frame earlier. A sink channel's drop writes to word R end, queue wait
+included, before TDM frame R starts, and the mapper plays word R in TDM frame
+R + 1 (a sink plays the word of ``tdm_fidx`` - 1). The two sides therefore never
+use one word in the same frame, whatever the phase between ring and TDM frames.
+A stream byte crosses the chip in one to three frames as a source and in two to
+three frames as a sink.
+
+The buffer takes one access per clock, in this order of priority:
+
+1. engine replace read, at a fixed distance ahead of its position (consecutive
+   positions that read the same word share one read),
+2. retirement of the oldest word in the engine's write queue,
+3. mapper,
+4. host.
+
+Drop and copy bytes wait in a write queue of eight words, each holding an
+address, data and byte mask. A byte for a word already in the queue merges into
+that word, and any other byte takes a new word. A byte that finds the queue full
+is lost and counted (``COUNT[6]``, ``COUNT[7]``). A host access that has waited
+4,096 clocks completes as refused.
+
+The drop write for position q and the replace read for position q + D would meet
+in one clock without the queue. K and D follow from the engine's pipeline and
+are fixed there.
+
+.. list-table:: Prefetch distances
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - value
+   * - K
+     - positions between the routing-entry read and the byte's stage 2
+     - 9
+   * - D
+     - distance from a drop write for position q to the replace read of
+       position q + D that falls in the same clock
+     - 5
+
+The engine's prefetch runs as follows, with T the clock in which position p is
+in stage 2.
+
+.. list-table:: Prefetch of position p
+   :header-rows: 1
+
+   * - clock
+     - step
+   * - T - 9
+     - address p into the routing memory's port A registers
+   * - T - 8
+     - routing memory read
+   * - T - 6
+     - entry in the wrapper's register, copied into the engine
+   * - T - 5
+     - decode (action, target, channel, word, shared read)
+   * - T - 4
+     - stream-buffer arbitration
+   * - T - 3
+     - stream-buffer read; ``pkt_tx_req`` or ``ctl_tx_req`` at T - 2
+   * - T - 1
+     - buffer word or packet or control byte in the engine
+   * - T
+     - lane select and relay, replace or idle into stage 3
+
+A configuration is safe on a stream buffer when no drop byte can be lost. We
+call a position a run start when it drops or copies into the buffer and the
+position before it does not drop or copy into the same word. We call a position
+free when it is not a drop or copy into the buffer and the position four later
+issues no replace read (it is not a stream replace, or it shares the word of the
+position before it). No drop byte is lost when every run of eight consecutive
+positions holds no more run starts than free positions. The exact condition is
+that for every s <= t the run starts in s..t are at most 8 plus the free
+positions in s+1..t. Header positions count as free, and runs cross the frame
+boundary. The queue retires no word in a clock whose stage 2 position is a drop
+or copy into the buffer, so consecutive bytes of one word always merge.
+
+The mapper makes at most four reads and four writes per TDM slot (64 clocks) on
+one buffer. It meets its deadlines when the engine leaves it at least eight free
+clocks within each slot; a word that misses its deadline is counted
+(``COUNT[8]``), and a sink slot then sends 0x00. The testbench runs a
+configuration at the limit, with no loss and no TDM miss, and one that overflows
+the queue and counts the lost bytes.
+
+Control buffers
+---------------
+
+``u_ctrl`` owns both control buffers. Its ring side makes at most one access per
+four clocks on average, since a 32-bit word holds four message bytes, and it
+grants a waiting host access within eight clocks.
+
+Initialisation
+--------------
+
+After chip reset, and only then, a 1,024-clock initialisation writes relay
+(all zeros) to every routing entry over port B and zeroes all 256 words of both
+stream buffers. Until it ends the engines stay in bypass, and the host bridge
+refuses routing-memory and stream-buffer accesses. ``STATUS.init_done`` and the
+status byte show its end. A datapath reset neither repeats nor stops it.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - job
+     - estimate (cells)
+   * - ``rnc_ring_rx``
+     - ``u_rx_fwd``, ``u_rx_ret``
+     - capture, sync search, lock, descramble, header check
+     - 700 each
+   * - ``rnc_route_engine``
+     - ``u_route_fwd``, ``u_route_ret``
+     - prefetch, relay, replace, drop, write queue, initialisation
+     - 2,500 each
+   * - ``rnc_ring_tx``
+     - ``u_tx_fwd``, ``u_tx_ret``
+     - header regeneration, CRC-8, scramble, output register, bypass select
+     - 700 each
+   * - ``rnc_bypass_wake``
+     - ``u_bypass``
+     - bypass control, loopback select, wake detection, sleep
+     - 400
+   * - ``rnc_stream_mapper``
+     - ``u_stream``
+     - four TDM inputs and outputs, connection table, buffer requests
+     - 2,300 + 150 per channel
+   * - ``rnc_packet_engine``
+     - ``u_packet``
+     - ring packets per direction, CRC-32, address filter, MII
+     - 7,000
+   * - ``rnc_ctrl_channel``
+     - ``u_ctrl``
+     - control messages per direction, CRC-16, address filter
+     - 2,500
+   * - ``rnc_host``
+     - ``u_host``
+     - SPI slave, clock-crossing bridge, registers, counters, interrupt
+     - 4,500
+   * - ``rnc_clock_reset``
+     - ``u_clkrst``
+     - reset synchronizers, dividers, forwarded clocks, test clock mux
+     - 500
+
+The connection table has ``CHANNELS`` entries, a parameter of ``rnc_core``
+accepted from 32 to 60, and the number of streaming connections is
+``CHANNELS``. At 48 the estimates add up to about 32,200 cells, and the range
+spans about 29,800 to 34,000. After the first synthesis we set ``CHANNELS`` to
+the value that comes nearest 32,000 cells.
+
+SRAMs, clock gates, clock muxes and synchronizers are reached only through
+``rnc_sram_*``, ``rnc_clock_gate`` (sg13g2_slgcp_1, test enable on
+``scan_en``), ``rnc_clock_mux``, ``rnc_test_mux`` and ``rnc_sync``.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - period
+     - notes
+   * - ``ring_clk``
+     - pad next to the southwest corner
+     - 10 ns, 50 ns in shift
+     - receive data is timed against it at its pad
+   * - ``spi_sck``
+     - pad, asynchronous
+     - 40 ns at the fastest
+     - mode 0, used on its rising edge only
+   * - ``mii_clk_div``, ``mii_tx_clk``, ``mii_rx_clk``
+     - ``ring_clk`` divided by 4, forwarded on two pads
+     - 40 ns
+     - 25 MHz
+   * - ``tdm_clk_div``, ``tdm_bclk``
+     - ``ring_clk`` divided by 8, forwarded
+     - 80 ns
+     - 12.5 MHz, 128 bit clocks per TDM frame, one ring frame
+   * - ``us_tx_clk``, ``ds_tx_clk``
+     - ``ring_clk`` through an always-enabled clock gate to a pad
+     - 10 ns
+     - forwarded with each transmit byte
+
+A three-bit counter ``div_cnt`` in ``u_clkrst`` advances at each ``ring_clk``
+edge and is cleared by chip reset. The MII clock is a flop that copies
+``div_cnt[1]``, and ``tdm_bclk`` a flop that copies ``div_cnt[2]``. The MII and
+TDM logic runs on ``ring_clk`` with enables from the counter, and the divided
+clocks only leave the chip. Port paths to them carry multicycle exceptions that
+follow from these phases, and the testbench asserts the phases.
+
+.. list-table:: Divider phases, by the value of ``div_cnt`` before the edge
+   :header-rows: 1
+
+   * - ``div_cnt``
+     - at this ``ring_clk`` edge
+   * - 1, 5
+     - MII clocks rise, MII outputs update, MII inputs are sampled
+   * - 3
+     - MII clocks fall, ``tdm_bclk`` rises, TDM inputs are sampled
+   * - 7
+     - MII clocks fall, ``tdm_bclk`` falls, TDM outputs update
+
+The host side of the MII therefore launches after one rising edge and the chip
+samples at the next, 40 ns later. TDM data changes at the falling edge and is
+sampled at the rising edge half a bit period later.
+
+Clock-domain crossing
+---------------------
+
+The only crossing is between ``spi_sck`` and ``ring_clk``. The SPI side captures
+the command, address and write data into a hold register at the last
+``spi_sck`` edge of their field. The hold register is outside the transfer reset,
+so a quick rise of ``spi_cs_n`` cannot clear it. The SPI side then toggles a
+request, which ``rnc_sync`` brings into ``ring_clk``. The access is done there,
+and its read data and result are held until an acknowledge toggle, synchronized
+back into ``spi_sck``, loads them during the eight dummy clocks of a read. The
+hold register and the read data stay still while a request is pending, so they
+cross as qualified buses.
+
+The SPI side takes no new request while one is pending. The decision is made
+once per transfer, at the eighth ``spi_sck`` edge, and a refused transfer
+captures nothing. Within a burst each word is checked at its last edge.
+The full rules are in *Easelo-RNC interface*, section SPI protocol.
+
+``rst_n``, ``us_sd`` and ``ds_sd`` are asynchronous inputs and pass through
+``rnc_sync``.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - clears
+   * - chip reset
+     - ``rst_n`` low, asserted asynchronously, released through a synchronizer
+       in ``ring_clk`` and directly in the SPI logic
+     - every register, the dividers, the request and acknowledge toggles, and
+       it forces both bypass selects on
+   * - datapath reset
+     - ``CTRL.dp_reset``, or chip reset
+     - receivers, engines, mapper TDM and buffer logic, packet engine, control
+       channel, and it forces both bypass selects on
+   * - transfer reset
+     - ``spi_cs_n`` high, or ``rst_n`` low
+     - SPI bit counter and shift register
+
+Resets are active low, asserted asynchronously and released synchronously. In
+test mode each reset follows the ``rst_n`` pin directly. The SPI logic is reset
+asynchronously and released while ``spi_sck`` is idle low, so it needs no
+synchronizer and loses no bit of the first transfer. The SDC times that release
+as recovery against ``spi_sck``.
+
+What each reset does alone
+--------------------------
+
+Chip reset
+   The ring keeps flowing through the node in bypass with its latency unchanged.
+   The registers read their reset values, ``irq_n`` and ``wake_out`` are
+   inactive, the MII and TDM outputs are idle, and SPI transfers are ignored.
+   After release the host sees the registers at once. Routing-memory and
+   stream-buffer accesses are refused until the initialisation ends 1,024
+   clocks later, and the ring leaves bypass at the first frame boundary after
+   lock and initialisation. A last node keeps its loopback, as described under
+   Ring roles.
+
+Datapath reset
+   Both directions go to bypass at once and the ring keeps flowing. The host
+   bridge, registers, counters, connection table and dividers keep running. The
+   bridge refuses each routing-memory, stream-buffer and control-buffer access
+   at once for as long as the reset lasts, while registers and the connection
+   table stay accessible. Packets in the packet buffers and messages in the
+   control buffers are lost, the MII and TDM outputs are idle, and MII and TDM
+   inputs are ignored. ``tdm_bclk`` and the MII clocks keep running. After
+   release the receivers hunt, and each direction leaves bypass at the first
+   frame boundary after lock, with ``rfidx`` loaded again.
+
+Transfer reset
+   Only the SPI bit counter and shift register are cleared. A request already
+   captured in the hold register completes, and its result shows in the status
+   byte of a later transfer.
+
+No port accepts a transfer while the logic behind it is in reset. The ring ports
+keep relaying in bypass, which is not an acceptance, since nothing is taken from
+or added to the stream.
+
+Minimum lengths
+---------------
+
+A reset shorter than these does not clear what it must. Every flop that a reset
+clears is cleared asynchronously, so the figures cover the synchronizers and
+pipelines that must see the release, with margin.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+
+   * - figure
+     - value
+     - what it covers
+   * - ``rst_n`` low, minimum
+     - 100 ns (10 ring clocks)
+     - the ``ring_clk`` reset synchronizer and the SPI-side toggles. ``ring_clk``
+       must run for at least three clocks within it, so that the loopback select
+       and the signal-detect synchronizers, which have no reset, are known.
+   * - ``rst_n`` high to first ``spi_cs_n`` falling
+     - 40 ns
+     - recovery of the SPI-side release against ``spi_sck``, and the
+       ``ring_clk`` synchronizer (two clocks) before a request can arrive
+   * - datapath reset, minimum
+     - 4 ring clocks
+     - the registered reset and the bridge's view of it. Two SPI writes are at
+       least 56 ``spi_sck`` periods apart (2.24 us at 25 MHz), so a reset set
+       and cleared by the host always exceeds it.
+   * - ``spi_cs_n`` high, minimum
+     - 40 ns
+     - the asynchronous clear of the bit counter and shift register
+   * - ``spi_cs_n`` falling to first ``spi_sck`` rising edge
+     - 20 ns
+     - at least 20 ns for the recovery budget, plus the ``spi_cs_n`` to
+       ``spi_miso`` delay, since status bit 7 must meet the 20 ns output
+       budget at the first edge
+
+The testbench applies each reset at its minimum length, alone and together, in
+mid-traffic and from a random start state, in each cycle of a request crossing
+between the clocks, and makes an access in the first cycle after each reset
+ends.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``ring_clk``
+     - SPI flops clocked by
+   * - ``func``
+     - 0
+     - 0
+     - 10 ns
+     - ``spi_sck``
+   * - ``shift``
+     - 1
+     - 1
+     - 50 ns (20 MHz)
+     - ``ring_clk`` through ``rnc_clock_mux``
+   * - ``capture``
+     - 1
+     - 0
+     - 10 ns, at speed
+     - ``ring_clk``
+
+Eight scan chains of equal length are stitched by location after the first
+global placement. Chain i enters on ``us_rxd[i]`` and leaves on ``ds_txd[i]``
+through the test-mode mux (``rnc_test_mux`` in ``u_tx_fwd``) ahead of the
+output pad. In test mode ``rst_n`` drives the resets directly and the dividers
+are plain scan flops. The SRAM macros are outside the chains, and their DOUT
+flops are in them.
+
+Pinout
+======
+
+There are 90 pads: 70 signals, six VDD and six VSS core pads, and one IOVDD and
+one IOVSS pad per edge. The ports of ``easelo_rnc`` are the pad pins, named as
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signals
+     - core supply
+     - pads
+   * - west
+     - ``ring_clk`` (next to the southwest corner), ``us_rxd[7:0]``, ``us_sd``,
+       ``us_txd[7:0]``, ``us_tx_clk``
+     - 2 VDD, 2 VSS
+     - 25
+   * - south
+     - ``ds_rxd[7:0]``, ``ds_sd``, ``ds_txd[7:0]``, ``ds_tx_clk``
+     - 2 VDD, 2 VSS
+     - 24
+   * - north
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq_n``,
+       ``rst_n``, ``wake_out``, ``tdm_bclk``, ``tdm_fsync``, ``tdm_din[3:0]``,
+       ``tdm_dout[3:0]``
+     - 1 VDD, 1 VSS
+     - 21
+   * - east
+     - ``mii_tx_clk``, ``mii_txd[3:0]``, ``mii_tx_en``, ``mii_tx_er``,
+       ``mii_rx_clk``, ``mii_rxd[3:0]``, ``mii_rx_dv``, ``mii_rx_er``,
+       ``test_mode``, ``scan_en``
+     - 1 VDD, 1 VSS
+     - 20
+
+The ring ports sit on the west and south edges beside the clock corner, and the
+host ports on the north and east. Each transmit byte sits beside its forwarded
+clock and an IO supply pair. Each output drives a 5 pF board load.
+
+Floorplan
+=========
+
+.. list-table:: Areas
+   :header-rows: 1
+
+   * - item
+     - size
+     - area
+   * - 2 x RM_IHPSG13_2P_1024x32
+     - 685.49 x 385.37 um
+     - 0.528 mm2
+   * - 4 x RM_IHPSG13_2P_512x32
+     - 685.49 x 219.77 um
+     - 0.603 mm2
+   * - 4 x RM_IHPSG13_1P_256x32
+     - 416.64 x 118.78 um
+     - 0.198 mm2
+   * - macros
+     -
+     - 1.329 mm2
+   * - standard cells at 32,000 cells, with clock tree, repair buffers and spares
+     -
+     - about 0.74 mm2
+   * - decap, 8% of standard-cell area
+     -
+     - 0.06 mm2
+   * - core at 53% utilization, (1.329 + 0.74) / 0.53
+     - 1.976 mm square
+     - 3.90 mm2
+
+Utilization is standard cells and macros over the core, without fill and decap,
+as the sign-off figure counts it. With decap the rows are 54.5% full.
+
+The die is about 2.5 mm square. The core with 180 um pads on both sides needs
+2.34 mm, and the west edge's 25 pads of 80 um between two 180 um corners need
+2.36 mm, so the pad ring sets the minimum. At 2.5 mm the west edge has 140 um to
+spare and 82 um remain on each side between the core and the pads for the core
+ring and pad connections. The outline is fixed from measured areas at RTL
+freeze.
+
+::
+
+               north pads: SPI, TDM, rst_n, wake_out
+      +---------------------------------------------------+
+      | u_strm_fwd  u_strm_ret  u_ctl_fwd  u_ctl_ret      |  pins facing south
+      |    stream mapper, host, control channel    MII    |
+    w | u_rmem_fwd (pins south)                  logic    | e
+    e |                                   +-------------+ | a
+    s |  ring receivers, engines,         | u_pkt_*     | | s
+    t |  framers (southwest)              | four 512x32 | | t
+      |                  u_rmem_ret       | stacked,    | |
+      |                  (pins north)     | pins paired | |
+      +---------------------------------------------------+
+        ring_clk corner    south pads: downstream port
+
+Both ring ports meet at the southwest corner, so the receivers, engines and
+framers sit there, with each routing memory beside its engine. The packet
+buffers form a column on the east side between the engines and the MII pads, in
+facing pairs with a common pin channel. The stream and control buffers sit along
+the north edge beside the TDM and SPI pads.
+
+.. list-table:: Macro placement sizes
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - size
+   * - packet column height
+     - 4 x 219.77 um + 3 channels of 80 um
+     - 1,119 um
+   * - north row width
+     - 4 x 416.64 um + 3 channels of 40 um
+     - 1,787 um of 1,976 um
+   * - east side, north row and packet column
+     - 118.78 + 40 + 1,119 um
+     - 1,278 um of 1,976 um
+   * - width left between a routing memory and the packet column
+     - 1,976 - 2 x 685.49 um
+     - 605 um
+
+The packet column has 80 um channels, since a facing pair brings up to 237 nets
+into its common channel. Other macros keep at least 40 um channels, with soft
+blockages at the channel mouths.
+
+Spare groups (NAND, NOR, inverter, mux and scan flop, inputs tied) are placed on
+a grid so that each point of the standard-cell rows is within 150 um of one. The
+interior of each 1024x32 memory lies up to 193 um from its edge, and no spare can
+stand there. The part beyond 150 um of any spare is (685.49 - 300) x
+(385.37 - 300) um, about 32,900 um2 of each. That part of the requirement is
+listed as a miss with its figure. No point of the smaller memories lies more
+than 110 um from their edge, so they are covered.
+
+Clock tree
+==========
+
+The clock must reach each sink within 3.5 ns of the pad with at most 0.7 ns of
+skew. From the corner pad the far corner of the core is about 4 mm of wire
+away, and the core centre about 2 mm. We build a buffered trunk on Metal4 and
+Metal5 with a double-width rule from the pad to the core centre, and the tree
+builder works from there, with SRAM clock pins on the register tree. Receive
+and transmit port registers stay within 0.3 ns of the mean arrival, against a
+sign-off bar of 0.5 ns.
+
+The receive capture sets the window for the data path. With L the insertion
+delay at a stage 1 flop and d the delay from its data pad to the flop, the
+4.5 ns and 1.0 ns input delays give at the slow and fast corners:
+
+- setup: 4.5 + d + t_su <= 10 - 0.3 + L, so d <= 5.2 + L - t_su,
+- hold: 1.0 + d >= L + 0.05 + t_h, so d >= L - 0.95 + t_h.
+
+The delay d includes the input pad. The insertion is balanced with the whole
+tree, and where L exceeds 0.95 ns plus the pad's fast delay the difference is
+added as hold delay on the data. The window is about 6 ns wide, and keeping the
+sixteen capture flops near one arrival lets one delay setting fit them all.
+
+On transmit, data and forwarded clock start from the same tree region near the
+pads, so the insertion cancels. With A the data arrival at its pad and F the
+forwarded clock at its pad, the 4.0 ns output delay and the 0 ns minimum give
+0.05 <= A - F <= 10 - 4.0 - 0.3 = 5.7 ns.
+
+Power
+=====
+
+The core ring and straps are on TopMetal1 and TopMetal2, Metal5 straps cross
+each SRAM's Metal4 supply pins, and signals stay on Metal1 to Metal5. Wide
+TopMetal2 lines keep 5 um apart where one is wider than 5 um and they run side by
+side for over 50 um, in the ring and straps too. The rails are fed by six VDD
+and six VSS core pads.
+
+Static drop scales with current, so the limit of 2% at 1.25 times the peak
+workload is 1.6% at the peak workload itself. It is judged at the slow corner
+(1.08 V), where it is 17.3 mV per rail. The peak workload has each payload
+position replaced in both directions, packets flowing both ways and all TDM
+ports running. Supply current density stays under 70% of the kit's DC limit.
+
+Figures from the testbench
+==========================
+
+The testbench prints ``FIGURE ring_mbps N`` in the workload run, the lower
+direction's rate of correct bytes at the transmit pads in Mb/s, with a goal of
+800. It prints ``FIGURE hop_clocks N`` in each run that relays, the largest
+receive-pad to opposite transmit-pad latency in ring clocks, with a limit of 10.

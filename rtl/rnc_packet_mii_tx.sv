@@ -1,0 +1,232 @@
+// Host frame sender on the MII receive pins, serving both receive buffers in turn.
+module rnc_packet_mii_tx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mii_rise,
+  input  logic [9:0]  wr_commit_f,
+  input  logic [9:0]  wr_commit_r,
+  output logic [9:0]  rd_release_f,
+  output logic [9:0]  rd_release_r,
+  output logic        buf_en_f,
+  output logic        buf_en_r,
+  output logic [8:0]  buf_addr,
+  input  logic [31:0] buf_rdata_f,
+  input  logic [31:0] buf_rdata_r,
+  output logic [3:0]  mii_rxd,
+  output logic        mii_rx_dv,
+  output logic        ev_rx_f,
+  output logic        ev_rx_r
+);
+
+  localparam logic [11:0] PREAMBLE_LAST = 12'd15;   // nibble 15 is the SFD high nibble
+  localparam logic [11:0] GAP_LAST      = 12'd23;   // 24 nibbles are 12 byte times
+
+  typedef enum logic [1:0] {
+    LOAD_IDLE,
+    LOAD_HEAD,
+    LOAD_SIZE,
+    LOAD_DONE
+  } load_t;
+
+  typedef enum logic [1:0] {
+    OUT_IDLE,
+    OUT_PREAMBLE,
+    OUT_DATA,
+    OUT_GAP
+  } out_t;
+
+  load_t       load_state;
+  out_t        out_state;
+  logic        sel;            // 1 while serving the return buffer
+  logic        last_sel;
+  logic [10:0] length;
+  logic [11:0] last_nibble;
+  logic [9:0]  fetch_ptr;
+  logic [8:0]  words_left;
+  logic [9:0]  end_ptr;
+  logic [2:0]  read_valid;
+  logic [2:0]  read_head;
+  logic [31:0] next_word;
+  logic        next_valid;
+  logic [31:0] shift_word;
+  logic [11:0] count;
+  logic        avail_f;
+  logic        avail_r;
+  logic        pick_r;
+  logic        start_load;
+  logic        fetch_word;
+  logic [31:0] rdata;
+  logic [8:0]  rdata_words;
+  logic        word_taken;
+
+  // BUFFER SELECTION
+  assign avail_f     = (rd_release_f != wr_commit_f);
+  assign avail_r     = (rd_release_r != wr_commit_r);
+  assign pick_r      = avail_r & (~avail_f | ~last_sel);
+  assign start_load  = (load_state == LOAD_IDLE) && (out_state != OUT_PREAMBLE) && (out_state != OUT_DATA) && (avail_f | avail_r);
+  assign rdata       = sel ? buf_rdata_r : buf_rdata_f;
+  assign rdata_words = rdata[10:2] + {8'd0, (rdata[1:0] != 2'd0)};
+  assign word_taken  = mii_rise && (((out_state == OUT_PREAMBLE) && (count == PREAMBLE_LAST)) || ((out_state == OUT_DATA) && (count[2:0] == 3'd7)));
+  assign fetch_word  = (load_state == LOAD_DONE) && !next_valid && (read_valid == 3'd0) && (words_left != 9'd0);
+
+  // BUFFER READS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_state   <= LOAD_IDLE;
+      sel          <= 1'b0;
+      last_sel     <= 1'b1;
+      length       <= '0;
+      last_nibble  <= '0;
+      fetch_ptr    <= '0;
+      words_left   <= '0;
+      end_ptr      <= '0;
+      read_valid   <= '0;
+      read_head    <= '0;
+      next_word    <= '0;
+      next_valid   <= 1'b0;
+      buf_en_f     <= 1'b0;
+      buf_en_r     <= 1'b0;
+      buf_addr     <= '0;
+    end else begin
+      buf_en_f   <= 1'b0;
+      buf_en_r   <= 1'b0;
+      read_valid <= {read_valid[1:0], start_load | fetch_word};
+      read_head  <= {read_head[1:0], start_load};
+
+      case (load_state)
+        LOAD_IDLE: begin
+          if (start_load) begin
+            sel        <= pick_r;
+            last_sel   <= pick_r;
+            buf_en_f   <= ~pick_r;
+            buf_en_r   <= pick_r;
+            buf_addr   <= pick_r ? rd_release_r[8:0] : rd_release_f[8:0];
+            fetch_ptr  <= (pick_r ? rd_release_r : rd_release_f) + 10'd1;
+            load_state <= LOAD_HEAD;
+          end
+        end
+
+        LOAD_HEAD: begin
+          if (read_valid[2]) begin
+            length     <= rdata[10:0];
+            words_left <= rdata_words;
+            load_state <= LOAD_SIZE;
+          end
+        end
+
+        LOAD_SIZE: begin
+          end_ptr     <= fetch_ptr + {1'b0, words_left};
+          last_nibble <= {length, 1'b0} - 12'd1;
+          load_state  <= LOAD_DONE;
+        end
+
+        default: begin
+          if (fetch_word) begin
+            buf_en_f   <= ~sel;
+            buf_en_r   <= sel;
+            buf_addr   <= fetch_ptr[8:0];
+            fetch_ptr  <= fetch_ptr + 10'd1;
+            words_left <= words_left - 9'd1;
+          end
+          if (mii_rise && (out_state == OUT_DATA) && (count == last_nibble)) begin
+            load_state <= LOAD_IDLE;
+          end
+        end
+      endcase
+
+      // prefetched word
+      if (read_valid[2] && !read_head[2]) begin
+        next_word  <= rdata;
+        next_valid <= 1'b1;
+      end else if (word_taken) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  // RELEASE POINTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_release_f <= '0;
+      rd_release_r <= '0;
+      ev_rx_f      <= 1'b0;
+      ev_rx_r      <= 1'b0;
+    end else begin
+      ev_rx_f <= 1'b0;
+      ev_rx_r <= 1'b0;
+      if (mii_rise && (out_state == OUT_DATA) && (count == last_nibble)) begin
+        if (sel) begin
+          rd_release_r <= end_ptr;
+          ev_rx_r      <= 1'b1;
+        end else begin
+          rd_release_f <= end_ptr;
+          ev_rx_f      <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // MII OUTPUT
+  // Every output flop loads only at the MII rising-edge enable, so the pins
+  // stay stable for the whole 40 ns period.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_state  <= OUT_IDLE;
+      count      <= '0;
+      shift_word <= '0;
+      mii_rxd    <= '0;
+      mii_rx_dv  <= 1'b0;
+    end else if (mii_rise) begin
+      case (out_state)
+        OUT_IDLE: begin
+          mii_rxd   <= 4'h0;
+          mii_rx_dv <= 1'b0;
+          if ((load_state == LOAD_DONE) && next_valid) begin
+            mii_rxd   <= 4'h5;
+            mii_rx_dv <= 1'b1;
+            count     <= 12'd1;
+            out_state <= OUT_PREAMBLE;
+          end
+        end
+
+        OUT_PREAMBLE: begin
+          mii_rx_dv <= 1'b1;
+          if (count == PREAMBLE_LAST) begin
+            mii_rxd    <= 4'hD;
+            shift_word <= next_word;
+            count      <= '0;
+            out_state  <= OUT_DATA;
+          end else begin
+            mii_rxd <= 4'h5;
+            count   <= count + 12'd1;
+          end
+        end
+
+        OUT_DATA: begin
+          mii_rxd   <= shift_word[3:0];
+          mii_rx_dv <= 1'b1;
+          count     <= count + 12'd1;
+          if (count[2:0] == 3'd7) begin
+            shift_word <= next_word;
+          end else begin
+            shift_word <= {4'h0, shift_word[31:4]};
+          end
+          if (count == last_nibble) begin
+            count     <= '0;
+            out_state <= OUT_GAP;
+          end
+        end
+
+        default: begin
+          mii_rxd   <= 4'h0;
+          mii_rx_dv <= 1'b0;
+          count     <= count + 12'd1;
+          if (count == GAP_LAST) begin
+            out_state <= OUT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

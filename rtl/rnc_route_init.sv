@@ -1,0 +1,25 @@
+// Clear sequencer that zeroes the routing memory and stream buffer after chip reset.
+module rnc_route_init (
+  input  logic       clk,
+  input  logic       rst_chip_n,
+  output logic       init_busy,
+  output logic       init_clear,   // stream buffer word init_addr[7:0] is written this clock
+  output logic [9:0] init_addr,
+  output logic       init_done
+);
+
+  // SEQUENCER
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      init_addr <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_addr <= init_addr + 10'd1;
+      init_done <= (init_addr == 10'd1023);
+    end
+  end
+
+  assign init_busy = !init_done;
+  assign init_clear = !init_done && (init_addr[9:8] == 2'd0);
+
+endmodule

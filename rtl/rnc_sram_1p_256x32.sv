@@ -1,0 +1,49 @@
+// Single-port 256x32 stream or control buffer around the IHP SRAM macro.
+module rnc_sram_1p_256x32 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  input  logic [31:0] wmask,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] dout;
+  logic        read_q;
+
+  // MACRO
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (we),
+    .A_REN       (~we),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+  // READ DATA REGISTER
+  // Keep these flops at the macro pins with nothing but the load enable ahead of
+  // them, because the SRAM read leaves little of the cycle.
+  always_ff @(posedge clk) begin
+    read_q <= en & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= dout;
+    end
+  end
+
+endmodule
