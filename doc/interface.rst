@@ -712,7 +712,7 @@ frame, where the length counts the frame with its FCS.
 The receiver hunts for ``7E`` and ignores other bytes while hunting. A length
 outside 64 to 1,518 returns it to hunting and counts in ``COUNT[11]``. A frame
 with a good FCS whose destination (its first six bytes) equals the MAC address
-in MAC_HI and MAC_LO, or is ``FF:FF:FF:FF:FF:FF``, or any frame with
+in MAC_HI and MAC_LO (the first byte is MAC_HI[15:8], the sixth MAC_LO[7:0]), or is ``FF:FF:FF:FF:FF:FF``, or any frame with
 ``CTRL.promisc`` set, goes to the receive buffer of its direction. A bad FCS
 counts in ``COUNT[11]`` and a filtered frame in ``COUNT[12]``. A frame that does
 not fit in the free space is dropped whole and counted in ``COUNT[13]``, and the
@@ -761,7 +761,11 @@ Control buffer
 To send, the host writes the header and payload, then writes 1 to
 ``CTL_CMD.send_f`` or ``send_r``. The chip sends the message with NODE_ADDR as
 its source, and ``STATUS.tx_busy`` stays high until the last CRC byte has gone.
-The length in the header must be 56 or less.
+The length in the header must be 56 or less. A message whose direction is in
+bypass when it is sent, or enters bypass while it is sent, is abandoned:
+``tx_busy`` falls, nothing more of it reaches the ring, and neither the done
+interrupt nor a counter records it. The host sees this as ``tx_busy`` falling
+without IRQ_STATUS bit 4 or 5.
 
 The receive slots form a FIFO of eight. A stored message takes the next free
 slot and raises ``rx_count``. ``CTL_CMD.rx_release`` frees the oldest slot.

@@ -43,3 +43,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# POWER
+# The peak workload run: every payload position replaced in both directions,
+# packets both ways and all TDM ports, over the window that the run prints.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
