@@ -1,0 +1,41 @@
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+
+$(NETLIST): $(STAMPS)/synth.md5
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@echo "synthesis"
+	@gatesyn $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+
+# LAYOUT
+LAYOUT := laypnr -exit -no_splash -threads $(THREADS)
+
+# The run record ends the check run with a failure on an unclocked register
+# or an unconstrained endpoint, and --no-guess stops it at a constraint whose
+# object matches nothing.
+CHECK_HOOK := tools/hooks/checks.tcl
+CHECK_LAYOUT = CHECK_HOOK=$(CHECK_HOOK) laypnr --run-record $(BUILD)/checks/$(1).json --no-guess -exit -no_splash -threads $(THREADS)
+
+# EQUIVALENCE
+# The checker refuses inputs behind a symbolic link or in its own folder, so
+# it runs in the real build folder with its inputs one folder below. The pads
+# are plain wires in both designs, so that the test pins' constants reach the
+# core. The supply pads have no pins and go from the netlist's copy.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_NETLIST := $(BUILD)/scan_stitch.v
+EQUIV_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	@rm -rf $(BUILD)/equiv
+	@mkdir -p $(BUILD)/equiv/in $(LOGS)
+	@echo "equivalence: RTL against the stitched placement netlist"
+	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/equiv/in/ref.v $(RTL) tools/equiv_pads.v > $(LOGS)/equiv_ref.log 2>&1 \
+	  || (tail -20 $(LOGS)/equiv_ref.log; exit 1)
+	@grep -v -E '^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \(\);$$' $(EQUIV_NETLIST) > $(BUILD)/equiv/in/net.v
+	@cp tools/equiv_pads.v $(BUILD)/equiv/in/pads.v
+	@cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv/in/stages
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	@cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv.log 2>&1 \
+	  || (tail -30 $(realpath $(LOGS))/equiv.log; exit 1)
+	@tail -3 $(LOGS)/equiv.log
+
+comma := ,
