@@ -1,0 +1,161 @@
+TOP := easelo_rnc
+THREADS ?= 8
+BUILD ?= build/flow
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+# KIT
+# Cells, pads and the technology come from the flow platform's views, which
+# sign-off reads too; the SRAMs come from the PDK.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# DESIGN
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+MODES := func shift capture
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SYNTH_DIR NETLIST
+export RTL_FILES := $(RTL)
+export FLOW_DIR := $(BUILD)
+export FLOW_SDC := constraints/func.sdc
+export SYNTH_SDC := constraints/func.sdc
+
+OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
+
+include tools/tools.mk
+include scripts/checks.mk
+
+.PHONY: all synth floorplan place ci ci-flow early early-signoff equiv picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
+.SECONDEXPANSION:
+
+all: place
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs changes.
+$(STAMPS)/%.md5: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+inputs_synth := $(RTL) $(SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF)
+synth: $(NETLIST)
+
+# LAYOUT STAGES
+LAYOUT_COMMON := flow/common.tcl
+inputs_floorplan := $(LAYOUT_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(SDC) $(NETLIST) $(TECH_LEF) $(CELL_LEFS)
+inputs_macros := $(LAYOUT_COMMON) flow/macros.tcl flow/settings/macros.tcl $(BUILD)/floorplan.odb
+inputs_grid := $(LAYOUT_COMMON) flow/grid.tcl flow/settings/grid.tcl $(BUILD)/macros.odb
+inputs_scan_swap := $(LAYOUT_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl $(BUILD)/grid.odb
+inputs_global_place := $(LAYOUT_COMMON) flow/global_place.tcl flow/settings/place.tcl $(SDC) $(BUILD)/scan_swap.odb
+inputs_scan_stitch := $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC) $(BUILD)/global_place.odb
+inputs_spares := $(LAYOUT_COMMON) flow/spares.tcl flow/settings/spares.tcl $(SDC) $(BUILD)/scan_stitch.odb
+inputs_detail_place := $(LAYOUT_COMMON) flow/detail_place.tcl flow/settings/place.tcl $(SDC) $(BUILD)/spares.odb
+
+STAGES := floorplan macros grid scan_swap global_place scan_stitch spares detail_place
+$(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(STAMPS)/%.md5
+	@mkdir -p $(LOGS)
+	@echo "layout: $*"
+	@$(LAYOUT) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
+
+floorplan: $(BUILD)/macros.odb
+place: $(BUILD)/detail_place.odb $(BUILD)/checks/placed.ok picture
+
+# CONSTRAINT AND SUPPLY CHECKS
+# Each mode's constraints are read on the stitched placement; a name that
+# matches nothing, an unconstrained endpoint, an unclocked register, an
+# illegal placement or a supply net in pieces stops the flow.
+inputs_checks := $(LAYOUT_COMMON) flow/checks.tcl $(SDC) $(CHECK_HOOK) $(BUILD)/scan_stitch.odb
+$(foreach mode,$(MODES),$(BUILD)/checks/$(mode).ok): $(BUILD)/checks/%.ok: $(STAMPS)/checks.md5
+	@mkdir -p $(@D) $(LOGS)
+	@echo "check: $* constraints"
+	@rm -f $@
+	@CHECK_SDC=constraints/$*.sdc $(call CHECK_LAYOUT,$*) flow/checks.tcl > $(LOGS)/checks_$*.log 2>&1 || (tail -20 $(LOGS)/checks_$*.log; exit 1)
+	@touch $@
+
+# Two bad cases, a name that matches nothing and an interface left without
+# constraints, must stop the same check.
+BAD_CONSTRAINTS := unmatched_name missing_mii
+check-constraints-bad: flow/checks.tcl $(BUILD)/scan_stitch.odb $(foreach case,$(BAD_CONSTRAINTS),tests/cases/$(case).sdc)
+	@mkdir -p $(BUILD)/checks $(LOGS)
+	@for case in $(BAD_CONSTRAINTS); do \
+	  echo "check: the constraint case $$case must fail"; \
+	  if CHECK_SDC=tests/cases/$$case.sdc $(call CHECK_LAYOUT,$$case) flow/checks.tcl > $(LOGS)/checks_$$case.log 2>&1; then \
+	    echo "the checks passed the bad case $$case"; exit 1; \
+	  fi; \
+	done
+
+# FLOORPLAN AND SCAN CHECK
+FLOORPLAN_CHECK = $(OPEN_LAYOUT) scripts/check_floorplan.tcl
+inputs_floorplan_check := scripts/check_floorplan.tcl $(wildcard flow/settings/*.tcl) $(wildcard doc/pinout.csv) $(BUILD)/scan_stitch.odb
+$(BUILD)/checks/floorplan.ok: $(STAMPS)/floorplan_check.md5
+	@mkdir -p $(@D) $(LOGS)
+	@echo "check: floorplan and scan"
+	@rm -f $@
+	@CHECK_DEF=$(BUILD)/scan_stitch.def CHECK_SETTINGS=flow/settings CHECK_PINOUT=doc/pinout.csv \
+	  $(FLOORPLAN_CHECK) > $(LOGS)/check_floorplan.log 2>&1 || (cat $(LOGS)/check_floorplan.log; exit 1)
+	@grep "^CHECK" $(LOGS)/check_floorplan.log
+	@touch $@
+
+check-floorplan: $(BUILD)/checks/floorplan.ok
+
+# The same check on the detailed placement adds the spare reach and the decap.
+inputs_placed_check := scripts/check_floorplan.tcl $(wildcard flow/settings/*.tcl) $(BUILD)/detail_place.odb
+$(BUILD)/checks/placed.ok: $(STAMPS)/placed_check.md5
+	@mkdir -p $(@D) $(LOGS)
+	@echo "check: placed floorplan, scan, spares and decap"
+	@rm -f $@
+	@CHECK_DEF=$(BUILD)/detail_place.def CHECK_SETTINGS=flow/settings \
+	  $(FLOORPLAN_CHECK) > $(LOGS)/check_placed.log 2>&1 || (cat $(LOGS)/check_placed.log; exit 1)
+	@grep "^CHECK \(utilization\|spare_reach\|decap\|summary\)" $(LOGS)/check_placed.log
+	@touch $@
+
+# The bad case turns a macro's pin side, widens the packet channels and lifts
+# the signal layers; the check must fail on it.
+check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/bad_floorplan.tcl $(BUILD)/scan_stitch.odb
+	@mkdir -p $(LOGS)
+	@echo "check: the bad floorplan case must fail"
+	@if CHECK_DEF=$(BUILD)/scan_stitch.def CHECK_SETTINGS=flow/settings CHECK_OVERRIDE=tests/cases/bad_floorplan.tcl \
+	  $(FLOORPLAN_CHECK) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else grep "^CHECK.*FAIL" $(LOGS)/check_floorplan_bad.log; fi
+
+# CI
+ci-flow: $(foreach mode,$(MODES),$(BUILD)/checks/$(mode).ok) check-constraints-bad $(BUILD)/checks/floorplan.ok check-floorplan-bad early
+
+early: $(BUILD)/scan_stitch.odb
+	@echo "placed DEF: $(BUILD)/scan_stitch.def"
+
+# The sign-off command's early run holds each mode's constraints to the
+# specification's limits on the stitched placement.
+early-signoff: early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch.def
+
+ci: ci-flow equiv early-signoff
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+# PICTURE
+picture: doc/placed.png
+inputs_picture := flow/picture.tcl $(BUILD)/detail_place.odb
+doc/placed.png: $(STAMPS)/picture.md5
+	@mkdir -p $(BUILD)/picture
+	@PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$(BUILD)/picture/placed.png PICTURE_RESOLUTION=3.77 \
+	  QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@cp $(BUILD)/picture/placed.png $@
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,289 @@
+Floorplan, clocks and power
+===========================
+
+Easelo-RNC is one flat layout: 90 pads in a ring with bond pads and a seal
+ring margin, and the core ``rnc_core`` with its ten SRAMs inside. The layout
+is built by the scripts in ``flow/``, one stage each, and every size below is
+derived by those scripts from the synthesized netlist and the settings in
+``flow/settings/``.
+
+.. image:: placed.png
+
+Outline
+-------
+
+The core is square and sized for 53% utilization of the finished layout,
+counting standard cells and macros but no fill or decap. The floorplan stage
+measures the netlist and adds what later stages will place:
+
+=========================================  ==============
+Item                                       Area (um2)
+=========================================  ==============
+synthesized standard cells                 549,012
+scan twins of 7,098 flops (+14.5 each)     103,029
+ties, repair, spares, clock tree (11%)     60,391
+standard cells at the end, projected       712,432
+ten SRAMs (1024x32, 512x32 and 256x32)     1,328,889
+core at 53%                                3,863,583
+=========================================  ==============
+
+The core side is rounded up to whole rows of 3.78 um, which gives 1965.6 um.
+Around it we keep 60 um for the core ring and its pad connections, the 180 um
+pad cells, and 140 um for the 70 um bond pads and the 70 um seal ring margin.
+The die is therefore 2725.6 um square. A pad row is 2085.6 um long and holds
+the west edge's 25 pads of 80 um with 85.6 um of pad fill.
+
+The plan's estimate of a 2.5 mm die left out the bond pads and the seal ring
+margin. The outline is recomputed from the netlist at every run, and the
+placed utilization is checked against 53% within 1.5 points.
+
+Pinout
+------
+
+Signal pads go by port name and supply pads by instance name in
+``flow/settings/floorplan.tcl``. West and east rows run from south to north,
+south and north rows from west to east.
+
+=====  =====  ==============================================================
+Edge   Pads   Order
+=====  =====  ==============================================================
+west   25     ``ring_clk``, ``us_rxd[0..7]``, ``us_sd``, VDD, VSS,
+              ``us_txd[0..3]``, ``us_tx_clk``, ``us_txd[4..7]``, IOVDD, IOVSS,
+              VDD, VSS
+south  24     ``ds_rxd[0..7]``, ``ds_sd``, VDD, VSS, ``ds_txd[0..3]``,
+              ``ds_tx_clk``, ``ds_txd[4..7]``, IOVDD, IOVSS, VDD, VSS
+east   20     ``test_mode``, ``scan_en``, VDD, VSS, ``mii_rx_clk``,
+              ``mii_rxd[0..3]``, ``mii_rx_dv``, ``mii_rx_er``, IOVDD, IOVSS,
+              ``mii_tx_clk``, ``mii_txd[0..3]``, ``mii_tx_en``, ``mii_tx_er``
+north  21     ``tdm_din[0..3]``, ``tdm_bclk``, ``tdm_fsync``,
+              ``tdm_dout[0..3]``, IOVDD, IOVSS, VDD, VSS, ``rst_n``,
+              ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq_n``,
+              ``wake_out``
+=====  =====  ==============================================================
+
+``ring_clk`` is the first west pad, next to the southwest corner, and both
+ring ports start from that corner. Each transmit byte has its forwarded clock
+in its middle and the edge's IO supply pair beside it. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. At the 5 pF board
+load the 16 mA pad is faster than the 30 mA one (3.4 ns against 3.9 ns at the
+slow corner), so the forwarded clocks use it too and match their data pads.
+
+Macros
+------
+
+All SRAM pins lie on one long edge, so the orientation sets which way they
+face: R0 faces them south and MX north. The placement follows the data flow.
+
+=====================  ======  =========================  =====================
+Instance               Orient  Place (um from core LL)    Faces
+=====================  ======  =========================  =====================
+``u_strm_fwd``         R0      (40.0, 1806.8)             mapper below
+``u_strm_ret``         R0      (496.6, 1806.8)            mapper below
+``u_ctl_fwd``          R0      (953.3, 1806.8)            control, host below
+``u_ctl_ret``          R0      (1409.9, 1806.8)           control, host below
+``u_rmem_fwd``         R0      (40.0, 1381.5)             forward engine below
+``u_rmem_ret``         MX      (514.6, 40.0)              return engine above
+``u_pkt_rx_ret``       MX      (1240.1, 40.0)             shared channel above
+``u_pkt_tx_ret``       R0      (1240.1, 339.8)            shared channel below
+``u_pkt_rx_fwd``       MX      (1240.1, 639.5)            shared channel above
+``u_pkt_tx_fwd``       R0      (1240.1, 939.3)            shared channel below
+=====================  ======  =========================  =====================
+
+- The stream and control buffers form a row along the north edge beside the
+  TDM and SPI pads, with their pins toward the mapper, host and control logic.
+- The forward routing memory sits under that row on the west side, and the
+  return routing memory on the south edge, each beside its engine.
+- The four packet buffers form a column on the east side, 1119.1 um tall, in
+  two facing pairs by direction. A pair shares an 80 um channel for up to 237
+  nets and the read-data flops, and the pairs are 80 um apart.
+- Every other channel is 40 um, and every macro keeps 40 um from the core edge
+  for the pad wiring. Soft blockages of 40 um close the open ends of each
+  channel between two macros, and rows are cut 3 um around every macro.
+
+Port registers
+--------------
+
+Before global placement, the capture register behind each ring receive pad
+and the last register or clock gate ahead of every output pad (with the test
+mux or buffer after it) are placed 8 um inside the core edge in front of their
+pad and held there, 85 cells in all. The pad timing then does not depend on
+where the logic lands, and each forwarded or divided clock leaves the chip
+through the same kind of path as the data that it frames. ``mii_rx_er`` has
+no register of its own and is left out.
+
+Scan
+----
+
+After the floorplan every flop becomes its scan twin (``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1``) with SCE on the core side of ``scan_en``. After global
+placement the flops are ordered along a serpentine over 120 um strips of the
+core and cut into eight chains of equal length (887 or 888 flops). Chain i
+enters on the core side of ``us_rxd[i]`` and leaves through the test input of
+the mux ahead of ``ds_txd[i]``, which replaces the RTL's tie. No chain ends on
+a synchronizer's first stage. ``scan_chains.txt`` in the build folder lists
+every chain in order.
+
+Spares and decap
+----------------
+
+Spare groups (``nand2_2``, ``nor2_2``, ``inv_2``, ``mux2_1`` and
+``sdfrbpq_1``, inputs on a tie-low cell, the flop's clock on ``ring_clk``) are
+placed on a 200 um grid, moved onto the rows where a grid point falls on a
+macro. A sweep along every row then adds a group wherever a point is still
+more than 140 um from one, which leaves 10 um for legalization inside the
+150 um reach. This gives 146 groups, and after legalization the farthest
+point of the rows is 141.2 um from a group; ``spare_cells.txt`` in the build
+folder is the spare map. The interiors of the SRAMs are out of reach of any
+spare, as the design review records.
+
+Decap (``sg13g2_decap_8``) is sized at 8.5% of the standard-cell area after
+repair and spread evenly over the rows; at placement it is 60,240 um2, 8.5%
+of 708,627 um2.
+
+Clocks
+------
+
+``ring_clk`` enters at the southwest corner and clocks every core flop; the
+SPI logic takes ``spi_sck`` in functional mode and ``ring_clk`` through
+``rnc_clock_mux`` in test mode.
+
+================================  =================================  ======  ==============
+Clock                             Defined on                         Period  Modes
+================================  =================================  ======  ==============
+``ring_clk``                      port ``ring_clk``                  10 ns   all (50 ns in
+                                                                             shift)
+``spi_sck``                       port ``spi_sck``                   40 ns   func
+``us_tx_clk``, ``ds_tx_clk``      own ports, from ``ring_clk``       10 ns   all
+``mii_clk_div``                   output of the MII divider flop     40 ns   func, capture
+``mii_tx_clk``, ``mii_rx_clk``    own ports, from ``mii_clk_div``    40 ns   func, capture
+``tdm_clk_div``                   output of the TDM divider flop     80 ns   func, capture
+``tdm_bclk``                      own port, from ``tdm_clk_div``     80 ns   func, capture
+================================  =================================  ======  ==============
+
+The divided clocks name the ``ring_clk`` port as their source: with the
+divider flop's own clock pin as the source, the timer did not finish.
+
+Each mode reads its own file in ``constraints/``, which takes the shared files
+by clock and interface:
+
+=========  =====================================================================
+Mode       Files
+=========  =====================================================================
+func       ``ring_clock``, ``mii_clock``, ``tdm_clock``, ``ring_ports``,
+           ``mii_ports``, ``tdm_ports``, ``spi``, ``host``, ``crossings``,
+           ``board``
+capture    ``ring_clock``, ``mii_clock``, ``tdm_clock``, ``test``, ``board``
+shift      ``ring_clock``, ``test``, ``board``
+=========  =====================================================================
+
+===========================  ===========================================================
+Pins (func)                  Timing
+===========================  ===========================================================
+ring receive                 4.5 ns max, 1.0 ns min after ``ring_clk`` at its pin
+ring transmit                4.0 ns before the forwarded clock at its pin, 0 hold
+MII transmit in              18 ns after the MII clock, sampled four ring clocks later
+MII receive out              16 ns before the next MII rising edge, four ring clocks
+TDM in                       32 ns (40%) after the falling bit clock edge
+TDM out                      32 ns before the rising bit clock edge, four ring clocks
+SPI                          20 ns (50%) against ``spi_sck``, also for ``rst_n`` and
+                             ``spi_cs_n`` as recovery
+``irq_n``, ``wake_out``      within one ring clock period
+===========================  ===========================================================
+
+In capture and shift every pin is timed against ``ring_clk`` at a fifth of its
+period. Crossings between ``spi_sck`` and ``ring_clk`` are bounded to 10 ns
+from the launching clock pin, paths from ``rst_n`` into ``ring_clk`` flops to
+30 ns, and the signal detect pins to 5 ns; only the synchronizers' first
+stages and the reset synchronizer lose their hold checks. Every output carries
+5 pF and every input is driven by ``sg13g2_buf_4``; cells and nets take 5%
+derates, and the clocks 0.3 ns of setup and 0.05 ns of hold uncertainty.
+
+The clock tree is the next stage and is not built yet. It is to be a buffered
+trunk from the corner pad to the core centre on Metal4 and Metal5, with the
+tree builder working from there and the SRAM clock pins on the register tree,
+for at most 3.5 ns of insertion and 0.7 ns of skew, and 0.3 ns at the port
+registers.
+
+Power grid
+----------
+
+=========================  ============  ===========  ==========  ===========
+Part                       Layer         Width (um)   Pitch (um)  Direction
+=========================  ============  ===========  ==========  ===========
+core ring, VDD and VSS     TopMetal1/2   10.0, 6.0    n/a         both
+                                         apart
+core straps                TopMetal1     6.0          60          vertical
+core straps                TopMetal2     4.8          60          horizontal
+rails                      Metal1        0.44         3.78        horizontal
+SRAM straps                Metal5        3.0          24          horizontal
+=========================  ============  ===========  ==========  ===========
+
+- The ring lies 5 um outside the core and joins the six VDD and six VSS pads.
+- TopMetal2 lines over 5 um wide (the ring) keep 6 um apart, over the 5 um that
+  the kit's TM2.bR asks where they run side by side for over 50 um; the
+  TopMetal2 straps are 4.8 um wide, below the rule's width.
+- Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``
+  and ``VSS!``) and join the TopMetal1 straps above.
+- Rails reach TopMetal1 through stacked vias. Signals and clocks route on
+  Metal2 to Metal5, over Metal1 pins.
+
+Static IR drop has not been analysed yet.
+
+Checks
+------
+
+``make ci-flow`` runs the flow to the stitched global placement and fails on:
+
+- a constraint whose object matches nothing, an unconstrained endpoint or an
+  unclocked register, in each of the modes func, shift and capture;
+- a macro outside the core, off the manufacturing grid or overlapping
+  another;
+- a supply net in pieces, or a supply pin without its net;
+- any item of ``scripts/check_floorplan.tcl`` (below).
+
+``scripts/check_floorplan.tcl`` reads the placed DEF and the flow's settings
+and checks:
+
+- utilization of 53% within 1.5 points, and a square die;
+- 40 um between every macro and the core edge, the channels between macros
+  (80 um in the packet column, 40 um elsewhere), soft blockages at both ends
+  of each such channel, and no row inside a macro's halo;
+- each macro's orientation against its pin side, and that the cells on its
+  signal nets lie on that side of its centre;
+- every pad on its edge in the pinout's order, 90 pads, ``ring_clk`` next to
+  the southwest corner, and the same edges, places and cells as
+  ``doc/pinout.csv``;
+- eight chains traced through the netlist from ``us_rxd[i]`` to ``ds_txd[i]``,
+  of lengths within one flop, holding every scan flop, none ending on a
+  synchronizer's first stage;
+- signal and clock layers within Metal1 to Metal5, supply wires only on
+  TopMetal1, TopMetal2, Metal1 rails and Metal5 within 10 um of an SRAM, and
+  the TopMetal2 spacing rule above.
+
+``tests/cases/bad_floorplan.tcl`` turns a macro's pin side, widens the packet
+channels and lifts the signal layers to TopMetal1; ``make ci-flow`` also
+checks that the floorplan check fails on it.
+
+Results at placement
+--------------------
+
+These figures are from the detailed placement of run 007, timed at the slow
+corner in func mode with scan flops, clock gates, 5% derates and 0.3 ns of
+setup uncertainty, and with ideal clocks.
+
+==================================  ==================
+Figure                              Placement
+==================================  ==================
+die                                 2725.6 um square
+core                                1965.6 um square
+standard cells (no decap or fill)   36,122, 708,627 um2
+utilization                         52.7%
+decap                               60,240 um2 (8.5%)
+spare groups                        146
+worst setup slack                   +1.34 ns
+total negative setup slack          0
+worst hold slack (before the tree)  -0.66 ns
+==================================  ==================
+
+``make ci-flow`` takes about 30 s from a clean build on 8 threads, ``make
+place`` about 45 s more with its check, and ``make equiv`` about 7 s.

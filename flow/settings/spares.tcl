@@ -1,0 +1,16 @@
+# REPAIR
+set setup_margin 0.3            ;# kept at placement for the tree and extraction
+
+# SPARE GROUPS
+set spare_cells {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set spare_tie sg13g2_tielo
+set spare_clock_port ring_clk
+set spare_clock_pin CLK
+set spare_reach 150.0           ;# from every point of the rows to the nearest group
+set spare_legal_margin 10.0     ;# planned inside the reach, for legalization
+set spare_pitch 200.0           ;# grid pitch, under the reach times the square root of two
+set spare_sample 10.0           ;# step of the coverage check along the rows
+
+# DECAP
+set decap_cell sg13g2_decap_8
+set decap_share 0.085           ;# of the standard-cell area, over the 8% target

@@ -1,0 +1,108 @@
+include tools/checks_tools.mk
+
+CHECKS_OUT := build/checks
+CHECK_PYTHON := PYTHONPATH=scripts PYTHONDONTWRITEBYTECODE=1 python3
+
+# INPUTS
+PLACED_DEF := $(BUILD)/detail_place.def
+STITCHED_NETLIST := $(BUILD)/scan_stitch.v
+CHAIN_LIST := $(BUILD)/scan_chains.txt
+SPARE_LIST := $(BUILD)/spare_cells.txt
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+SIGNOFF_OUT := build/signoff/$(TOP)
+TM2_LAYOUT ?= $(PLACED_DEF)
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS)
+
+# The kit's cell, pad and SRAM models; the UDPs must come first.
+CHECK_SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v) \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+RESET_X = $(CHECK_PYTHON) scripts/check_reset_x.py --simulator '$(SIM4)' --models $(CHECK_MODELS)
+SCAN_SHIFT = $(CHECK_PYTHON) scripts/check_scan_shift.py --simulator '$(SIM4)' --models $(CHECK_MODELS) \
+  --netlist $(STITCHED_NETLIST) --chains $(CHAIN_LIST)
+
+# A bad input must give a measured miss: a pass, or a failure to run, fails
+# the target.
+define expect_fail
+@mkdir -p $(CHECKS_OUT); \
+if $(2) > $(CHECKS_OUT)/$(1).log 2>&1; then cat $(CHECKS_OUT)/$(1).log; echo "$(1): the bad input passed"; exit 1; fi; \
+if grep -q "FAIL: cannot run" $(CHECKS_OUT)/$(1).log; then cat $(CHECKS_OUT)/$(1).log; echo "$(1): the check could not run"; exit 1; fi; \
+grep " FAIL: " $(CHECKS_OUT)/$(1).log; echo "$(1): fails on its bad input, as it must"
+endef
+
+OWN_CHECKS := check-reset-x check-scan-shift check-utilization check-decap check-spares check-pinout check-tm2 check-clock-slew
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(filter-out check-clock-slew,$(OWN_CHECKS))) check-current check-current-bad
+
+# Everything that the placed design allows, with each bad case; the current
+# density waits for a whole sign-off run.
+own-checks: $(OWN_CHECKS) $(addsuffix -bad,$(filter-out check-clock-slew,$(OWN_CHECKS))) check-current-bad
+
+# RESET FROM AN UNKNOWN STATE
+check-reset-x:
+	@$(RESET_X) --label rtl --design $(sort $(wildcard rtl/*.sv))
+	@$(RESET_X) --label netlist --design $(SYNTH_NETLIST)
+
+check-reset-x-bad:
+	$(call expect_fail,$@,$(RESET_X) --label lost_reset --design $(SYNTH_NETLIST) --patch tests/cases/reset_x/lost_reset.txt)
+
+# SCAN SHIFT
+check-scan-shift:
+	@$(SCAN_SHIFT) --label placed
+
+check-scan-shift-bad:
+	$(call expect_fail,$@,$(SCAN_SHIFT) --label cut --cut tests/cases/scan_shift/cut_chain.txt)
+
+# AREA
+# The specification's 53% allows one point either way.
+check-utilization:
+	@$(CHECK_PYTHON) scripts/check_area.py utilization --def $(PLACED_DEF) --lef $(CHECK_LEFS) --target 53 --tolerance 1
+
+check-utilization-bad:
+	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_area.py utilization --def tests/cases/utilization/sparse_core.def --lef $(CHECK_LEFS))
+
+check-decap:
+	@$(CHECK_PYTHON) scripts/check_area.py decap --def $(PLACED_DEF) --lef $(CHECK_LEFS) --decap-share 8
+
+check-decap-bad:
+	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_area.py decap --def tests/cases/decap/short_decap.def --lef $(CHECK_LEFS))
+
+# SPARE CELLS
+check-spares:
+	@$(CHECK_PYTHON) scripts/check_spares.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --spares $(SPARE_LIST) \
+	  --out $(CHECKS_OUT)/spares
+
+check-spares-bad:
+	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_spares.py --def tests/cases/spares/far_groups.def --lef $(CHECK_LEFS) --spares tests/cases/spares/far_groups.txt --out $(CHECKS_OUT)/spares_bad)
+
+# PINOUT
+check-pinout:
+	@$(CHECK_PYTHON) scripts/check_pinout.py --def $(PLACED_DEF) --pinout doc/pinout.csv
+
+check-pinout-bad:
+	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_pinout.py --def $(PLACED_DEF) --pinout tests/cases/pinout/swapped_bits.csv)
+
+# WIDE TOPMETAL2 SPACING
+# TM2_LAYOUT can name the final GDS instead of the placed DEF.
+check-tm2:
+	@$(CHECK_PYTHON) scripts/check_tm2.py $(TM2_LAYOUT) --lef $(CHECK_LEFS) --report $(CHECKS_OUT)/tm2/violations.txt
+
+check-tm2-bad:
+	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_tm2.py tests/cases/tm2/close_strap.def --lef $(TECH_LEF) --report $(CHECKS_OUT)/tm2_bad/violations.txt)
+
+# CURRENT DENSITY
+check-current:
+	@$(CHECK_PYTHON) scripts/check_current.py --tech-lef $(TECH_LEF) --current $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
+
+# The hand-made case within the limit must pass before the one over it counts.
+check-current-bad:
+	@$(CHECK_PYTHON) scripts/check_current.py --tech-lef $(TECH_LEF) --current tests/cases/current/within_limit.csv
+	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_current.py --tech-lef $(TECH_LEF) --current tests/cases/current/over_limit.csv)
+
+# CLOCK-PATH SLEW
+check-clock-slew:
+	@$(CHECK_PYTHON) scripts/check_clock_slew.py $(sort $(wildcard constraints/*.sdc))
