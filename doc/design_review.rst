@@ -2,10 +2,12 @@
 Easelo-RNC design review
 ==========================
 
-The specification was reviewed against the requirements before design work, by
-reviewers who had no part in it. Each finding below was shown with a concrete
-case, and the specification was changed to fix it. Tests are testbench runs,
-named by their ``+test=`` argument.
+The plan was reviewed against the requirements in one round before design work.
+Each finding below was worked through the plan with a concrete case, and the
+plan was changed to fix it. A second set of cases came from reading the plan
+and the requirements only. Every fix was in the design from its first RTL, and
+each case has a directed test that passes on the design as it stands. Tests are
+testbench runs, named by their ``+test=`` argument.
 
 First review
 ============
@@ -151,7 +153,7 @@ Second review
        the host could not even clear ``dp_reset``.
      - The bridge refuses each datapath-memory access at once during the
        datapath reset. Registers stay accessible.
-     - ``+test=resets`` (buffer access during the datapath reset, then a
+     - ``+test=spi`` (buffer access during the datapath reset, then a
        register write that ends it)
    * - S4
      - serious
@@ -167,7 +169,10 @@ Second review
      - After a relock the ring side's frame index could equal the TDM side's,
        so both sides used the same stream-buffer words and audio was read while
        it was written.
-     - At each lock, before leaving bypass, the ring-side index is loaded with
-       the TDM index plus two and then advances at each ring frame.
+     - While in bypass, the ring-side index is loaded with the TDM index plus
+       two at each ring frame boundary, and advances at each frame once the
+       direction is active. Working the case through showed that a sink must
+       then play the word of the TDM frame before its own (index minus one),
+       since the ring may write word n until TDM frame n starts.
      - ``+test=lock`` (relock with TDM running, at several phases),
        ``+test=stream``

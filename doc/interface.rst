@@ -742,6 +742,9 @@ free, it is dropped and counted in ``COUNT[17]``.
 Control buffer
 --------------
 
+Neither reset nor the initialisation clears a control buffer, so a word reads
+as an undefined value until the host or a received message writes it.
+
 .. list-table::
    :header-rows: 1
 

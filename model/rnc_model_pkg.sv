@@ -261,7 +261,10 @@ package rnc_model_pkg;
     int packets_delivered;
 
     // Control channel
+    // Neither reset nor the initialisation clears a control buffer, so a byte that was
+    // never written reads as an open value: cbuf_known holds the bytes written since start.
     logic [31:0] cbuf [2][256];
+    logic [31:0] cbuf_known [2][256];
     string_queue ctl_tx [2];
     bit tx_busy [2];
     int crx_state [2];
@@ -284,6 +287,7 @@ package rnc_model_pkg;
         crx_buf[d] = new();
         for (int w = 0; w < 256; w++) begin
           cbuf[d][w] = 32'h0;
+          cbuf_known[d][w] = 32'h0;
           for (int l = 0; l < 4; l++) begin
             sb[d][w][l] = 8'h00;
             sb_prev[d][w][l] = 8'h00;
@@ -665,8 +669,11 @@ package rnc_model_pkg;
               slot = rx_wr[d];
               base = 128 + 16 * slot;
               cbuf[d][base] = {crx_buf[d].b[3], crx_buf[d].b[4], crx_buf[d].b[5], 8'h00};
-              for (int i = 0; i < crx_len[d]; i++)
+              cbuf_known[d][base] = cbuf_known[d][base] | 32'hFFFF_FF00;
+              for (int i = 0; i < crx_len[d]; i++) begin
                 cbuf[d][base + 1 + i / 4][8 * (i % 4) +: 8] = crx_buf[d].b[6 + i];
+                cbuf_known[d][base + 1 + i / 4][8 * (i % 4) +: 8] = 8'hFF;
+              end
               rx_wr[d] = (rx_wr[d] + 1) % 8;
               rx_count[d]++;
               event_count(16);
@@ -1001,7 +1008,10 @@ package rnc_model_pkg;
       end else if (a >= 16'h3000 && a < 16'h3200) begin
         d = (a >= 16'h3100);
         if (dp_reset()) r.ok = 0;
-        else r.value = cbuf[d][a & 8'hFF];
+        else begin
+          r.value = cbuf[d][a & 8'hFF];
+          r.mask = cbuf_known[d][a & 8'hFF];
+        end
       end else begin
         r.ok = 0;
       end
@@ -1047,7 +1057,10 @@ package rnc_model_pkg;
       end else if (a >= 16'h3000 && a < 16'h3200) begin
         d = (a >= 16'h3100);
         if (dp_reset()) ok = 0;
-        else cbuf[d][a & 8'hFF] = v;
+        else begin
+          cbuf[d][a & 8'hFF] = v;
+          cbuf_known[d][a & 8'hFF] = 32'hFFFF_FFFF;
+        end
       end else begin
         ok = 0;
       end

@@ -18,7 +18,7 @@ module easelo_rnc_tb;
   logic spi_mosi = 1'b0;
   wire spi_miso;
   wire irq_n;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   wire wake_out;
   wire tdm_bclk;
   wire tdm_fsync;
@@ -103,6 +103,7 @@ module easelo_rnc_tb;
   real period_ns = 10.0;
   longint cyc = 0;
   bit clk_run = 1;
+  bit powered_up = 0;
   longint release_time = 0;
 
   // CLOCK
@@ -543,34 +544,44 @@ module easelo_rnc_tb;
   endfunction
 
   // TRANSMIT FRAME MONITOR
-  // Follows the sync word at each transmit pad as a downstream node would.
+  // Follows the sync word at each transmit pad as a downstream node would. It locks on a
+  // header with a good CRC-8 and then expects the sync word exactly 1024 clocks later,
+  // every frame. A sync pair inside the payload is ignored: scrambled data and idle bytes
+  // may form one, and a locked receiver only looks at position 0.
   bit txmon_on [2] = '{0, 0};
   bit txmon_locked [2] = '{0, 0};
   longint txmon_last [2];
   int txmon_breaks [2] = '{0, 0};
-  logic [7:0] txmon_prev [2];
+  logic [7:0] txmon_hist [2][8];
 
   always @(negedge ring_clk) begin
     logic [7:0] o;
+    bit pair;
+    bit header;
     for (int d = 0; d < 2; d++) begin
       o = d ? us_txd : ds_txd;
-      if (txmon_on[d]) begin
-        if (txmon_prev[d] == SYNC0 && o == SYNC1) begin
-          if (txmon_locked[d] && cyc - txmon_last[d] != 1024) begin
-            txmon_breaks[d]++;
-            fail($sformatf("%s frame of %0d clocks", d ? "us_txd" : "ds_txd", cyc - txmon_last[d]));
-          end
-          txmon_locked[d] = 1;
-          txmon_last[d] = cyc;
-        end else if (txmon_locked[d] && cyc - txmon_last[d] > 1024) begin
-          txmon_breaks[d]++;
-          fail($sformatf("%s lost its sync word", d ? "us_txd" : "ds_txd"));
-          txmon_locked[d] = 0;
-        end
-      end else begin
+      for (int i = 0; i < 7; i++) txmon_hist[d][i] = txmon_hist[d][i + 1];
+      txmon_hist[d][7] = o;
+      pair = (txmon_hist[d][6] == SYNC0 && o == SYNC1);
+      header = (txmon_hist[d][0] == SYNC0 && txmon_hist[d][1] == SYNC1 &&
+                crc8_of(txmon_hist[d][0], txmon_hist[d][1], txmon_hist[d][2], txmon_hist[d][3],
+                        txmon_hist[d][4], txmon_hist[d][5], txmon_hist[d][6]) == o);
+      if (!txmon_on[d]) begin
         txmon_locked[d] = 0;
+      end else if (txmon_locked[d]) begin
+        if (cyc - txmon_last[d] == 1024) begin
+          if (pair) begin
+            txmon_last[d] = cyc;
+          end else begin
+            txmon_breaks[d]++;
+            fail($sformatf("%s lost its sync word 1024 clocks after the last one", d ? "us_txd" : "ds_txd"));
+            txmon_locked[d] = 0;
+          end
+        end
+      end else if (header) begin
+        txmon_locked[d] = 1;
+        txmon_last[d] = cyc - 6;
       end
-      txmon_prev[d] = o;
     end
   end
 

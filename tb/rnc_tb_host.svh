@@ -348,8 +348,14 @@
   int mii_frames = 0;
   bit mii_monitor_on = 1;
 
+  // The MII clock stops during chip reset, so a frame cut by the reset is dropped here.
+  always @(negedge rst_n) begin
+    mii_nibbles.delete();
+    mii_gap = 100;
+  end
+
   always @(negedge mii_rx_clk) begin
-    if (!rst_n || !mii_monitor_on) begin
+    if (!rst_n || !powered_up || !mii_monitor_on) begin
       mii_nibbles.delete();
       mii_gap = 100;
     end else if (mii_rx_dv) begin
@@ -407,7 +413,7 @@
   always @(posedge tdm_bclk) begin
     int slot;
     int b;
-    if (!rst_n) begin
+    if (!rst_n || !powered_up) begin
       tdm_bit = -1;
     end else begin
       if (tdm_fsync) begin

@@ -63,11 +63,22 @@
     up_ctl[0] = new();
     up_ctl[1] = new();
     foreach (up_kind[d, p]) up_kind[d][p] = 2'd0;
+    // Power-up. The simulator resets a flop whose clock is idle during reset (the SPI side,
+    // the clock-gated connection table) only on a falling edge of its reset net, so every
+    // reset net is brought high first: rst_n high for three ring clocks, which fills the
+    // reset synchronizer with ones, and spi_cs_n low into the reset for the transfer reset.
+    rst_n = 1'b1;
+    spi_cs_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #1;
     rst_n = 1'b0;
+    #1;
+    spi_cs_n = 1'b1;
     clocks(20);
     rst_n = 1'b1;
     release_time = cyc;
     m.release_chip(cyc);
+    powered_up = 1;
     phase_on = 1;
     clocks(60);
     start_model();
@@ -770,7 +781,9 @@
     spi_burst(CBUF_BASE[0] + 16'd60, '{32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6});
     for (int i = 60; i < 66; i++) spi_check(CBUF_BASE[0] + 16'(i));
 
-    // S3: datapath memories refuse at once during the datapath reset, and the host can clear it
+    // S3: datapath memories refuse at once during the datapath reset, and the host can clear it.
+    // The control buffer word gets a value first, since nothing clears a control buffer.
+    spi_write(CBUF_BASE[0] + 16'd5, 32'h5A5A_A5A5);
     spi_write(REG_CTRL, ctrl_value(0, 1));
     check_status_register();
     spi_check(RMEM_BASE[0] + 16'd5);
