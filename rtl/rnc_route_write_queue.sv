@@ -49,6 +49,9 @@ module rnc_route_write_queue (
   assign lane_select = 4'b0001 << push_lane;
 
   // ENTRIES
+  // The byte is written through fixed lane slices. A variable part-select
+  // becomes a negative-offset select in the written netlist, which some
+  // simulators read as zero for every lane but 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
@@ -70,7 +73,11 @@ module rnc_route_write_queue (
       for (int i = 0; i < DEPTH; i++) begin
         if ((merge && hit[i]) || (append && free_slot[i])) begin
           addr[i] <= push_addr;
-          data[i][8*push_lane +: 8] <= push_byte;
+          for (int lane = 0; lane < 4; lane++) begin
+            if (lane_select[lane]) begin
+              data[i][8*lane +: 8] <= push_byte;
+            end
+          end
           mask[i] <= append ? lane_select : (mask[i] | lane_select);
         end
       end

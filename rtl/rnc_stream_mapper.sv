@@ -130,6 +130,9 @@ module rnc_stream_mapper #(
   // belongs to another word, then the word is written with its lane mask.
   // The word register doubles as the write request, so a write still
   // pending at the port's next capture is skipped and counted as a miss.
+  // A byte goes into its lane through fixed slices. A part-select at a
+  // variable offset becomes a negative-offset select in the written netlist,
+  // which some simulators read as zero for every lane but 0.
   logic [3:0][31:0] assembly_data;
   logic [3:0][3:0]  assembly_mask;
   logic [3:0][7:0]  assembly_addr;
@@ -166,7 +169,11 @@ module rnc_stream_mapper #(
           write_pending[p] <= 1'b0;
           if (cur_source[p][9]) begin
             if (assembly_open[p]) begin
-              assembly_data[p][8*cur_source[p][7:6] +: 8] <= input_shift[p];
+              for (int lane = 0; lane < 4; lane++) begin
+                if (cur_source[p][7:6] == 2'(lane)) begin
+                  assembly_data[p][8*lane +: 8] <= input_shift[p];
+                end
+              end
               assembly_mask[p][cur_source[p][7:6]] <= 1'b1;
             end else begin
               assembly_data[p] <= 32'(input_shift[p]) << (8 * cur_source[p][7:6]);
