@@ -328,8 +328,10 @@ The bridge on the ring side refuses:
 
 A refused write has no effect and sets last write dropped, and a refused read
 returns valid 0 with data 0. Each refusal by the bridge counts in ``COUNT[20]``.
-Refusals under the pending rule happen on the SPI side and show only in the
-status byte and the valid bit.
+Refusals on the SPI side (the pending rule, and a dropped burst word) reach the
+ring side as a toggle through a synchronizer and count there too. Two such
+refusals made while ``ring_clk`` is stopped leave the toggle as it was and are
+not counted, so for these ``COUNT[20]`` is a lower bound.
 
 .. list-table:: Outcome of one access
    :header-rows: 1

@@ -197,7 +197,7 @@ package rnc_model_pkg;
     // Stream-buffer access ambiguity, in ring clocks
     int ambiguity = 160;
     int bypass_window = 12;
-    int channel_limit = 32;
+    int channel_limit = 60;
 
     // Configuration and registers
     logic [31:0] routing [2][1024];
@@ -624,6 +624,9 @@ package rnc_model_pkg;
       int length;
       logic [31:0] w0;
       if (tx_busy[d]) return;
+      // A send into a bypassed direction is abandoned and leaves tx_busy low
+      if (bypass[d]) return;
+
       w0 = cbuf[d][0];
       length = w0[15:8];
       if (length > 56) length = 56;

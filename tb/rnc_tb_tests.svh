@@ -448,6 +448,24 @@
     frames(3);
     expect_locked(0);
 
+    // Signal detect low after two bad headers, then a hunt across a header with a bad sync word.
+    // The header count stands at two through the hunt, and only the signal loss counts.
+    wait_position(0, 30);
+    gen_bad_crc[0] = 2;
+    frames(2);
+    us_sd = 1'b0;
+    clocks(2);
+    m.us_sd = 0;
+    clocks(400);
+    gen_bad_sync[0] = 1;
+    us_sd = 1'b1;
+    clocks(2);
+    m.us_sd = 1;
+    frames(4);
+    expect_locked(0);
+    check_counter(2);
+    check_counter(4);
+
     // Relock at other phases while streaming runs
     for (int k = 0; k < 3; k++) begin
       int offsets [3] = '{150, 520, 880};
@@ -553,10 +571,58 @@
     note($sformatf("write queue: %0d forward bytes lost, as the model counts", m.count[6]));
     if (m.count[6] == 0) fail("the configuration over the write-queue limit lost no byte in the model");
     check_counter(8, 0, 0);
+
+    // Eight words of four drop or copy bytes in a row fill the queue exactly, so every byte
+    // after the first of its word must merge. Each direction plays the words on its own sinks.
+    ef.delete();
+    for (int i = 0; i < 21; i++) ef.push_back(route(0, 0));
+    tdm_check_from = 1 << 30;
+    spi_write_at(REG_CTRL, 32'h18);
+    spi_burst(RMEM_BASE[0] + 16'd700, ef);
+    spi_burst(RMEM_BASE[0] + 16'd800, ef);
+    ef.delete();
+    er.delete();
+    for (int i = 0; i < 32; i++) begin
+      ef.push_back(route(2 + (i / 4) % 2, 0, 13 + i / 4, i % 4));
+      er.push_back(route(3 - (i / 4) % 2, 0, 21 + i / 4, i % 4));
+    end
+    spi_burst(RMEM_BASE[0] + 16'd900, ef);
+    spi_burst(RMEM_BASE[1] + 16'd900, er);
+    begin
+      logic [31:0] sinks [$];
+      for (int c = 4; c < 13; c++) sinks.push_back(32'h0);
+      for (int k = 0; k < 8; k++) sinks.push_back(connection(1, 0, k / 4, 4 * (k % 4), 4, 8'h30 + k));
+      for (int k = 0; k < 8; k++) sinks.push_back(connection(1, 1, 2 + k / 4, 4 * (k % 4), 4, 8'h38 + k));
+      spi_burst(TABLE_BASE + 16'd4, sinks);
+    end
+    spi_write_at(REG_CTRL, 32'h0);
+    spi_write(REG_COUNT + 16'd6, 32'h0);
+    spi_write(REG_COUNT + 16'd7, 32'h0);
+    tdm_check_from = tdm_frame + 3;
+    frames(6);
+    check_counter(6);
+    check_counter(7);
+    if (m.count[6] != 0 || m.count[7] != 0) fail("the model lost a byte in the queue at its limit");
+    check_counter(8, 0, 0);
     if (tdm_bytes_checked == 0) fail("no TDM output byte was checked");
   endtask
 
   // PACKET
+  // A good frame of the first length, extended in steps of 30 bytes that each end in a good FCS
+  function automatic byte_string nested_eth(int first, int steps, int seed);
+    byte_string f;
+    logic [31:0] c;
+    f = make_eth(OTHER_MAC, OUR_MAC, first, seed, 0);
+    for (int k = 0; k < steps; k++) begin
+      for (int i = 0; i < 26; i++) f.b.push_back(8'(seed * 31 + k * 7 + i * 13));
+      c = 32'hFFFF_FFFF;
+      foreach (f.b[i]) c = crc32_next(c, f.b[i]);
+      c = ~c;
+      for (int i = 0; i < 4; i++) f.b.push_back(c[8*i +: 8]);
+    end
+    return f;
+  endfunction
+
   task automatic test_packet();
     logic [31:0] ef [$];
     bring_up();
@@ -609,6 +675,16 @@
     mii_send(make_eth(OTHER_MAC, OUR_MAC, 700, 33, 0));
     clocks(200);
     check_counter(13, 1, 2);
+
+    // A long frame into the full buffer is one loss, even with good FCS values inside it
+    begin
+      logic [31:0] lost;
+      bit ok;
+      spi_read(REG_COUNT + 16'd13, lost, ok, 32'h0);
+      mii_send(nested_eth(1364, 5, 34));
+      clocks(200);
+      check_counter(13, lost + 1, lost + 1);
+    end
     spi_write_at(REG_CTRL, ctrl_value(0));
     frames(3);
     if (packets_seen[0] < 3 && ptx_state[0] == 0) fail("no frame left the ring after the overflow");
@@ -675,6 +751,25 @@
     check_rx_slot(0, 0);
     check_counter(16);
     spi_check(REG_CTL_CMD);
+
+    // A message sent into a bypassed direction is abandoned
+    for (int d = 0; d < 2; d++) begin
+      int sent;
+      sent = messages_seen[d];
+      set_ctrl(0, 0, d == 0, d == 1);
+      frames(1);
+      spi_write(REG_IRQ_STATUS, 32'hFF);
+      host_message(d, 16'h0B03, 9, 60 + d);
+      clocks(200);
+      check_status_register();
+      spi_check(REG_IRQ_STATUS, 32'h0000_0030);
+      check_counter(18 + d);
+      set_ctrl(0);
+      frames(3);
+      if (messages_seen[d] != sent) fail($sformatf("a message sent in bypass reached direction %0d", d));
+      check_status_register();
+      check_counter(18 + d);
+    end
   endtask
 
   // SPI AND HOST BRIDGE
@@ -769,13 +864,23 @@
     spi_write(REG_NODE_ADDR, 32'h0000_1234);
     spi_write(REG_MAC_LO, 32'h5555_AAAA);
     spi_read(REG_ID, v, ok);
+    spi_write(REG_MAC_HI, 32'h0000_3C3C);
     spi_status(st);
     if (st[7] !== 1'b1) fail($sformatf("status byte %02h does not show busy while a request waits", st));
     if (st[6] !== 1'b1) fail($sformatf("status byte %02h does not show the refused write", st));
     run_ring_clock();
     spi_check(REG_NODE_ADDR);
     spi_check(REG_MAC_LO);
+    spi_check(REG_MAC_HI);
     spi_check(REG_ID);
+
+    // Whether a pending-rule refusal counts in COUNT[20] is not fixed, so the three above
+    // may add 0 to 3 to the bridge refusals. The counter is cleared after the read.
+    spi_read(REG_COUNT + 16'd20, v, ok, 32'h0);
+    if (!ok || v < m.count[20] || v > m.count[20] + 3)
+      fail($sformatf("COUNT[20] = %0d after three pending-rule refusals, expected %0d to %0d", v, m.count[20], m.count[20] + 3));
+    spi_write(REG_COUNT + 16'd20, 32'h0);
+    check_counter(20);
 
     // R5 with the control buffer in use is covered by the control run; here back-to-back bursts
     spi_burst(CBUF_BASE[0] + 16'd60, '{32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6});
@@ -830,6 +935,22 @@
     spi_check(REG_ID);
     spi_check(REG_CTRL);
     check_status_byte(8'h3F);
+    wait_init();
+    frames(3);
+    expect_locked(0);
+    expect_locked(1);
+
+    // Busy is clear after a chip reset that follows one completed request
+    chip_reset();
+    #(RESET_LEAD);
+    spi_write(REG_NODE_ADDR, 32'h0000_0A0A);
+    clocks(50);
+    spi_status(st);
+    chip_reset();
+    #(RESET_LEAD);
+    spi_status(st);
+    if (st[7] !== 1'b0) fail($sformatf("status byte %02h shows busy in the first transfer after a chip reset", st));
+    spi_check(REG_NODE_ADDR);
     wait_init();
     frames(3);
     expect_locked(0);
