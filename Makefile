@@ -18,6 +18,9 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # DESIGN
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -28,18 +31,19 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SYNTH_DIR NETLIST
+export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS SYNTH_DIR NETLIST
 export RTL_FILES := $(RTL)
 export FLOW_DIR := $(BUILD)
 export FLOW_SDC := constraints/func.sdc
 export SYNTH_SDC := constraints/func.sdc
+export LAYOUT_SDC := constraints/layout.sdc
 
 OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
 
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan place ci ci-flow early early-signoff equiv picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
+.PHONY: all synth floorplan place route gds signoff ci ci-flow early early-signoff equiv picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
 .SECONDEXPANSION:
 
 all: place
@@ -66,7 +70,14 @@ inputs_scan_stitch := $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/settings/scan.t
 inputs_spares := $(LAYOUT_COMMON) flow/spares.tcl flow/settings/spares.tcl $(SDC) $(BUILD)/scan_stitch.odb
 inputs_detail_place := $(LAYOUT_COMMON) flow/detail_place.tcl flow/settings/place.tcl $(SDC) $(BUILD)/spares.odb
 
-STAGES := floorplan macros grid scan_swap global_place scan_stitch spares detail_place
+# From the clock tree on, the stages time the slow and fast corners together.
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/settings/place.tcl flow/settings/cts.tcl $(SDC) $(FAST_LIBS)
+inputs_cts := $(ROUTE_COMMON) flow/cts.tcl $(BUILD)/detail_place.odb
+inputs_global_route := $(ROUTE_COMMON) flow/global_route.tcl flow/settings/route.tcl $(BUILD)/cts.odb
+inputs_detail_route := $(ROUTE_COMMON) flow/detail_route.tcl flow/settings/route.tcl $(BUILD)/global_route.odb
+inputs_eco := $(ROUTE_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl $(BUILD)/detail_route.odb
+
+STAGES := floorplan macros grid scan_swap global_place scan_stitch spares detail_place cts global_route detail_route eco
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(STAMPS)/%.md5
 	@mkdir -p $(LOGS)
 	@echo "layout: $*"
@@ -74,6 +85,44 @@ $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(STAMPS)/%.md
 
 floorplan: $(BUILD)/macros.odb
 place: $(BUILD)/detail_place.odb $(BUILD)/checks/placed.ok picture
+route: $(BUILD)/eco.odb
+
+# The ECO stage writes the final DEF and netlist beside its database.
+FINAL := $(BUILD)/final
+$(FINAL)/$(TOP).def: $(BUILD)/eco.odb
+
+# GDS
+# The routed DEF is streamed with the kit's cell, pad and SRAM layouts, the
+# kit's seal ring is added around the die, and our own fill goes on every
+# layer, all in the design's top cell.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CELL_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+inputs_gds := flow/stream.py flow/fill.py $(FINAL)/$(TOP).def $(CELL_LAYOUTS)
+$(FINAL)/$(TOP).gds: $(STAMPS)/gds.md5
+	@mkdir -p $(LOGS)
+	@echo "gds: stream, seal ring and fill"
+	@klayout -zz -r flow/stream.py -rd design_def=$(FINAL)/$(TOP).def -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	  -rd cell_layouts="$(CELL_LAYOUTS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd output=$(FINAL)/stream.gds \
+	  > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0; exit}' $(FINAL)/$(TOP).def); \
+	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd input=$(FINAL)/stream.gds -rd width=$$die -rd height=$$die -rd output=$(FINAL)/sealed.gds \
+	  >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@klayout -zz -r flow/fill.py -rd design_gds=$(FINAL)/sealed.gds -rd output=$@ \
+	  >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@grep "^STREAM\|^FILL" $(LOGS)/gds.log
+
+gds: $(FINAL)/$(TOP).gds
+
+# SIGN-OFF
+# The whole run on the merged GDS, then our own checks on the same layout;
+# each failure is reported and the target fails at the end.
+signoff: $(FINAL)/$(TOP).gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) || status=1; \
+	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad || status=1; \
+	exit $$status
 
 # CONSTRAINT AND SUPPLY CHECKS
 # Each mode's constraints are read on the stitched placement; a name that
@@ -146,7 +195,7 @@ early-signoff: early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch.def
 
 ci: ci-flow equiv early-signoff
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 # PICTURE
 picture: doc/placed.png

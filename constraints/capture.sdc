@@ -15,5 +15,22 @@ source constraints/tdm_clock.sdc
 # PINS
 source constraints/test.sdc
 
+# The tester holds rst_n high through capture, so the resets are not timed
+# at speed here; they are released at the shift rate.
+set_case_analysis 1 [get_ports rst_n]
+
+# The tester strobes the outputs before the capture pulse, and next in the
+# first shift cycle, 50 ns after it; the capture edge's value has five ring
+# clock periods to reach them.
+set_multicycle_path -setup 5 -to $test_outputs
+# Hold stays at the capture edge.
+set_multicycle_path -hold 4 -to $test_outputs
+
+# The signal detect pins enter through synchronizers in this mode too, so
+# they are bounded as asynchronous inputs, as in the functional mode.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {us_sd ds_sd}]
+# Their first stages sample them asynchronously, so hold has no meaning.
+set_false_path -hold -from [get_ports {us_sd ds_sd}]
+
 # BOARD
 source constraints/board.sdc

@@ -190,19 +190,45 @@ SPI                          20 ns (50%) against ``spi_sck``, also for ``rst_n``
 ``irq_n``, ``wake_out``      within one ring clock period
 ===========================  ===========================================================
 
-In capture and shift every pin is timed against ``ring_clk`` at a fifth of its
-period. Crossings between ``spi_sck`` and ``ring_clk`` are bounded to 10 ns
+In capture and shift the tester drives every input and strobes every output
+against ``ring_clk`` at a fifth of its period, so inputs change exactly 2 ns
+(10 ns in shift) after the edge. In capture ``rst_n`` is held high, the
+outputs have the five ring clocks to the next strobe in the first shift
+cycle, and the signal detect pins are bounded as asynchronous inputs, as in
+the functional mode. Crossings between ``spi_sck`` and ``ring_clk`` are bounded to 10 ns
 from the launching clock pin, paths from ``rst_n`` into ``ring_clk`` flops to
 30 ns, and the signal detect pins to 5 ns; only the synchronizers' first
 stages and the reset synchronizer lose their hold checks. Every output carries
 5 pF and every input is driven by ``sg13g2_buf_4``; cells and nets take 5%
 derates, and the clocks 0.3 ns of setup and 0.05 ns of hold uncertainty.
 
-The clock tree is the next stage and is not built yet. It is to be a buffered
-trunk from the corner pad to the core centre on Metal4 and Metal5, with the
-tree builder working from there and the SRAM clock pins on the register tree,
-for at most 3.5 ns of insertion and 0.7 ns of skew, and 0.3 ns at the port
-registers.
+Clock tree
+----------
+
+``ring_clk`` leaves its pad at the southwest corner through a trunk of eight
+``sg13g2_buf_16``, placed in equal steps of at most 300 um from the pad's core
+pin to the core centre (1,966 um) and routed on Metal4 and Metal5 at twice
+the width and spacing. Every sink of the clock hangs from the last trunk
+buffer: registers, the SRAM clock pins, the clock gates, the SPI clock mux
+and the spare flops. The trunk is held, and the tree builder works below it
+with leaves of at most eight sinks, the library's fanout limit, and a skew
+bound of 0.25 ns. It looks through the stream table's clock gates and the SPI
+clock mux, so those branches are balanced with the rest.
+
+Once the tree is built the constraints are read again and the clocks are
+propagated. Setup is repaired with 0.35 ns of margin and hold with 0.03 ns,
+and with 0.1 ns at the SRAM clock pins, at the slow and fast corners
+together. The layout stages read ``constraints/layout.sdc``: the functional
+constraints with ``scan_en`` left free, so that shift paths get hold repair,
+and the tester's inputs 2 ns after the ``ring_clk`` edge.
+
+``scripts/check_clock_tree.tcl`` measures the tree on the routed DEF with the
+sign-off run's extracted parasitics, in every mode at every corner.
+Insertion is counted from the pad pin, without the board driver's delay into
+the pad's input capacitance, and skew is the spread of the rising-edge
+arrivals over all register and SRAM clock pins, without the derates.
+``make check-clock-tree`` fails over 3.5 ns or 0.7 ns, and
+``tests/cases/clock_tree/tight_limits.tcl`` must make it fail.
 
 Power grid
 ----------
@@ -227,7 +253,54 @@ SRAM straps                Metal5        3.0          24          horizontal
 - Rails reach TopMetal1 through stacked vias. Signals and clocks route on
   Metal2 to Metal5, over Metal1 pins.
 
-Static IR drop has not been analysed yet.
+Routing and GDS
+---------------
+
+Global routing uses Metal2 to Metal5 for signals, with capacity cut by 0.65
+on Metal2, 0.5 on Metal3 and 0.15 above; clock nets that reach no register
+stay on Metal4 and Metal5. Timing is repaired at global route, antennas are
+repaired with ``sg13g2_antennanp`` diodes, and detailed routing follows. The
+rows are then filled with ``sg13g2_fill_*`` cells only, since decap cells
+break M1.b and the decap is placed already. The ECO stage extracts the
+routed design and runs one round of repair, incremental routing and fill
+where an end misses 0.05 ns of setup or 0.02 ns of hold, or an antenna rule
+fails, and writes the final DEF and netlist.
+
+The GDS is streamed from the final DEF with the kit's cell, pad, bond pad and
+SRAM layouts (``flow/stream.py``). The kit's seal ring is added around the
+die, and ``flow/fill.py`` adds fill in tiles to the top cell inside the seal
+ring:
+
+==================  ==========  ==========  =============================
+Layer               Tile (um)   Gap (um)    Keeps clear of
+==================  ==========  ==========  =============================
+Metal1 in the rows  1.2 x 2.2   0.6         logic cells and rails, 0.5 um
+Metal1 elsewhere    2.6         0.5         cells and wires, 0.5 um
+Metal2 to Metal5,   2.8         0.5         wires, vias and pads, 0.5 um;
+in the core                                 SRAMs up to Metal4
+Metal2 outside      2.8         0.5         wires, vias and pads, 0.5 um
+Metal3 to Metal5    2.0         1.2         wires, vias and pads, 1.0 um
+outside
+TopMetal1 and 2     4.8         3.2         the grid, 3.5 um
+Activ, GatPoly      3.4 x 4.1,  1.1         every cell, pad and SRAM,
+                    1.8 x 3.6               1.5 um
+==================  ==========  ==========  =============================
+
+The kit's density rules hold every layer to 35% over the die (25% for the
+top metals, 15% for GatPoly) and to 25% in every window of 800 um. The core
+gets dense tiles because its wires leave little room, and the pad ring
+margin lighter ones that keep the global density of Metal3 to Metal5 under
+the 60% ceiling.
+
+The pad ring left each port on TopMetal2, on its bond pad. The ECO stage
+moves each port's shape to the same square on Metal5, which the bond pad
+also carries, so that no signal reaches above Metal5.
+
+Where a row ends under a TopMetal1 strap beside a north-row SRAM, the rail's
+stacked via overlapped the SRAM grid's 3 um Metal5 strap with a single
+TopVia1 cut beside the strap's own via array (TV1.a, TV1.b, six places). The
+detailed route stage removes that single cut; the rail still joins the
+strap on Metal5.
 
 Checks
 ------
@@ -264,6 +337,11 @@ and checks:
 channels and lifts the signal layers to TopMetal1; ``make ci-flow`` also
 checks that the floorplan check fails on it.
 
+``make signoff`` rebuilds every stage to the merged GDS, runs the whole
+sign-off on it, and then our own checks, the current density on the run's
+IR files and the clock tree check with its bad case. Every check runs, and
+the target fails at the end if any of them failed.
+
 Results at placement
 --------------------
 
@@ -285,5 +363,32 @@ total negative setup slack          0
 worst hold slack (before the tree)  -0.66 ns
 ==================================  ==================
 
+Results after routing
+---------------------
+
+These figures are from the whole sign-off run of run 012 on the merged GDS,
+with extracted parasitics, 5% derates and propagated clocks.
+
+==================================  =====================================
+Figure                              Routed
+==================================  =====================================
+worst setup slack                   +1.25 ns (func and capture, slow)
+total negative setup slack          0 in every mode and corner
+worst hold slack                    +0.10 ns (fast)
+clock latency, skew                 2.53 ns, 0.25 ns (sign-off, slow)
+insertion from the pad, skew        2.53 ns, 0.33 ns (own check, slow)
+port skew                           0.14 ns
+utilization                         54.1%
+standard cells (no decap or fill)   39,415 placed, 760,865 um2
+wire length                         2.74 m on Metal2 to Metal5
+static IR drop                      0.27% (2.9 mV) on VDD
+power at the workload               79.5 mW
+router markers, antenna, LVS        0, 0, clean
+DRC                                 10 density windows (MnFil.h)
+==================================  =====================================
+
 ``make ci-flow`` takes about 30 s from a clean build on 8 threads, ``make
-place`` about 45 s more with its check, and ``make equiv`` about 7 s.
+place`` about 45 s more with its check, and ``make equiv`` about 7 s. From
+the placement, ``make gds`` takes about 6 minutes to the merged GDS (tree
+1 min, routing 1 min, ECO 1 min, stream, seal ring and fill 3 min), and
+``make signoff`` then about 45 minutes.

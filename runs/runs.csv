@@ -6,3 +6,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005-output-registers,detail_place,1.34,0.00,-0.66,n/a,n/a,703437,ideal clocks; every output register held at its pad; setup repair
 006-tree-trial,trial tree,1.27,0.00,-2.62,n/a,n/a,n/a,scratch session; propagated clocks; latency 1.82-2.53 ns; no repair
 007-spare-reach,detail_place,1.34,0.00,-0.66,n/a,n/a,708627,spares planned for 140 um; 146 groups; farthest row point 141.2 um
+008-clock-tree,cts,1.25,0.00,0.03,n/a,n/a,n/a,trunk of 8 buf_16 to the core centre; latency 2.20-2.68 ns and skew 0.48 ns at placement; nets listed gave 1.39 ns skew
+009-first-route,eco,-1.66,-6.46,0.07,144,14,n/a,flow's own extraction; TDM inputs short of setup; 14 grid vias at u_strm_ret; tester inputs moved to 2 ns
+010-fill-density,gds,n/a,n/a,n/a,n/a,n/a,n/a,own tiled fill; global Metal1 30.9 to 35.4%; Activ 35.9%; GatPoly 15.8%
+011-first-signoff,signoff,-5.10,-218.09,-0.04,144,41,760865,SIGNOFF FAIL; func +1.25/+0.10 and shift clean; capture budgets; ports on TopMetal2; local density; TV1 grid vias
+012-second-signoff,signoff,1.25,0.00,0.10,144,10,760865,SIGNOFF FAIL; timing clean in every mode and corner; LVS clean; drc only MnFil.h windows in the core; us_sd/ds_sd capture bound fixed after

@@ -106,3 +106,52 @@ check-current-bad:
 # CLOCK-PATH SLEW
 check-clock-slew:
 	@$(CHECK_PYTHON) scripts/check_clock_slew.py $(sort $(wildcard constraints/*.sdc))
+
+# CLOCK TREE
+# Insertion from the ring_clk pad and skew over every sink, in each mode at
+# each corner, on the routed DEF with the sign-off run's extracted parasitics.
+CLOCK_TREE = openroad -exit -no_splash -threads 4 scripts/check_clock_tree.tcl
+CLOCK_DEF := $(BUILD)/final/$(TOP).def
+CLOCK_MODES := func shift capture
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+clock_libs_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+clock_libs_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+clock_libs_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# One session for each mode and corner; every one is run, and any failure
+# fails the target.
+define clock_tree_sessions
+status=0; \
+for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+  case $$corner in \
+    slow*) libs="$(clock_libs_slow_1p08V_125C)";; \
+    typ*) libs="$(clock_libs_typ_1p20V_25C)";; \
+    *) libs="$(clock_libs_fast_1p32V_m40C)";; \
+  esac; \
+  CLOCK_OUT=$(CHECKS_OUT) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$$mode.sdc CLOCK_LIBS="$$libs" \
+    CLOCK_SPEF=$(1)/$$corner.spef CLOCK_DEF=$(CLOCK_DEF) CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIMITS=$(2) \
+    $(CLOCK_TREE) > $(CHECKS_OUT)/clock_tree_$${mode}_$${corner}.log 2>&1 || status=1; \
+  grep "^CHECK clock_tree" $(CHECKS_OUT)/clock_tree_$${mode}_$${corner}.log || \
+    { echo "CHECK clock_tree $$mode $$corner FAIL: cannot run, see $(CHECKS_OUT)/clock_tree_$${mode}_$${corner}.log"; status=1; }; \
+done; done; exit $$status
+endef
+
+CLOCK_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
+.PHONY: check-clock-tree check-clock-tree-bad
+check-clock-tree:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call clock_tree_sessions,$(CLOCK_SPEF_DIR),scripts/clock_tree_limits.tcl)
+
+check-clock-tree-bad:
+	$(call expect_fail,$@,$(MAKE) --no-print-directory check-clock-tree-tight)
+
+.PHONY: check-clock-tree-tight
+check-clock-tree-tight:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call clock_tree_sessions,$(CLOCK_SPEF_DIR),tests/cases/clock_tree/tight_limits.tcl)
