@@ -43,7 +43,7 @@ OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan place route gds signoff ci ci-flow early early-signoff equiv picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
+.PHONY: all synth floorplan place route gds views signoff ci ci-flow early early-signoff equiv picture final-picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
 .SECONDEXPANSION:
 
 all: place
@@ -192,7 +192,7 @@ early: $(BUILD)/scan_stitch.odb
 # The sign-off command's early run holds each mode's constraints to the
 # specification's limits on the stitched placement.
 early-signoff: early
-	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch.def --out $(BUILD)/signoff-early
 
 ci: ci-flow equiv early-signoff
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
@@ -205,6 +205,26 @@ doc/placed.png: $(STAMPS)/picture.md5
 	@PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$(BUILD)/picture/placed.png PICTURE_RESOLUTION=3.77 \
 	  QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@cp $(BUILD)/picture/placed.png $@
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout.
+VIEWS := $(BUILD)/views
+views: $(FINAL)/$(TOP).gds
+	@mkdir -p $(VIEWS) $(LOGS)
+	@cp $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP).gds
+	@for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEWS)
+
+# The merged GDS with pads, seal ring and fill, as a small picture for the README.
+final-picture: $(FINAL)/$(TOP).gds
+	@mkdir -p $(BUILD)/picture
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_picture.py -rd gds=$(FINAL)/$(TOP).gds \
+	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(BUILD)/picture/final.png -rd size=700 \
+	  > $(LOGS)/final_picture.log 2>&1
+	@cp $(BUILD)/picture/final.png doc/final.png
 
 clean:
 	rm -rf $(BUILD)
