@@ -73,7 +73,8 @@ First review
        the DOUT flops into about 128 usable tracks, which fails global route on
        this kit.
      - 80 um channels in the packet column, which is 1,119 um tall.
-     - global-route overflow in the first placed and routed run
+     - global-route overflow, run 009 (144 tracks over the adjusted capacity
+       at the return channel's west mouth, all closed by detailed routing)
    * - R7
      - minor
      - ``spi_cs_n`` rising about 20 ns after the last edge cleared the write
@@ -100,14 +101,17 @@ First review
      - A spare within 150 um of each core point cannot hold inside a 1024x32
        memory, whose centre is 193 um from its edge (about 32,900 um2 each).
      - The rule is met over the standard-cell rows, and the memory interiors
-       are listed as a miss with their figure.
-     - spare-cell map and its distance script on the final routed run
+       are listed as a miss with their figure. On the routed layout the rows
+       are covered (worst 142.8 um); 125,900 um2 inside the two 1024x32
+       memories and 18,800 um2 inside the four 512x32 memories, which the
+       plan did not count, lie beyond 150 um.
+     - spare-cell map and its distance script, runs 007 and 012
    * - R11
      - minor
      - Port registers allowed 0.5 ns from the mean arrival sat on the sign-off
        bar.
      - Target 0.3 ns.
-     - sign-off clocks check and its port-skew figure, on the final routed run
+     - sign-off clocks check and its port-skew figure (0.14 ns), run 012
    * - R12
      - minor
      - The core size counted decap into utilization, which the sign-off figure
