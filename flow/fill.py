@@ -97,6 +97,28 @@ add_fill("fill_Metal1_rows", (inner & core) - keep_out, [((8, 22), (0, 0, row_ti
 add_fill("fill_Metal1", inner - core - keep_out, [((8, 22), (0, 0, metal1_box, metal1_box))],
          metal1_box + metal1_gap, metal1_box + metal1_gap)
 
+# SMALL TILES IN THE CORE
+# The wires and the cells' own Metal1 leave too little room in the core for
+# the tiles above to reach the 25% of MnFil.h in every 800 um window. A second
+# pass puts 1 um squares, as the kit's own fill uses, into what is left: on
+# Metal1 also inside the cells, clear of their drawn Metal1, and on each layer
+# clear of the tiles already placed by the same gap.
+small_box = 1.0
+small_gap = 0.5                 # to other fill, over the 0.42 um the kit's fill keeps
+small_spacing = 0.5             # to drawn metal, over the 0.42 um of MFil.c
+
+
+def add_small_fill(name, number, keep_out):
+    placed = drawn(number, 22, [])
+    region = (inner & core) - keep_out - placed.sized(microns(small_gap))
+    add_fill(f"fill_{name}_small", region, [((number, 22), (0, 0, small_box, small_box))],
+             small_box + small_gap, small_box + small_gap)
+
+
+keep_out = (drawn(8, 0, []) + drawn(8, 2, [])).sized(microns(small_spacing)) + large.sized(microns(small_spacing))
+keep_out += drawn(8, 23, []) + drawn(26, 0, []).sized(microns(1.0))
+add_small_fill("Metal1", 8, keep_out)
+
 # METAL2 TO METAL5
 # Wires and vias of the top cell are drawn on each layer; over the cells these
 # layers are free, and the SRAMs hold no Metal5. The density windows of the
@@ -119,6 +141,8 @@ for name, (number, metal_box, metal_gap, metal_spacing) in ring_fill.items():
     keep_out = wires.sized(microns(core_spacing)) + blocks.sized(microns(core_spacing))
     add_fill(f"fill_{name}_core", (inner & core) - keep_out, [((number, 22), (0, 0, core_box, core_box))],
              core_box + core_gap, core_box + core_gap)
+    if name != "Metal5":
+        add_small_fill(name, number, wires.sized(microns(small_spacing)) + blocks.sized(microns(small_spacing)))
     keep_out = wires.sized(microns(metal_spacing)) + blocks.sized(microns(metal_spacing))
     add_fill(f"fill_{name}", inner - core - keep_out, [((number, 22), (0, 0, metal_box, metal_box))],
              metal_box + metal_gap, metal_box + metal_gap)
