@@ -95,13 +95,18 @@ check-tm2-bad:
 	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_tm2.py tests/cases/tm2/close_strap.def --lef $(TECH_LEF) --report $(CHECKS_OUT)/tm2_bad/violations.txt)
 
 # CURRENT DENSITY
+# Wire widths and via cuts come from the routed DEF that the sign-off run read,
+# and supply pin shapes from the cell, pad and SRAM views.
+CURRENT_DEF ?= $(BUILD)/final/$(TOP).def
+CURRENT_CHECK = $(CHECK_PYTHON) scripts/check_current.py --tech-lef $(TECH_LEF) --lef $(CELL_LEFS)
+
 check-current:
-	@$(CHECK_PYTHON) scripts/check_current.py --tech-lef $(TECH_LEF) --current $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
+	@$(CURRENT_CHECK) --def $(CURRENT_DEF) --current $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
 
 # The hand-made case within the limit must pass before the one over it counts.
 check-current-bad:
-	@$(CHECK_PYTHON) scripts/check_current.py --tech-lef $(TECH_LEF) --current tests/cases/current/within_limit.csv
-	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_current.py --tech-lef $(TECH_LEF) --current tests/cases/current/over_limit.csv)
+	@$(CURRENT_CHECK) --def tests/cases/current/grid.def --current tests/cases/current/within_limit/VDD.current.csv
+	$(call expect_fail,$@,$(CURRENT_CHECK) --def tests/cases/current/grid.def --current tests/cases/current/over_limit/VDD.current.csv)
 
 # CLOCK-PATH SLEW
 check-clock-slew:
