@@ -12,3 +12,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011-first-signoff,signoff,-5.10,-218.09,-0.04,144,41,760865,SIGNOFF FAIL; func +1.25/+0.10 and shift clean; capture budgets; ports on TopMetal2; local density; TV1 grid vias
 012-second-signoff,signoff,1.25,0.00,0.10,144,10,760865,SIGNOFF FAIL; timing clean in every mode and corner; LVS clean; drc only MnFil.h windows in the core; us_sd/ds_sd capture bound fixed after
 013-core-fill,drc only,n/a,n/a,n/a,n/a,1,n/a,1 um squares in the core on Metal1 to Metal4; M1Fil.h M3Fil.h M4Fil.h pass; one M2Fil.h window at 24.08%
+015-recorded-signoff,signoff,1.25,0.00,0.10,144,1,760865,28 checks pass; drc only one M2Fil.h window at 24.08%; figures written to runs/signoff.csv
