@@ -10,7 +10,7 @@ describe the whole die and its pads. The behaviour at the ports is specified in
 Hand-off views
 ==============
 
-The Makefile builds these views from the signed-off database. They are build
+``make views`` builds these views from the final routed database. They are build
 products and are not kept in the repository.
 
 .. list-table::
@@ -28,14 +28,15 @@ products and are not kept in the repository.
      -
    * - Liberty
      - a timing model of the chip at its pad pins
-     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C, ``func``
+     - slow 1.08 V 125 C and fast 1.32 V -40 C, ``func``, one session each
    * - netlist
      - the final Verilog netlist of ``easelo_rnc`` with pads, macros, spare
        and decap cells
      -
    * - SPEF
      - parasitics extracted from the final layout
-     - maximum RC for the slow corner, minimum RC for the fast corner
+     - one file from the platform's nominal extraction rules; sign-off
+       extracts its own maximum and minimum RC
    * - SDC
      - the constraints used at sign-off
      - ``func``, ``shift``, ``capture``
