@@ -5,6 +5,7 @@ CHECK_PYTHON := PYTHONPATH=scripts PYTHONDONTWRITEBYTECODE=1 python3
 
 # INPUTS
 PLACED_DEF := $(BUILD)/detail_place.def
+ROUTED_DEF := $(BUILD)/final/$(TOP).def
 STITCHED_NETLIST := $(BUILD)/scan_stitch.v
 CHAIN_LIST := $(BUILD)/scan_chains.txt
 SPARE_LIST := $(BUILD)/spare_cells.txt
@@ -58,22 +59,23 @@ check-scan-shift-bad:
 	$(call expect_fail,$@,$(SCAN_SHIFT) --label cut --cut tests/cases/scan_shift/cut_chain.txt)
 
 # AREA
-# The specification's 53% allows one point either way.
+# The specification's 53% holds on the routed layout, to half a point either
+# way; decap and spares are counted where the layout is released.
 check-utilization:
-	@$(CHECK_PYTHON) scripts/check_area.py utilization --def $(PLACED_DEF) --lef $(CHECK_LEFS) --target 53 --tolerance 1
+	@$(CHECK_PYTHON) scripts/check_area.py utilization --def $(ROUTED_DEF) --lef $(CHECK_LEFS) --target 53 --tolerance 0.5
 
 check-utilization-bad:
 	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_area.py utilization --def tests/cases/utilization/sparse_core.def --lef $(CHECK_LEFS))
 
 check-decap:
-	@$(CHECK_PYTHON) scripts/check_area.py decap --def $(PLACED_DEF) --lef $(CHECK_LEFS) --decap-share 8
+	@$(CHECK_PYTHON) scripts/check_area.py decap --def $(ROUTED_DEF) --lef $(CHECK_LEFS) --decap-share 8
 
 check-decap-bad:
 	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_area.py decap --def tests/cases/decap/short_decap.def --lef $(CHECK_LEFS))
 
 # SPARE CELLS
 check-spares:
-	@$(CHECK_PYTHON) scripts/check_spares.py --def $(PLACED_DEF) --lef $(CHECK_LEFS) --spares $(SPARE_LIST) \
+	@$(CHECK_PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --lef $(CHECK_LEFS) --spares $(SPARE_LIST) \
 	  --out $(CHECKS_OUT)/spares
 
 check-spares-bad:
