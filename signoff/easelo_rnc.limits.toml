@@ -131,3 +131,10 @@ max = 10.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.3
+
+# Outline at 53% utilization, from the areas measured at RTL freeze: 760,865 um2
+# of routed cells and 1,328,889 um2 of macros need a 3.94 mm2 core, 1985.7 um
+# square, and the pad ring adds 380 um on each side
+[[goal]]
+figure = "die_area_um2"
+max = 7.54e6
