@@ -207,16 +207,59 @@ doc/placed.png: $(STAMPS)/picture.md5
 	@cp $(BUILD)/picture/placed.png $@
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout.
-VIEWS := $(BUILD)/views
-views: $(FINAL)/$(TOP).gds
-	@mkdir -p $(VIEWS) $(LOGS)
-	@cp $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP).gds
-	@for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+# The views are written from the layout that the build holds, which make gds
+# builds; a missing file stops the target, and nothing in the build is
+# rebuilt or changed. Each corner's Liberty model and SPEF come from a layout
+# session of its own, with the pads timed from the kit's pad views as at
+# sign-off.
+VIEWS ?= $(BUILD)/views
+VIEW_INPUTS = $(BUILD)/eco.odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+VIEW_MODES := func shift capture
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MAIN_CORNER := typ_1p20V_25C
+view_libs_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+view_libs_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+view_libs_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+view_scale_slow_1p08V_125C := 1.12
+view_scale_typ_1p20V_25C := 1
+view_scale_fast_1p32V_m40C := 0.88
+PAD_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+PINOUT_PAGE = PYTHONPATH=scripts PYTHONDONTWRITEBYTECODE=1 python3 scripts/pinout_page.py \
+  --pinout doc/pinout.csv --settings flow/settings/floorplan.tcl --def $(FINAL)/$(TOP).def --lef $(PAD_LEFS)
+
+.PHONY: pinout-page
+views:
+	@for file in $(VIEW_INPUTS); do \
+	  test -f $$file || { echo "views: $$file is missing, make gds builds it"; exit 1; }; \
 	done
+	@mkdir -p $(VIEWS)/logs
+	@echo "views: GDS"
+	@cp $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP).gds
+	@$(foreach corner,$(VIEW_CORNERS),echo "views: Liberty and SPEF, $(corner)"; \
+	  VIEW_CORNER=$(corner) VIEW_LIBS="$(view_libs_$(corner))" VIEW_C_SCALE=$(view_scale_$(corner)) \
+	  VIEW_MAIN_CORNER=$(VIEW_MAIN_CORNER) VIEW_MODES="$(VIEW_MODES)" VIEW_DIR=$(VIEWS) \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS)/logs/views_$(corner).log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/views_$(corner).log; exit 1; };)
+	@echo "views: spare map"
+	@SPARE_DIR=$(VIEWS) $(LAYOUT) flow/spare_map.tcl > $(VIEWS)/logs/spare_map.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/spare_map.log; exit 1; }
+	@klayout -zz -r flow/spare_picture.py -rd design_def=$(FINAL)/$(TOP).def -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	  -rd spares=$(VIEWS)/spare_map.csv -rd settings=flow/settings/spares.tcl -rd png=$(VIEWS)/spare_map.png \
+	  > $(VIEWS)/logs/spare_picture.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/spare_picture.log; exit 1; }
+	@echo "views: pinout page"
+	@$(PINOUT_PAGE) --out $(VIEWS)/pinout.rst
 	@ls $(VIEWS)
+
+# The pinout page in doc/ is generated from the same sources.
+pinout-page:
+	@$(PINOUT_PAGE) --out doc/pinout.rst
 
 # The merged GDS with pads, seal ring and fill, as a small picture for the README.
 final-picture: $(FINAL)/$(TOP).gds
