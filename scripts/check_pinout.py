@@ -1,21 +1,26 @@
 #!/usr/bin/env python3
 import argparse
-import csv
 import re
 import sys
-from collections import defaultdict
 from pathlib import Path
 
-from layout_files import Design
+from pad_ring import SIDES, read_pad_ring, read_pinout
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--pinout", default="doc/pinout.csv")
+parser.add_argument("--page", default="doc/pinout.rst")
+parser.add_argument("--page-edit", help="changes to the page as read, for the bad cases")
+parser.add_argument("--bond-pad", default="bondpad_70x70")
 args = parser.parse_args()
 
 EDGES = {"west": 25, "south": 24, "north": 21, "east": 20}
 TRANSMIT = {"us_txd": "us_tx_clk", "ds_txd": "ds_tx_clk"}
 IO_PAIR = {"sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"}
+PAGE_HEADER = ["Side", "No.", "Port", "Cell", "Direction", "Drive", "Pad centre (um)", "Bond pad centre (um)",
+               "Function"]
+TOLERANCE = 0.0005
 
 
 def verdict(ok, text):
@@ -23,22 +28,18 @@ def verdict(ok, text):
     sys.exit(0 if ok else 1)
 
 
-missing = [name for name in [args.def_file, args.pinout] if not Path(name).is_file()]
+inputs = [args.def_file, args.pinout, args.page] + args.lef + ([args.page_edit] if args.page_edit else [])
+missing = [name for name in inputs if not Path(name).is_file()]
 if missing:
     verdict(False, f"cannot run: missing {' '.join(missing)}")
 
 # PINOUT FILE
-# West and east count from south to north, south and north from west to east.
-expected = defaultdict(dict)
-with open(args.pinout, newline="") as handle:
-    for number, row in enumerate(csv.DictReader(handle), 2):
-        try:
-            edge, position = row["edge"], int(row["position"])
-            expected[edge][position] = (row["pad"], row["cell"])
-        except (KeyError, TypeError, ValueError):
-            verdict(False, f"cannot run: {args.pinout}:{number} unparsed")
-        if edge not in EDGES or not row["pad"] or not row["cell"]:
-            verdict(False, f"cannot run: {args.pinout}:{number} unparsed")
+try:
+    pinout = read_pinout(args.pinout)
+except ValueError as error:
+    verdict(False, f"cannot run: {error}")
+expected = {side: {position: (pad, cell) for position, (pad, cell, function) in rows.items()}
+            for side, rows in pinout.items()}
 
 problems = []
 for edge, count in EDGES.items():
@@ -69,47 +70,99 @@ for data, clock in TRANSMIT.items():
 if problems:
     verdict(False, f"the pinout file breaks the plan: {'; '.join(problems)}")
 
+# PINOUT PAGE
+# The pad table is an RST simple table; its columns are cut where the border
+# line leaves gaps.
+def cut(row, spans):
+    return [row[start:end if number < len(spans) - 1 else None].strip() for number, (start, end) in enumerate(spans)]
+
+
+text = Path(args.page).read_text().splitlines()
+page = {}
+for index, line in enumerate(text):
+    if not re.fullmatch(r"=+( +=+)*", line) or index + 2 >= len(text):
+        continue
+    spans = [match.span() for match in re.finditer(r"=+", line)]
+    if cut(text[index + 1], spans) != PAGE_HEADER or text[index + 2] != line:
+        continue
+    for number, row in enumerate(text[index + 3:], index + 4):
+        if row == line:
+            break
+        fields = cut(row, spans)
+        try:
+            side, position = fields[0], int(fields[1])
+            centres = [tuple(float(value) for value in field.split(",")) for field in fields[6:8]]
+        except ValueError:
+            verdict(False, f"cannot run: {args.page}:{number} unparsed")
+        if side not in EDGES or any(len(pair) != 2 for pair in centres) or (side, position) in page:
+            verdict(False, f"cannot run: {args.page}:{number} unparsed")
+        page[(side, position)] = {"name": fields[2], "cell": fields[3], "direction": fields[4],
+                                  "centre": centres[0], "bond_centre": centres[1]}
+    break
+if len(page) != sum(EDGES.values()):
+    verdict(False, f"cannot run: {args.page} gives {len(page)} pads in its pad table")
+
+# A bad case swaps two pads of the page or moves one.
+if args.page_edit:
+    where = {row["name"]: place for place, row in page.items()}
+    for number, line in enumerate(Path(args.page_edit).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        try:
+            if fields[0] == "swap":
+                first, second = where[fields[1]], where[fields[2]]
+                page[first], page[second] = page[second], page[first]
+            elif fields[0] == "move":
+                row = page[where[fields[1]]]
+                dx, dy = float(fields[2]), float(fields[3])
+                row["centre"] = (row["centre"][0] + dx, row["centre"][1] + dy)
+                row["bond_centre"] = (row["bond_centre"][0] + dx, row["bond_centre"][1] + dy)
+            else:
+                raise KeyError(fields[0])
+        except (KeyError, IndexError, ValueError):
+            verdict(False, f"cannot run: {args.page_edit}:{number} unparsed")
+
 # PADS IN THE DEF
-# A signal pad is named by the port on its pad pin, a supply pad by its
-# instance. Its edge is the nearest side of the die.
 try:
-    design = Design(args.def_file, nets=True)
-except ValueError as error:
+    design, ring = read_pad_ring(args.def_file, args.lef, args.bond_pad)
+except (OSError, ValueError) as error:
     verdict(False, f"cannot run: {error}")
-pads = {name: (master, location) for name, (master, location) in design.components.items()
-        if master.startswith("sg13g2_IOPad")}
-if not pads:
-    verdict(False, "cannot run: the DEF has no pads")
-port_of = {}
-for net, connections in design.nets.items():
-    if ("PIN", net) not in connections:
-        continue
-    for inst, pin in connections:
-        if inst in pads and pin == "pad":
-            port_of[inst] = net
-west, south, east, north = design.die
-placed = defaultdict(list)
-for inst, (master, location) in pads.items():
-    if location is None:
-        problems.append(f"{inst} is not placed")
-        continue
-    x, y, orient = location
-    distance = {"west": x - west, "south": y - south, "east": east - x, "north": north - y}
-    edge = min(distance, key=distance.get)
-    along = y if edge in ("west", "east") else x
-    placed[edge].append((along, port_of.get(inst, inst), master))
+
+
+def same(a, b):
+    return a is not None and b is not None and all(abs(p - q) <= TOLERANCE for p, q in zip(a, b))
+
 
 # COMPARISON
 for edge, count in EDGES.items():
-    found = [(name, master) for along, name, master in sorted(placed[edge])]
+    found = [(pad.name, pad.cell) for pad in ring[edge]]
     wanted = [expected[edge][position] for position in sorted(expected[edge])]
     if len(found) != count:
         problems.append(f"{edge} has {len(found)} pads against {count}")
     for position, (have, want) in enumerate(zip(found, wanted), 1):
         if have != want:
-            problems.append(f"{edge} {position} is {have[0]} ({have[1]}) against {want[0]} ({want[1]})")
+            problems.append(f"{edge} {position} is {have[0]} ({have[1]}) against {want[0]} ({want[1]}) in the "
+                            f"pinout file")
+for edge in SIDES:
+    for pad in ring[edge]:
+        row = page.get((edge, pad.position))
+        if row is None:
+            problems.append(f"{edge} {pad.position} ({pad.name}) is not on the page")
+            continue
+        for key, have, want in [("port", pad.name, row["name"]), ("cell", pad.cell, row["cell"]),
+                                ("direction", pad.direction, row["direction"])]:
+            if have != want:
+                problems.append(f"{edge} {pad.position} {key} is {have} against {want} on the page")
+        for key, have, want in [("centre", pad.centre, row["centre"]),
+                                ("bond pad centre", pad.bond_centre, row["bond_centre"])]:
+            if not same(have, want):
+                shown = "none" if have is None else f"({have[0]:.3f}, {have[1]:.3f})"
+                problems.append(f"{edge} {pad.position} ({pad.name}) {key} is {shown} against "
+                                f"({want[0]:.3f}, {want[1]:.3f}) on the page")
 if problems:
-    shown = "; ".join(problems[:6])
+    shown = "; ".join(problems[:8])
     verdict(False, f"{len(problems)} differences between the DEF and the pinout: {shown}")
 verdict(True, f"90 pads on their edges in the pinout's order (west 25, south 24, north 21, east 20), ring_clk "
-              f"next to the southwest corner, each transmit byte around its clock beside an IO supply pair")
+              f"next to the southwest corner, each transmit byte around its clock beside an IO supply pair; side, "
+              f"order, port, cell, direction and both centres of every pad as on {args.page}")

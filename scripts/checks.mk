@@ -82,11 +82,20 @@ check-spares-bad:
 	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_spares.py --def tests/cases/spares/far_groups.def --lef $(CHECK_LEFS) --spares tests/cases/spares/far_groups.txt --out $(CHECKS_OUT)/spares_bad)
 
 # PINOUT
-check-pinout:
-	@$(CHECK_PYTHON) scripts/check_pinout.py --def $(PLACED_DEF) --pinout doc/pinout.csv
+# The released layout against the pinout file and the generated pinout page:
+# side, order, port, cell, direction and both centres of every pad.
+PINOUT_DEF := $(BUILD)/final/$(TOP).def
+PINOUT_CHECK = $(CHECK_PYTHON) scripts/check_pinout.py --def $(PINOUT_DEF) --lef $(CHECK_LEFS)
 
+check-pinout:
+	@$(PINOUT_CHECK) --pinout doc/pinout.csv --page doc/pinout.rst
+
+# Two bits swapped in the pinout file, two pads swapped on the page and one
+# centre moved on it; each must fail.
 check-pinout-bad:
-	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_pinout.py --def $(PLACED_DEF) --pinout tests/cases/pinout/swapped_bits.csv)
+	$(call expect_fail,$@-bits,$(PINOUT_CHECK) --pinout tests/cases/pinout/swapped_bits.csv)
+	$(call expect_fail,$@-pads,$(PINOUT_CHECK) --page-edit tests/cases/pinout/swapped_pads.txt)
+	$(call expect_fail,$@-centre,$(PINOUT_CHECK) --page-edit tests/cases/pinout/moved_centre.txt)
 
 # WIDE TOPMETAL2 SPACING
 # TM2_LAYOUT can name the final GDS instead of the placed DEF.
