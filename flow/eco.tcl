@@ -63,9 +63,15 @@ puts [format "ECO before: setup %.3f hold %.3f antennas %d" $setup_slack $hold_s
 
 # ROUND
 # Fill comes out, the repairs change only what misses, the touched nets lose
-# their wires and are routed again, and fill goes back in.
+# their wires and are routed again, and fill goes back in. The decap cells
+# are fillers to the layout tool too, so the fill cells are removed by master
+# and the decap stays.
 if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $antennas > 0} {
-  remove_fillers
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      odb::dbInst_destroy $inst
+    }
+  }
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
