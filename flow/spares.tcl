@@ -16,15 +16,28 @@ repair_timing -setup -setup_margin $setup_margin
 # FREE AREA
 # Places for spares and decap are points of the rows away from the macros.
 set rows {}
+set row_height 0
+set lines [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set row_height [$box dy]
+}
+set row_base [lindex [lsort -integer -index 1 $rows] 0 1]
+foreach row $rows {
+  dict lappend lines [expr {([lindex $row 1] - $row_base) / $row_height}] $row
 }
 
+# Rows are looked up by their line, and the search for the nearest row point
+# stops once the lines are further away than the best point found.
 proc on_rows {x y} {
-  foreach row $::rows {
+  set line [expr {int(floor(double($y - $::row_base) / $::row_height))}]
+  if {![dict exists $::lines $line]} {
+    return 0
+  }
+  foreach row [dict get $::lines $line] {
     lassign $row x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+    if {$x >= $x0 && $x < $x1} {
       return 1
     }
   }
@@ -34,14 +47,26 @@ proc on_rows {x y} {
 proc nearest_row_point {x y} {
   set best {}
   set best_distance -1
-  foreach row $::rows {
-    lassign $row x0 y0 x1 y1
-    set px [expr {min(max($x, $x0), $x1 - 1)}]
-    set py [expr {min(max($y, $y0), $y1 - 1)}]
-    set d [expr {hypot($px - $x, $py - $y)}]
-    if {$best_distance < 0 || $d < $best_distance} {
-      set best_distance $d
-      set best [list $px $py]
+  set centre [expr {int(floor(double($y - $::row_base) / $::row_height))}]
+  set last [expr {[dict size $::lines] + abs($centre)}]
+  for {set offset 0} {$offset <= $last} {incr offset} {
+    if {$best_distance >= 0 && ($offset - 1) * $::row_height > $best_distance} {
+      break
+    }
+    foreach line [lsort -unique [list [expr {$centre - $offset}] [expr {$centre + $offset}]]] {
+      if {![dict exists $::lines $line]} {
+        continue
+      }
+      foreach row [dict get $::lines $line] {
+        lassign $row x0 y0 x1 y1
+        set px [expr {min(max($x, $x0), $x1 - 1)}]
+        set py [expr {min(max($y, $y0), $y1 - 1)}]
+        set d [expr {hypot($px - $x, $py - $y)}]
+        if {$best_distance < 0 || $d < $best_distance} {
+          set best_distance $d
+          set best [list $px $py]
+        }
+      }
     }
   }
   return $best
@@ -50,35 +75,64 @@ proc nearest_row_point {x y} {
 set core [$block getCoreArea]
 
 # SPARE GROUPS
-# Groups stand on a grid, moved onto the rows where a point falls on a macro.
-# A sweep along the rows then adds a group wherever a point is still beyond
-# the reach.
-set pitch [expr {int($spare_pitch * $dbu)}]
+# Groups stand on a hexagonal grid, the closest cover of the plane by circles
+# of the reach, each moved onto the nearest row where it falls on a macro.
 set reach [expr {($spare_reach - $spare_legal_margin) * $dbu}]
+set pitch_x [expr {$reach * sqrt(3.0)}]
+set pitch_y [expr {$reach * 1.5}]
 set groups {}
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    lappend groups [nearest_row_point $x $y]
+set line 0
+for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax] + $pitch_y / 2} {set y [expr {$y + $pitch_y}]} {
+  set offset [expr {($line % 2) * $pitch_x / 2 + $pitch_x / 4}]
+  for {set x [expr {[$core xMin] + $offset}]} {$x < [$core xMax] + $pitch_x / 2} {set x [expr {$x + $pitch_x}]} {
+    lappend groups [nearest_row_point [expr {int(min($x, [$core xMax] - 1))}] [expr {int(min($y, [$core yMax] - 1))}]]
   }
+  incr line
 }
+set grid_groups [llength $groups]
+
+# Where the grid moved a group, points are left beyond the reach. The deepest
+# such point, furthest from any row, gets a group at its nearest row point,
+# until every point that a row point can reach is covered. Inside a macro a
+# group stands at the macro's edge and moves little in legalization, so the
+# reach there keeps a smaller margin.
+set interior_reach [expr {($spare_reach - $spare_interior_margin) * $dbu}]
 set step [expr {int($spare_sample * $dbu)}]
-foreach row $rows {
-  lassign $row x0 y0 x1 y1
-  set y [expr {($y0 + $y1) / 2}]
-  for {set x $x0} {$x <= $x1} {incr x $step} {
-    set covered 0
-    foreach group $groups {
-      lassign $group gx gy
-      if {hypot($gx - $x, $gy - $y) <= $reach} {
-        set covered 1
-        break
-      }
+set open_points {}
+for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    if {[on_rows $x $y]} {
+      lappend open_points [list 0.0 $x $y $x $y $reach]
+      continue
     }
-    if {!$covered} {
-      lappend groups [list $x $y]
+    lassign [nearest_row_point $x $y] nx ny
+    set depth [expr {hypot($nx - $x, $ny - $y)}]
+    if {$depth <= $interior_reach} {
+      lappend open_points [list $depth $x $y $nx $ny $interior_reach]
     }
   }
 }
+proc beyond {points group} {
+  lassign $group gx gy
+  set remaining {}
+  foreach point $points {
+    lassign $point depth x y nx ny limit
+    if {hypot($gx - $x, $gy - $y) > $limit} {
+      lappend remaining $point
+    }
+  }
+  return $remaining
+}
+foreach group $groups {
+  set open_points [beyond $open_points $group]
+}
+set open_points [lsort -real -decreasing -index 0 $open_points]
+while {$open_points != {}} {
+  lassign [lindex $open_points 0] depth x y nx ny
+  lappend groups [list $nx $ny]
+  set open_points [beyond [lrange $open_points 1 end] [list $nx $ny]]
+}
+puts "SPARES $grid_groups groups on the grid, [expr {[llength $groups] - $grid_groups}] more where it left points beyond the reach"
 
 # Spare flops take the ring clock, so that a metal-only fix can use them
 # without a new clock branch; every other input is tied low.

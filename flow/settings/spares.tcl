@@ -8,9 +8,9 @@ set spare_clock_port ring_clk
 set spare_clock_pin CLK
 set spare_reach 150.0           ;# from every point of the rows to the nearest group
 set spare_legal_margin 10.0     ;# planned inside the reach, for legalization
-set spare_pitch 200.0           ;# grid pitch, under the reach times the square root of two
-set spare_sample 10.0           ;# step of the coverage check along the rows
+set spare_sample 10.0           ;# step of the coverage check over the core
+set spare_interior_margin 8.0   ;# groups at a macro edge move little in legalization
 
 # DECAP
 set decap_cell sg13g2_decap_8
-set decap_share 0.085           ;# of the standard-cell area, over the 8% target
+set decap_share 0.09            ;# of the placed cell area, so that 8% holds after routing adds its cells
