@@ -82,6 +82,36 @@ foreach net $trunk_nets {
 clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
   -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew -apply_ndr none
 
+# FORWARDED CLOCKS
+# A clock that leaves the chip is made by a clock gate or a divider flop of
+# drive 1, and the wire to its pad is long. Each clock pad gets a strong
+# buffer beside that cell, so that the edge at the pin comes soon after the
+# data that the same tree edge launches; a slow clock edge at the pin made
+# every data pin of the interface need a long hold chain.
+foreach port $forwarded_clocks {
+  set pad ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getInst] findITerm c2p] != "NULL"} {
+      set pad [$iterm getInst]
+    }
+  }
+  if {$pad == ""} {
+    error "no output pad on $port"
+  }
+  set pad_pin [$pad findITerm c2p]
+  set driver ""
+  foreach iterm [[$pad_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $forward_buffer -load_pins [get_pins [$pad getName]/c2p] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name forward_$port -net_name forward_$port
+}
+detailed_placement
+
 # CONSTRAINTS BEHIND THE TREE
 set ::clock_tree_built 1
 read_layout_constraints
