@@ -6,6 +6,12 @@
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks ring_clk]
 # The same bound holds from ring_clk back to spi_sck.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks spi_sck]
+# Every path between the two clocks ends at a synchronizer's first stage or
+# at a register that takes held data only after a synchronized toggle, at
+# least two clocks after the data last changed. A hold check between the two
+# clocks has no meaning there, and repairing it only delayed the held data.
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks spi_sck]
 
 # SIGNAL DETECT
 # us_sd and ds_sd are asynchronous and enter through synchronizers, so only
