@@ -1,6 +1,6 @@
 # OUTLINE
 set utilization 0.53            ;# cells and macros over the core, without fill and decap
-set repair_share 0.11           ;# ties, repair buffers, spares and clock tree over the netlist
+set repair_share 0.19           ;# ties, spares, the clock tree and repair and hold buffers over the netlist, as routed
 set core_to_pads 60.0           ;# room for the core ring and its pad connections
 set pad_depth 180.0
 set pad_ring_offset 140.0       ;# 70 um bond pads outside a 70 um seal ring margin
