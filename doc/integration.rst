@@ -10,39 +10,102 @@ describe the whole die and its pads. The behaviour at the ports is specified in
 Hand-off views
 ==============
 
-``make views`` builds these views from the final routed database. They are build
-products and are not kept in the repository.
+``make views`` writes these views from the finished layout of the build
+folder, which ``make gds`` builds. It reads the final database
+(``eco.odb``), the final DEF and the merged GDS, rebuilds nothing, and stops
+if one of them is missing. The views go to ``$(VIEWS)``, by default the
+``views`` folder of the build, and are not kept in the repository. On the
+current final layout the whole target takes about 40 s on four threads.
+
+The release views come from the release run, which is not yet known and
+stands as RELEASE-RUN below. The scripts were developed and tried on the
+current final layout. They read every input from ``$(BUILD)``, so they run
+unchanged on the rebuilt die.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
+     - files
+     - made by
      - corners and modes
+     - run
    * - GDS
-     - the merged layout with pads, seal ring and fill, as checked by DRC and
-       LVS
+     - ``easelo_rnc.gds``
+     - a copy of the merged GDS of ``make gds`` (stream, seal ring and fill),
+       as checked by DRC and LVS
      -
+     - RELEASE-RUN
    * - LEF
-     - the die abstract, with the 70 signal pads and the supply pads as pins
+     - ``easelo_rnc.lef``
+     - ``write_abstract_lef`` in ``flow/views.tcl``, the die abstract with
+       the 70 signal pads and the four supplies as pins
      -
-   * - Liberty
-     - a timing model of the chip at its pad pins
-     - slow 1.08 V 125 C and fast 1.32 V -40 C, ``func``, one session each
+     - RELEASE-RUN
+   * - Liberty [S]_
+     - ``easelo_rnc_<corner>.lib``
+     - ``write_timing_model`` in ``flow/views.tcl``, one layout session for
+       each corner, from that corner's SPEF
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``; ``func``
+     - RELEASE-RUN
    * - netlist
-     - the final Verilog netlist of ``easelo_rnc`` with pads, macros, spare
-       and decap cells
+     - ``easelo_rnc.v``
+     - ``write_verilog`` in ``flow/views.tcl``, ``easelo_rnc`` with pads,
+       macros, spare, decap and antenna cells, without bond pads, corner
+       cells and fill
      -
+     - RELEASE-RUN
    * - SPEF
-     - parasitics extracted from the final layout
-     - one file from the platform's nominal extraction rules; sign-off
-       extracts its own maximum and minimum RC
+     - ``easelo_rnc_<corner>.spef``
+     - ``extract_parasitics`` with the platform's rules in ``flow/views.tcl``.
+       The capacitance unit is 1.12 pF at slow and 0.88 pF at fast, the
+       spread that sign-off puts on the same rules.
+     - slow (maximum C), typical, fast (minimum C)
+     - RELEASE-RUN
    * - SDC
-     - the constraints used at sign-off
+     - ``easelo_rnc_<mode>.sdc``
+     - ``write_sdc`` after ``read_sdc`` of ``constraints/<mode>.sdc``, as
+       sign-off reads them
      - ``func``, ``shift``, ``capture``
+     - RELEASE-RUN
+   * - spare map
+     - ``spare_map.csv``, ``spare_map.rst``, ``spare_map.png``
+     - ``flow/spare_map.tcl`` in the layout tool on the final database, and
+       ``flow/spare_picture.py`` in KLayout
+     -
+     - RELEASE-RUN
+   * - pinout page
+     - ``pinout.rst``
+     - ``scripts/pinout_page.py``, which ``make pinout-page`` also runs for
+       the documents
+     -
+     - RELEASE-RUN
 
-Also delivered are the pinout and pad-ring description, the spare-cell map for
-metal-only fixes, and the IR, current-density, decap, fill and antenna figures.
+.. [S] Rests on the kit's SRAM models. SRAM timing and power come from the
+   kit's Liberty views, and the fast SRAM view is characterised at -55 C while
+   the chip's fast corner is -40 C, so SRAM hold at the fast corner rests on
+   the nearest view.
+
+Notes on the timing model:
+
+- Each corner's model comes from a session with only that corner's
+  libraries. With several corners loaded, a fast view took the slow corner's
+  clock-to-output, which hides hold misses at the board.
+- The model is written from the functional constraints with propagated
+  clocks, but without the board's driving cell, which it would otherwise
+  count into every input arc. The board's own driver is added by the user.
+- The layout tool leaves out path exceptions given with ``-to`` or
+  ``-through``. The MII and TDM port multicycles and the bounds on the
+  ``spi_sck`` and ``rst_n`` crossings are among them, so the model is
+  tighter than the constraints there. The ``func`` SDC view holds them.
+- The model's voltage map gives IOVDD at the core voltage. The pads' own
+  supply is 3.3 V, as in the supply table below.
+- Each session logs its worst slack without the clock outputs, which the
+  layout tool times as data. On the layout that the scripts were tried on,
+  which is not a recorded run, this was +1.296 ns of setup at slow and
+  +0.110 ns of hold at fast [S]_.
+
+Also delivered are the IR, current-density, decap, fill and antenna figures.
 
 Pad ring
 ========
@@ -67,15 +130,17 @@ Pad ring
      - 20
      - MII, ``test_mode``, ``scan_en``, VDD, VSS, IOVDD, IOVSS
 
-Inputs use sg13g2_IOPadIn, outputs sg13g2_IOPadOut16mA, and clock outputs may
-use sg13g2_IOPadOut30mA. The pads are 80 um wide and 180 um deep, with 180 um
+Inputs use sg13g2_IOPadIn, and every output, the clocks included, uses the
+16 mA sg13g2_IOPadOut16mA. The pads are 80 um wide and 180 um deep, with 180 um
 corner cells. Each transmit byte sits beside its forwarded clock and an IO
 supply pair, so the board should route each byte and its clock as one group of
 equal length.
 
-The die is about 2.5 mm square. The pad ring sets the minimum, because the west
-edge's 25 pads need 2.36 mm between corners. The final outline and pad order are
-in the pad-ring description, fixed at RTL freeze.
+The pad ring sets the die's minimum size, because the west edge's 25 pads need
+2.36 mm between corners. Every pad with its side, order, cell, direction, drive
+and centre, the die size and the supply pairs are given in *Easelo-RNC pinout
+and pad ring*, which is generated from the final layout. ``make check-pinout``
+fails where the released layout and that page differ.
 
 Supplies
 ========
@@ -170,16 +235,56 @@ The SRAM macros are not in the chains and their BIST pins are tied off. Each
 memory can be written and read back over SPI, so the memories are tested
 through the host port.
 
+Spare cells and metal-only fixes
+================================
+
+The core holds spare groups for fixes that change only metal. Each group is
+a ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``
+and ``sg13g2_sdfrbpq_1`` with one ``sg13g2_tielo``. The cells of group N are
+named ``spare_N_<cell>``, the tie ``spare_N_tie`` and its net ``spare_N_low``.
+Every input of the group is on that net, except the flop's clock, which the
+clock tree put on a leaf of ``ring_clk``. The outputs are open. The spare map
+of the views lists every group with its centre, cells, masters, tied pins and
+clock net, marks each cell free or in use, and shows the groups and their
+150 um reach over the floorplan.
+
+Every point of the standard-cell rows is within 142.8 um of a group (own
+check, run 012, to be updated from RELEASE-RUN). The interiors of the larger
+SRAMs are out of reach, as listed under known misses.
+
+A fix is made in the layout tool on the final database:
+
+- The chosen input pins are disconnected from ``spare_N_low`` and joined to
+  their new nets, and the output to its loads. The pins that the fix does not
+  use stay on the tie, so that no input floats.
+- A pin that must be held high takes the output of the group's inverter, whose
+  input stays on the tie, because a group has no tie-high cell.
+- The flop's ``RESET_B`` is tied low with the rest, so the unused flop is held
+  in reset. A fix that uses it moves ``RESET_B`` to the reset of its domain.
+  ``SCE`` and ``SCD`` stay on the tie, so the flop is outside the scan chains
+  and is not covered by scan.
+- The tie net and every changed net lose their wires and are routed again
+  incrementally. The final DEF and netlist, the GDS with seal ring and fill,
+  the views and sign-off then follow as for any layout.
+
+Cells, pads and the supply grid do not move, so the front-end layers and Cont
+stay as they are. Signals route on Metal2 to Metal5 only and reach the cells'
+Metal1 pins through Via1, whose Metal1 enclosure lands on the pin. A fix
+therefore changes Via1 to Via4 and Metal2 to Metal5, and Metal1 only by those
+enclosures. The fill on Metal2 to Metal5 is made again around the new wires,
+on masks that the fix changes anyway. TopVia1 and the layers above carry only
+the grid and the pads and stay.
+
 What is estimated
 =================
 
 - Cell count and standard-cell area (32,000 cells, about 0.74 mm2) are the
   specification's estimates until the first synthesis, and ``CHANNELS`` is set from it.
-- SRAM timing comes from the kit's macro models. The fast model is at -55 C,
+- SRAM timing comes from the kit's macro models [S]_. The fast model is at -55 C,
   while the chip's fast corner is -40 C, so SRAM hold at the fast corner rests
   on the nearest model.
 - SRAM power in the IR and current-density figures comes from the macro
-  models, and the drop inside each macro is not modelled beyond its supply pins.
+  models [S]_, and the drop inside each macro is not modelled beyond its supply pins.
 - Power and IR figures use the testbench's workload run for activity, at the
   slow corner.
 - The prefetch distances K and D, and the reset lengths, are still open in the
@@ -188,5 +293,6 @@ What is estimated
 Known misses
 ============
 
-- The spare-cell rule cannot hold inside each 1024x32 memory, where about
-  32,900 um2 lies beyond 150 um of any spare.
+- The spare-cell rule cannot hold inside the SRAMs. In run 012, 125,900 um2
+  inside the two 1024x32 memories and 18,800 um2 inside the four 512x32
+  memories lay beyond 150 um of any group (to be updated from RELEASE-RUN).
