@@ -1,3 +1,4 @@
+source flow/settings/spares.tcl
 read_db $::env(FLOW_DIR)/eco.odb
 
 set block [ord::get_db_block]
@@ -42,9 +43,12 @@ foreach group [lsort -integer [dict keys $groups]] {
     set y0 [expr {min($y0, [$box yMin])}]
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
-    if {[[$inst getMaster] getName] == "sg13g2_tielo"} {
+    if {[[$inst getMaster] getName] == $spare_tie} {
       set tie_net [[[$inst findITerm L_LO] getNet] getName]
     }
+  }
+  if {$tie_net == ""} {
+    error "spare group $group has no $spare_tie"
   }
   set group_x [um [expr {($x0 + $x1) / 2}]]
   set group_y [um [expr {($y0 + $y1) / 2}]]
@@ -75,7 +79,7 @@ foreach group [lsort -integer [dict keys $groups]] {
         set state used
       }
     }
-    if {$master == "sg13g2_tielo"} {
+    if {$master == $spare_tie} {
       foreach iterm [[[$inst findITerm L_LO] getNet] getITerms] {
         if {![string match spare_${group}_* [[$iterm getInst] getName]]} {
           set state used
@@ -85,7 +89,7 @@ foreach group [lsort -integer [dict keys $groups]] {
     set box [$inst getBBox]
     puts $csv [join [list $group $group_x $group_y [$inst getName] $master [um [$box xMin]] [um [$box yMin]] \
       [join $tied " "] $tie_net $clock $state] ","]
-    if {$master != "sg13g2_tielo"} {
+    if {$master != $spare_tie} {
       lappend cells [string map {sg13g2_ {}} $master]
       if {$state == "free"} {
         incr free
