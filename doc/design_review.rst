@@ -180,3 +180,73 @@ Second review
        since the ring may write word n until TDM frame n starts.
      - ``+test=lock`` (relock with TDM running, at several phases),
        ``+test=stream``
+
+After the freeze
+================
+
+The mutant check of the recorded whole sign-off left six survivors. Two are
+equivalent to the design (run 016). For the four below, no sequence that the
+specification allows at the pins makes the structure matter, so no testbench
+run can catch the mutant. They were found after the RTL freeze, so the design
+is not changed and each mutant stays listed as a survivor. The areas come from
+synthesizing the unit alone at the slow corner with and without the structure,
+before scan insertion and without the setting that keeps unused registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - minor
+     - The bridge forces a write's result data to zero, but the SPI side shifts
+       result data out only at edge 32 of a read whose own request has
+       completed. A write shows the host nothing but last write dropped, so the
+       zeroing never reaches ``spi_miso``. It merges into the result
+       multiplexer and costs no measurable area (the bridge alone is
+       11,332 um2 with it and 11,488 um2 without).
+     - None after the freeze. Mutant 6 (bit 23 of the zero) stays a survivor.
+     - mutant check, run 016
+   * - M2
+     - minor
+     - The control transmitter stops its buffer reads at the message's last
+       word. Reads beyond it are never sent, receive writes go ahead of them,
+       and the host's forced grant after three waiting clocks bounds its
+       access the same way with or without them. What remains is a start of
+       the next message up to three clocks later, which the specification
+       does not time. The word count and comparison take 484 um2 per
+       direction.
+     - None after the freeze. The bound saves two or three buffer reads a
+       message. Mutant 92 stays a survivor.
+     - mutant check, run 016
+   * - M3
+     - minor
+     - The control receiver's write queue has two entries, and the second is
+       never filled. A receive write waits only in the one clock in which a
+       host access that has waited three clocks is forced ahead. Two pushes
+       fall in consecutive clocks only for a one-byte last payload word after
+       a full word, and the three clocks before must then all be transmit
+       reads, which happens only in the first clocks of a message. A host
+       request would have to reach the buffer within those clocks of a send,
+       but the send is itself an SPI register write, and the next request is
+       made at edge 24 of a later transfer, about 100 ring clocks on at
+       25 MHz. The second entry is 40 registers and 3,540 um2 per direction.
+     - None after the freeze. Mutant 99 (no shift from the second entry)
+       stays a survivor.
+     - mutant check, unit exploration in run 016
+   * - M4
+     - minor
+     - The engine's stream-buffer port enables the macro only in a clock with
+       a grant. Every reader (replace word, mapper, host) takes the read data
+       exactly three clocks after its own grant, before a later read reaches
+       the wrapper's register, so an enable in every clock changes no port.
+       The gate is one cell (7 um2).
+     - None needed. The enable saves the macro's read energy (26 pJ typical)
+       in each idle clock, up to about 2.6 mW per stream buffer, which no pin
+       shows.
+       Mutant 100 stays a survivor.
+     - mutant check, run 016
