@@ -13,3 +13,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012-second-signoff,signoff,1.25,0.00,0.10,144,10,760865,SIGNOFF FAIL; timing clean in every mode and corner; LVS clean; drc only MnFil.h windows in the core; us_sd/ds_sd capture bound fixed after
 013-core-fill,drc only,n/a,n/a,n/a,n/a,1,n/a,1 um squares in the core on Metal1 to Metal4; M1Fil.h M3Fil.h M4Fil.h pass; one M2Fil.h window at 24.08%
 015-recorded-signoff,signoff,1.25,0.00,0.10,144,1,760865,28 checks pass; drc only one M2Fil.h window at 24.08%; figures written to runs/signoff.csv
+016-mutant-survivors,mutants,n/a,n/a,n/a,n/a,n/a,n/a,design bench coverage and mutants only; 28/30 and 16/20 caught as in 015; survivors 29 and 91 equivalent; 6 92 99 100 not reachable at the pins (review M1-M4); no test added
