@@ -115,6 +115,15 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds.md5
 
 gds: $(FINAL)/$(TOP).gds
 
+# FILL REPORT
+# Global density and the lowest and highest window of each layer, on the
+# windows of the kit's density rules; the kit's deck judges them in sign-off.
+FILL_GDS ?= $(FINAL)/$(TOP).gds
+.PHONY: fill-report
+fill-report:
+	@python3 scripts/fill_report.py $(FILL_GDS) --rules $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+	  --out $(basename $(FILL_GDS)).density.txt
+
 # SIGN-OFF
 # The whole run on the merged GDS, then our own checks on the same layout;
 # each failure is reported and the target fails at the end.
