@@ -115,6 +115,33 @@ def add_small_fill(name, number, keep_out):
              small_box + small_gap, small_box + small_gap)
 
 
+# STRIPS IN THE CORE
+# Between vertical wires the squares leave channels of 1 to 3 um, which held
+# most of the free Metal2 in the thinnest core window. What is still free
+# after the squares is filled with its own outline, cut by lanes into pieces
+# of at most 4.5 um, so that MFil.a2 holds; parts under 1 um wide are
+# dropped, and every piece keeps the same gap to drawn metal and other fill.
+strip_piece = 4.5
+strip_lane = 0.5
+strip_width = 1.0
+
+
+def add_strip_fill(name, number, keep_out):
+    placed = drawn(number, 22, [])
+    region = (inner & core) - keep_out - placed.sized(microns(small_gap))
+    lanes = pya.Region()
+    pitch = microns(strip_piece + strip_lane)
+    box = region.bbox()
+    for x in range(box.left // pitch * pitch - microns(strip_lane), box.right + pitch, pitch):
+        lanes.insert(pya.Box(x, box.bottom, x + microns(strip_lane), box.top))
+    for y in range(box.bottom // pitch * pitch - microns(strip_lane), box.top + pitch, pitch):
+        lanes.insert(pya.Box(box.left, y, box.right, y + microns(strip_lane)))
+    half = microns(strip_width / 2)
+    pieces = (region - lanes).sized(-half).sized(half)
+    top.shapes(layer(number, 22)).insert(pieces)
+    print(f"FILL fill_{name}_strips {pieces.count()} pieces")
+
+
 keep_out = (drawn(8, 0, []) + drawn(8, 2, [])).sized(microns(small_spacing)) + large.sized(microns(small_spacing))
 keep_out += drawn(8, 23, []) + drawn(26, 0, []).sized(microns(1.0))
 add_small_fill("Metal1", 8, keep_out)
@@ -142,7 +169,9 @@ for name, (number, metal_box, metal_gap, metal_spacing) in ring_fill.items():
     add_fill(f"fill_{name}_core", (inner & core) - keep_out, [((number, 22), (0, 0, core_box, core_box))],
              core_box + core_gap, core_box + core_gap)
     if name != "Metal5":
-        add_small_fill(name, number, wires.sized(microns(small_spacing)) + blocks.sized(microns(small_spacing)))
+        small_keep_out = wires.sized(microns(small_spacing)) + blocks.sized(microns(small_spacing))
+        add_small_fill(name, number, small_keep_out)
+        add_strip_fill(name, number, small_keep_out)
     keep_out = wires.sized(microns(metal_spacing)) + blocks.sized(microns(metal_spacing))
     add_fill(f"fill_{name}", inner - core - keep_out, [((number, 22), (0, 0, metal_box, metal_box))],
              metal_box + metal_gap, metal_box + metal_gap)
@@ -158,14 +187,25 @@ for number, name in ((126, "TopMetal1"), (134, "TopMetal2")):
              top_box + top_gap, top_box + top_gap)
 
 # ACTIV AND GATPOLY
-# One tile holds an Activ block and a GatPoly bar 1.1 um apart. GatPoly bars
-# keep 1.1 um to each other, and the taller Activ blocks 0.6 um.
+# One tile holds an Activ block and a GatPoly bar 1.1 um apart, both near the
+# 5 um of AFil.a and GFil.a, since the free area outside the cells is small and
+# both global densities need it. GatPoly bars keep 0.8 um to each other (GFil.c),
+# and the taller Activ blocks 0.6 um.
 front_spacing = 1.5             # over the 1.1 um of AFil.c and GFil.d
+front_tile_gap = 1.1
 keep_out = cells.sized(microns(front_spacing))
 for number, datatype in ((1, 0), (5, 0), (6, 0), (31, 0), (7, 21), (28, 0), (14, 0), (7, 0)):
     keep_out += drawn(number, datatype, kit_cells).sized(microns(front_spacing))
 region = inner - keep_out
 add_fill("fill_Activ_GatPoly", region,
-         [((1, 22), (0, 0, 3.4, 4.1)), ((5, 22), (4.5, 0, 6.3, 3.6))], 7.4, 4.7)
+         [((1, 22), (0, 0, 4.6, 4.6)), ((5, 22), (5.7, 0.1, 8.3, 4.5))], 9.4, 5.2)
+
+# Where the tile does not fit, along the edges of the free area, Activ squares
+# go 1.1 um from the tiles; they hold about a tenth of the Activ fill.
+activ_box = 2.0
+activ_gap = 0.6
+placed = drawn(1, 22, []) + drawn(5, 22, [])
+add_fill("fill_Activ", region - placed.sized(microns(front_tile_gap)), [((1, 22), (0, 0, activ_box, activ_box))],
+         activ_box + activ_gap, activ_box + activ_gap)
 
 layout.write(output)
