@@ -14,3 +14,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013-core-fill,drc only,n/a,n/a,n/a,n/a,1,n/a,1 um squares in the core on Metal1 to Metal4; M1Fil.h M3Fil.h M4Fil.h pass; one M2Fil.h window at 24.08%
 015-recorded-signoff,signoff,1.25,0.00,0.10,144,1,760865,28 checks pass; drc only one M2Fil.h window at 24.08%; figures written to runs/signoff.csv
 016-mutant-survivors,mutants,n/a,n/a,n/a,n/a,n/a,n/a,design bench coverage and mutants only; 28/30 and 16/20 caught as in 015; survivors 29 and 91 equivalent; 6 92 99 100 not reachable at the pins (review M1-M4); no test added
+017-routed-outline,signoff,0.99,0.00,0.09,185,1,760760,outline from the routed growth: 53.05% routed on a 1984.8 um core and 7.534 mm2 die; decap kept through the ECO (8.43%); 170 spare groups reach the 512x32 interiors; drc only M2Fil.h

@@ -128,6 +128,8 @@ def hold_group(inst):
         if port in ("us_rxd", "ds_rxd"):
             return "ring receive inputs, func"
         return f"inputs ({port}), func and capture"
+    if any(re.match(r"u_core\.u_rx_(fwd|ret)\.rxd_q", end) for end, pin in ends):
+        return "ring receive inputs, func"
     end_masters = [routed.components[end][0] for end, pin in ends]
     if any(macros[master].kind.startswith("BLOCK") for master in end_masters):
         return "SRAM pins, func"
