@@ -126,13 +126,25 @@ proc beyond {points group} {
 foreach group $groups {
   set open_points [beyond $open_points $group]
 }
+# Near the reach, a group straight across from the deepest point covers only
+# a thin sliver more, so past a depth a group is added only where it brings
+# enough area within reach; the points left are the listed miss.
 set open_points [lsort -real -decreasing -index 0 $open_points]
+set marginal_depth [expr {$spare_marginal_depth * $dbu}]
+set least_points [expr {int(ceil($spare_least_gain / ($spare_sample * $spare_sample)))}]
+set left_points 0
 while {$open_points != {}} {
   lassign [lindex $open_points 0] depth x y nx ny
+  set remaining [beyond $open_points [list $nx $ny]]
+  if {$depth > $marginal_depth && [llength $open_points] - [llength $remaining] < $least_points} {
+    set open_points [lrange $open_points 1 end]
+    incr left_points
+    continue
+  }
   lappend groups [list $nx $ny]
-  set open_points [beyond [lrange $open_points 1 end] [list $nx $ny]]
+  set open_points $remaining
 }
-puts "SPARES $grid_groups groups on the grid, [expr {[llength $groups] - $grid_groups}] more where it left points beyond the reach"
+puts "SPARES $grid_groups groups on the grid, [expr {[llength $groups] - $grid_groups}] more where it left points beyond the reach, $left_points deep points left"
 
 # Spare flops take the ring clock, so that a metal-only fix can use them
 # without a new clock branch; every other input is tied low.
@@ -169,6 +181,7 @@ foreach group $groups {
 close $spare_map
 puts "SPARES $index groups"
 set_dont_touch [get_cells {spare_*_nand2_2 spare_*_nor2_2 spare_*_inv_2 spare_*_mux2_1 spare_*_tie}]
+set_dont_touch [get_nets spare_*_low]
 
 # DECAP
 # Decap cells are spread evenly over the free rows.

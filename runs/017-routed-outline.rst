@@ -147,3 +147,32 @@ power (80.3 mW), slack in every mode and corner, clocks, electrical,
 crossings, equivalence, rtl, bench, coverage and mutants (28 of 30 and 16
 of 20, the survivors of run 016). Its figures are now ``runs/signoff.csv``.
 The Metal2 window is the subject of run 018.
+
+Refinement: fewer groups at the 1024x32 edges
+---------------------------------------------
+
+The spare map of ``flow16c`` showed about twenty groups along each long
+edge of a 1024x32 memory, 20 um apart. Near the reach, the deepest point
+left gets a group straight across from it, which covers only a thin sliver
+more, so each next point needs another. Past 120 um from the rows, a group
+is now added only where it brings at least 4,000 um2 within reach; the
+points left are the listed miss. The spare tie nets are also held from
+repair: in the first build with this rule, a repair buffer split one tie
+net and left the spare flop's inputs untied, which the spare check caught
+(460 spare inputs not tied).
+
+===============================  ====================  =====================
+Item                             ``flow16c``           ``flow17``
+===============================  ====================  =====================
+spare groups                     170                   133
+worst spare distance, rows       142.2 um              142.8 um
+512x32 interiors beyond 150 um   0 (worst 144.7 um)    0 (worst 144.3 um)
+1024x32 interiors beyond 150 um  91,000 um2            96,600 um2
+routed cell area                 760,760 um2           760,255 um2
+utilization, routed              53.05%                53.04%
+decap on the routed layout       8.43%                 8.39%
+===============================  ====================  =====================
+
+The 37 groups saved (4,400 um2) were taken up by the repair of the new
+placement, which moves by a few thousand um2 from one placement to the
+next.

@@ -10,6 +10,8 @@ set spare_reach 150.0           ;# from every point of the rows to the nearest g
 set spare_legal_margin 10.0     ;# planned inside the reach, for legalization
 set spare_sample 10.0           ;# step of the coverage check over the core
 set spare_interior_margin 8.0   ;# groups at a macro edge move little in legalization
+set spare_marginal_depth 120.0  ;# from the rows, past which a group must pay for itself
+set spare_least_gain 4000.0     ;# um2 that such a group must bring within reach
 
 # DECAP
 set decap_cell sg13g2_decap_8
