@@ -125,12 +125,13 @@ fill-report:
 	  --out $(basename $(FILL_GDS)).density.txt
 
 # SIGN-OFF
-# The whole run on the merged GDS, then our own checks on the same layout;
-# each failure is reported and the target fails at the end.
+# The whole run on the merged GDS, then our own checks and reports on the
+# same layout; each failure is reported and the target fails at the end.
 signoff: $(FINAL)/$(TOP).gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) || status=1; \
-	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad || status=1; \
+	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad \
+	  report-ports fill-report || status=1; \
 	exit $$status
 
 # CONSTRAINT AND SUPPLY CHECKS

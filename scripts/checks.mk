@@ -171,3 +171,21 @@ check-clock-tree-bad:
 check-clock-tree-tight:
 	@mkdir -p $(CHECKS_OUT)
 	@$(call clock_tree_sessions,$(CLOCK_SPEF_DIR),tests/cases/clock_tree/tight_limits.tcl)
+
+# PORT BUDGETS BY INTERFACE
+# The sign-off slack check judges every port path; this report splits the
+# worst setup and hold slack of func by interface, at each corner.
+.PHONY: report-ports
+report-ports:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  case $$corner in \
+	    slow*) libs="$(clock_libs_slow_1p08V_125C)";; \
+	    typ*) libs="$(clock_libs_typ_1p20V_25C)";; \
+	    *) libs="$(clock_libs_fast_1p32V_m40C)";; \
+	  esac; \
+	  PORT_CORNER=$$corner PORT_LIBS="$$libs" PORT_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef PORT_DEF=$(CLOCK_DEF) \
+	    PORT_LEFS="$(CHECK_LEFS)" openroad -exit -no_splash -threads 4 scripts/report_ports.tcl \
+	    > $(CHECKS_OUT)/ports_$$corner.log 2>&1 || status=1; \
+	  grep "^PORTS" $(CHECKS_OUT)/ports_$$corner.log || { echo "PORTS FAIL: cannot run, see $(CHECKS_OUT)/ports_$$corner.log"; status=1; }; \
+	done; exit $$status
