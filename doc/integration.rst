@@ -190,10 +190,10 @@ Clocks
 Resets
 ======
 
-``rst_n`` is asynchronous and active low. It must stay low for the minimum in
-the specification's reset timing table, with ``ring_clk`` running, and the
-first SPI transfer must wait for the time given there after the release. Those
-figures are still open. After release the registers are accessible at once, and
+``rst_n`` is asynchronous and active low. It must stay low for at least
+100 ns (10 ring clocks) with ``ring_clk`` running, and the first
+``spi_cs_n`` falling edge must come at least 40 ns after its release, as the
+specification's reset timing table gives. After release the registers are accessible at once, and
 routing-memory and stream-buffer accesses are refused for the 1,024 ring clocks
 of the initialisation, which ``STATUS.init_done`` reports.
 
@@ -287,8 +287,6 @@ What is estimated
   models [S]_, and the drop inside each macro is not modelled beyond its supply pins.
 - Power and IR figures use the testbench's workload run for activity, at the
   slow corner.
-- The prefetch distances K and D, and the reset lengths, are still open in the
-  specification.
 
 Known misses
 ============
