@@ -73,6 +73,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $anten
     }
   }
   global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

@@ -5,6 +5,10 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_report global_route_congestion.rpt
 
 # REPAIR AT GLOBAL ROUTE
+# Sign-off's slow corner takes the extraction's capacitance times 1.12, so
+# slew and capacitance keep a margin over the nominal estimate.
+set route_slew_margin 15
+set route_cap_margin 15
 set route_setup_margin 0.3
 set route_hold_margin 0.03
 
