@@ -116,11 +116,12 @@ def add_small_fill(name, number, keep_out):
 
 
 # STRIPS IN THE CORE
-# Between vertical wires the squares leave channels of 1 to 3 um, which held
+# Between vertical wires the squares leave channels of 1 to 2.8 um, which held
 # most of the free Metal2 in the thinnest core window. What is still free
 # after the squares is filled with its own outline, cut by lanes into pieces
 # of at most 4.5 um, so that MFil.a2 holds; parts under 1 um wide are
-# dropped, and every piece keeps the same gap to drawn metal and other fill.
+# dropped, and every piece keeps the same gap to drawn metal and other fill,
+# also to the ring's tiles outside the core, which come later.
 strip_piece = 4.5
 strip_lane = 0.5
 strip_width = 1.0
@@ -128,7 +129,7 @@ strip_width = 1.0
 
 def add_strip_fill(name, number, keep_out):
     placed = drawn(number, 22, [])
-    region = (inner & core) - keep_out - placed.sized(microns(small_gap))
+    region = (inner & core.sized(-microns(small_gap))) - keep_out - placed.sized(microns(small_gap))
     lanes = pya.Region()
     pitch = microns(strip_piece + strip_lane)
     box = region.bbox()
@@ -137,7 +138,12 @@ def add_strip_fill(name, number, keep_out):
     for y in range(box.bottom // pitch * pitch - microns(strip_lane), box.top + pitch, pitch):
         lanes.insert(pya.Box(box.left, y, box.right, y + microns(strip_lane)))
     half = microns(strip_width / 2)
-    pieces = (region - lanes).sized(-half).sized(half)
+    pieces = (region - lanes).sized(-half).sized(half).merged()
+
+    # Two parts that the opening leaves corner to corner merge with a neck,
+    # or end a few nm apart, so every piece with a width or space flaw goes.
+    flaws = pieces.width_check(microns(strip_width)).polygons(1) + pieces.space_check(microns(small_gap)).polygons(1)
+    pieces = pieces.not_interacting(flaws)
     top.shapes(layer(number, 22)).insert(pieces)
     print(f"FILL fill_{name}_strips {pieces.count()} pieces")
 
