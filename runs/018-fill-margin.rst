@@ -157,9 +157,7 @@ grid and angles ran again on the final GDS:
   density       no marker
   metalnfiller  no marker
   offgrid       metal1_pin_Offgrid 512, all in RM_IHPSG13_1P_256x32_c2_bm_bist
-
-The angle table on the final GDS had not finished when this record was
-written; on the first version it had no marker.
+  angle         no marker
 
 The density run's global figures are Activ 36.69%, GatPoly 16.22%,
 Metal1 39.02%, Metal2 40.01%, Metal3 51.87%, Metal4 52.30%, Metal5 52.10%,
