@@ -4,6 +4,10 @@ set ring_width 10.0
 set ring_spacing 6.0            ;# TopMetal2 lines over 5 um wide keep 5 um apart
 set ring_core_offset 5.0
 
+# TopMetal2 lines over 5 um wide keep 5 um apart over runs of more than 50 um
+set tm2_wide_line 5.0
+set tm2_wide_run 50.0
+
 # CORE STRAPS
 set rail_width 0.44
 set top1_strap_width 6.0
