@@ -85,9 +85,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The target holds on the routed layout. The tree, repair and hold buffers
+# add up to three points after placement, so a placed layout may lie that
+# far below it, and no more than half a point above.
 set target [expr {100.0 * $utilization}]
-report utilization [expr {abs($placed - $target) <= 1.5}] \
-  [format "%.1f%% of the core against %.0f%% (+-1.5), cells %.0f um2, macros %.0f um2" $placed $target [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
+report utilization [expr {$placed >= $target - 3.0 && $placed <= $target + 0.5}] \
+  [format "%.1f%% of the core against %.0f%% (-3 to +0.5 before routing), cells %.0f um2, macros %.0f um2" $placed $target [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
 set die_width [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
 report square_die [expr {$die_width == $die_height}] [format "%.2f x %.2f um" [expr {$die_width / $dbu}] [expr {$die_height / $dbu}]]
