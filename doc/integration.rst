@@ -17,10 +17,9 @@ if one of them is missing. The views go to ``$(VIEWS)``, by default the
 ``views`` folder of the build, and are not kept in the repository. On the
 current final layout the whole target takes about 40 s on four threads.
 
-The release views come from the release run, which is not yet known and
-stands as RELEASE-RUN below. The scripts were developed and tried on the
-current final layout. They read every input from ``$(BUILD)``, so they run
-unchanged on the rebuilt die.
+The release views were written by ``make views`` in run 020, from the
+layout that the clean-checkout sign-off of run 019 built and signed off
+(commit fb7fb31).
 
 .. list-table::
    :header-rows: 1
@@ -35,51 +34,51 @@ unchanged on the rebuilt die.
      - a copy of the merged GDS of ``make gds`` (stream, seal ring and fill),
        as checked by DRC and LVS
      -
-     - RELEASE-RUN
+     - run 020
    * - LEF
      - ``easelo_rnc.lef``
      - ``write_abstract_lef`` in ``flow/views.tcl``, the die abstract with
        the 70 signal pads and the four supplies as pins
      -
-     - RELEASE-RUN
+     - run 020
    * - Liberty [S]_
      - ``easelo_rnc_<corner>.lib``
      - ``write_timing_model`` in ``flow/views.tcl``, one layout session for
        each corner, from that corner's SPEF
      - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``; ``func``
-     - RELEASE-RUN
+     - run 020
    * - netlist
      - ``easelo_rnc.v``
      - ``write_verilog`` in ``flow/views.tcl``, ``easelo_rnc`` with pads,
        macros, spare, decap and antenna cells, without bond pads, corner
        cells and fill
      -
-     - RELEASE-RUN
+     - run 020
    * - SPEF
      - ``easelo_rnc_<corner>.spef``
      - ``extract_parasitics`` with the platform's rules in ``flow/views.tcl``.
        The capacitance unit is 1.12 pF at slow and 0.88 pF at fast, the
        spread that sign-off puts on the same rules.
      - slow (maximum C), typical, fast (minimum C)
-     - RELEASE-RUN
+     - run 020
    * - SDC
      - ``easelo_rnc_<mode>.sdc``
      - ``write_sdc`` after ``read_sdc`` of ``constraints/<mode>.sdc``, as
        sign-off reads them
      - ``func``, ``shift``, ``capture``
-     - RELEASE-RUN
+     - run 020
    * - spare map
      - ``spare_map.csv``, ``spare_map.rst``, ``spare_map.png``
      - ``flow/spare_map.tcl`` in the layout tool on the final database, and
        ``flow/spare_picture.py`` in KLayout
      -
-     - RELEASE-RUN
+     - run 020
    * - pinout page
      - ``pinout.rst``
      - ``scripts/pinout_page.py``, which ``make pinout-page`` also runs for
        the documents
      -
-     - RELEASE-RUN
+     - run 020
 
 .. [S] Rests on the kit's SRAM models. SRAM timing and power come from the
    kit's Liberty views, and the fast SRAM view is characterised at -55 C while
@@ -105,7 +104,59 @@ Notes on the timing model:
   which is not a recorded run, this was +1.296 ns of setup at slow and
   +0.110 ns of hold at fast [S]_.
 
-Also delivered are the IR, current-density, decap, fill and antenna figures.
+Sign-off figures
+================
+
+Every figure below comes from run 019, the whole sign-off of the released
+layout from a clean checkout, or from the project's own checks in the same
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - limit
+     - from
+   * - static IR drop, VDD, at the workload
+     - 0.271% (2.92 mV)
+     - 1.6%
+     - sign-off ir check
+   * - static IR drop, VSS, at the workload
+     - 0.232% (2.51 mV)
+     - 1.6%
+     - sign-off ir check
+   * - static IR drop at 1.25 times the workload, VDD and VSS
+     - 0.338% and 0.290%
+     - 2%
+     - the figures above times 1.25, since static drop scales with current
+   * - current density, worst segment and via of each layer
+     - Metal1 20.2%, Metal2 1.3%, Metal3 4.4%, Metal4 4.4%, Metal5 4.4%,
+       TopMetal1 3.0%, TopMetal2 2.2%; vias 1.2% (Via1 to Via4), 2.0%
+       (TopVia1), 1.7% (TopVia2) of the DC limit
+     - 70% of the DC limit
+     - own check ``make check-current`` on the sign-off run's currents
+   * - decap, share of the standard-cell area on the routed layout
+     - 8.46% (5,021 ``sg13g2_decap_8``)
+     - 8% at least
+     - own check ``make check-decap``
+   * - fill density, lowest and highest 800 um window
+     - Activ 31.44 to 39.54%, Metal1 30.16 to 44.69%, Metal2 27.81 to
+       55.78%, Metal3 29.86 to 63.23%, Metal4 31.70 to 60.41%, Metal5 29.16
+       to 59.01%; global GatPoly 16.40%, TopMetal1 43.91%, TopMetal2 37.71%
+     - kit's density rules
+     - ``make fill-report``; the kit's deck in the drc check found no marker
+   * - antenna
+     - 0 nets break a rule
+     - none
+     - sign-off antenna check
+   * - DRC, LVS on the merged GDS
+     - no marker; LVS clean
+     - none
+     - sign-off drc and lvs checks
+
+The IR and current figures rest on the SRAMs' own power models [S]_, and
+the drop inside a macro is not modelled beyond its supply pins.
 
 Pad ring
 ========
@@ -248,9 +299,10 @@ of the views lists every group with its centre, cells, masters, tied pins and
 clock net, marks each cell free or in use, and shows the groups and their
 150 um reach over the floorplan.
 
-Every point of the standard-cell rows is within 142.8 um of a group (own
-check, run 012, to be updated from RELEASE-RUN). The interiors of the larger
-SRAMs are out of reach, as listed under known misses.
+There are 133 groups. Every point of the standard-cell rows is within
+142.8 um of a group, and every point inside the 512x32 and 256x32 memories
+within 144.3 um (own check, run 019). The centres of the two 1024x32
+memories are out of reach, as listed under known misses.
 
 A fix is made in the layout tool on the final database:
 
@@ -291,6 +343,7 @@ What is estimated
 Known misses
 ============
 
-- The spare-cell rule cannot hold inside the SRAMs. In run 012, 125,900 um2
-  inside the two 1024x32 memories and 18,800 um2 inside the four 512x32
-  memories lay beyond 150 um of any group (to be updated from RELEASE-RUN).
+- The spare-cell rule cannot hold at the centres of the 1024x32 memories.
+  In run 019, 96,600 um2 inside the two memories lay beyond 150 um of any
+  group. About 33,000 um2 at the centre of each is beyond 150 um of any
+  point where a cell can stand.
