@@ -304,6 +304,13 @@ There are 133 groups. Every point of the standard-cell rows is within
 within 144.3 um (own check, run 019). The centres of the two 1024x32
 memories are out of reach, as listed under known misses.
 
+.. image:: spare_map.png
+   :width: 480
+
+The picture is the spare map that ``make views`` drew in run 020 (copied
+from the views into ``doc/``): each group with its number and its 150 um
+reach over the floorplan.
+
 A fix is made in the layout tool on the final database:
 
 - The chosen input pins are disconnected from ``spare_N_low`` and joined to
