@@ -17,3 +17,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017-routed-outline,signoff,0.99,0.00,0.09,185,1,760760,outline from the routed growth: 53.05% routed on a 1984.8 um core and 7.534 mm2 die; decap kept through the ECO (8.43%); 170 spare groups reach the 512x32 interiors; drc only M2Fil.h
 018-fill-margin,gds,n/a,n/a,n/a,n/a,1,n/a,strips in the core on Metal2 to Metal4 and a larger front-end tile; worst Metal2 window 28.06%; Activ 36.69% GatPoly 16.22%; kit deck: density and filler rules clean; 512 metal1_pin_Offgrid in the kit's 256x32 SRAM
 019-clean-signoff,signoff,0.78,0.00,0.08,194,0,753544,make signoff from a clean checkout of fb7fb31 in 65 min; SIGNOFF PASS with 29 checks; own checks pass; spare reach in the 1024x32 centres stays open
+020-release,release,0.78,0.00,0.08,194,0,753544,release 1.0 of fb7fb31: make views in 31 s; signoff --release SIGNOFF PASS in 36 min
