@@ -42,6 +42,8 @@ OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
 
 include tools/tools.mk
 include scripts/checks.mk
+include tests/capture.mk
+include tests/units.mk
 
 .PHONY: all synth floorplan place route gds views signoff ci ci-flow early early-signoff equiv picture final-picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
 .SECONDEXPANSION:
@@ -99,19 +101,25 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CELL_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 inputs_gds := flow/stream.py flow/fill.py $(FINAL)/$(TOP).def $(CELL_LAYOUTS)
+
+# Stream, seal ring and fill of the routed DEF in folder $(1), with the log $(2).
+define stream_gds
+@mkdir -p $(dir $(2))
+@klayout -zz -r flow/stream.py -rd design_def=$(1)/$(TOP).def -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+  -rd cell_layouts="$(CELL_LAYOUTS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd output=$(1)/stream.gds \
+  > $(2) 2>&1 || (tail -20 $(2); exit 1)
+@die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0; exit}' $(1)/$(TOP).def); \
+  PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+  -rd input=$(1)/stream.gds -rd width=$$die -rd height=$$die -rd output=$(1)/sealed.gds \
+  >> $(2) 2>&1 || (tail -20 $(2); exit 1)
+@klayout -zz -r flow/fill.py -rd design_gds=$(1)/sealed.gds -rd output=$(1)/$(TOP).gds \
+  >> $(2) 2>&1 || (tail -20 $(2); exit 1)
+@grep "^STREAM\|^FILL" $(2)
+endef
+
 $(FINAL)/$(TOP).gds: $(STAMPS)/gds.md5
-	@mkdir -p $(LOGS)
 	@echo "gds: stream, seal ring and fill"
-	@klayout -zz -r flow/stream.py -rd design_def=$(FINAL)/$(TOP).def -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
-	  -rd cell_layouts="$(CELL_LAYOUTS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd output=$(FINAL)/stream.gds \
-	  > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
-	@die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0; exit}' $(FINAL)/$(TOP).def); \
-	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd input=$(FINAL)/stream.gds -rd width=$$die -rd height=$$die -rd output=$(FINAL)/sealed.gds \
-	  >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
-	@klayout -zz -r flow/fill.py -rd design_gds=$(FINAL)/sealed.gds -rd output=$@ \
-	  >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
-	@grep "^STREAM\|^FILL" $(LOGS)/gds.log
+	$(call stream_gds,$(FINAL),$(LOGS)/gds.log)
 
 gds: $(FINAL)/$(TOP).gds
 
@@ -124,14 +132,23 @@ fill-report:
 	@python3 scripts/fill_report.py $(FILL_GDS) --rules $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
 	  --out $(basename $(FILL_GDS)).density.txt
 
+include eco/eco1.mk
+
 # SIGN-OFF
-# The whole run on the merged GDS, then our own checks and reports on the
-# same layout; each failure is reported and the target fails at the end.
-signoff: $(FINAL)/$(TOP).gds
+# The release and the ECO are signed off side by side on their merged GDS,
+# then our own checks and reports run on each layout; each failure is
+# reported and the target fails at the end.
+signoff: $(FINAL)/$(TOP).gds eco1 $(ECO1)/design.json
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(ECO1_THREADS) -D build=$(BUILD) -D eco=$(ECO1_FLOW) \
+	  > $(ECO1_FLOW)/signoff.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; cat $(BUILD)/signoff.log; \
+	wait $$eco || status=1; cat $(ECO1_FLOW)/signoff.log; \
 	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad \
-	  report-ports fill-report || status=1; \
+	  check-capture check-capture-bad check-capture-timing check-capture-timing-bad report-ports fill-report \
+	  || status=1; \
+	$(MAKE) -k --no-print-directory eco1-own-checks eco1-masks eco1-masks-bad || status=1; \
 	exit $$status
 
 # CONSTRAINT AND SUPPLY CHECKS
