@@ -205,7 +205,10 @@ receive pad, in bypass and out of it.
 ``us_sd`` and ``ds_sd`` are the transceiver's signal detect, high when a signal
 is present. A low ``us_sd`` forces the forward receiver to hunt. A low
 ``ds_sd`` selects loopback, and the return receiver then takes its bytes from
-the forward transmit register.
+the forward transmit register. Each change of the loopback select, by
+``CTRL.role`` or by ``ds_sd``, sends the return receiver back to hunting, and a
+receiver that was locked counts one lock-lost event (release 1.1; release 1.0
+keeps the old lock until three bad headers).
 
 In test mode ``us_rxd[i]`` is the scan input and ``ds_txd[i]`` the scan output
 of chain i, for i = 0 to 7.

@@ -129,7 +129,8 @@ While locked, each header is checked. A bad sync word or CRC is a header error,
 and three bad headers in a row lose lock and restart the hunt. Signal detect
 low, after its synchronizer, forces hunting at once. The forward receiver
 follows ``us_sd`` and the return receiver ``ds_sd``, except in loopback, where
-the return receiver takes the signal as present. The stage 2 position is valid
+the return receiver takes the signal as present, and in the clock after the
+loopback select changes, where it takes the signal as lost. The stage 2 position is valid
 only while locked.
 
 Ring roles
@@ -180,9 +181,19 @@ Role changes
   direction leaves bypass at the counter's next position 0.
 - From timing master: the forward receiver returns to hunting, and the forward
   direction enters bypass at once.
-- To or from last node: the loopback select follows at the next clock. The
-  return receiver then sees a different stream and keeps its old lock until
-  three bad headers, or until signal detect drops.
+- To or from last node: the loopback select follows at the next clock, and
+  the return receiver takes the change as a loss of signal in the clock after
+  it. The receiver returns to hunting on the new stream, the return direction
+  enters bypass as for any lost lock (three clocks after the select changes,
+  four after ``CTRL.role``), and it leaves bypass at position 0 of the first
+  frame locked on the new stream. If the receiver was locked, the host sees
+  one lock-lost event on the return direction (``COUNT[5]``, and
+  ``IRQ_STATUS`` bit 7 where masked in).
+
+The same holds when the select changes because ``ds_sd`` drops or returns.
+Release 1.0 lacks this: its return receiver keeps the old lock through a role
+change until three bad headers, and for up to three frames its routing engine
+acts on the old stream's positions in the new stream.
 
 After a chip reset ``CTRL`` reads relay, so the host must set the master role
 again. Until it does, the forward stream out of that node is the raw
