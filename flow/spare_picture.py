@@ -1,5 +1,5 @@
 # Draws the spare groups over the final floorplan: rows, SRAMs, pads, each
-# group with its number and its reach.
+# group with its number and its reach; a group with a used cell is green.
 # klayout -zz -r flow/spare_picture.py -rd design_def=DEF -rd lefs="LEF..." -rd spares=CSV
 #   -rd settings=flow/settings/spares.tcl -rd png=PNG
 import csv
@@ -40,7 +40,7 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("spare_map")
 layers = {name: layout.layer(number, 0) for number, name in
-          enumerate(["die", "rows", "macros", "pads", "reach", "groups", "labels"], 1)}
+          enumerate(["die", "rows", "macros", "pads", "reach", "groups", "used", "labels"], 1)}
 
 
 def box(x0, y0, x1, y1):
@@ -71,16 +71,19 @@ for name, master, x, y, orient in re.findall(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACE
 
 # SPARE GROUPS
 groups = {}
+used = set()
 with open(spares, newline="") as handle:
     for row in csv.DictReader(handle):
         groups[int(row["group"])] = (float(row["group_x"]), float(row["group_y"]))
+        if row["state"] == "used":
+            used.add(int(row["group"]))
 if not groups:
     raise RuntimeError(f"no spare groups in {spares}")
 for group, (x, y) in sorted(groups.items()):
     circle = [pya.DPoint(x + reach * math.cos(step * math.pi / 36), y + reach * math.sin(step * math.pi / 36))
               for step in range(72)]
     top.shapes(layers["reach"]).insert(pya.DPolygon(circle))
-    top.shapes(layers["groups"]).insert(box(x - 12, y - 12, x + 12, y + 12))
+    top.shapes(layers["used" if group in used else "groups"]).insert(box(x - 12, y - 12, x + 12, y + 12))
     top.shapes(layers["labels"]).insert(pya.DText(str(group), pya.DTrans(x + 14, y + 6)))
 
 # PICTURE
@@ -94,7 +97,8 @@ view.set_config("default-text-size", "30")
 view.set_config("text-font", "1")
 styles = {"die": ("#000000", "#000000", 1), "rows": ("#e3e3e3", "#e3e3e3", 0),
           "macros": ("#8c8c8c", "#595959", 0), "pads": ("#c8c8c8", "#595959", 0),
-          "reach": ("#4a90d9", "#4a90d9", 1), "groups": ("#d62728", "#d62728", 0), "labels": ("#000000", "#000000", 1)}
+          "reach": ("#4a90d9", "#4a90d9", 1), "groups": ("#d62728", "#d62728", 0),
+          "used": ("#2ca02c", "#2ca02c", 0), "labels": ("#000000", "#000000", 1)}
 for name, (fill, frame, dither) in styles.items():
     node = pya.LayerPropertiesNode()
     node.source = f"{layout.get_info(layers[name]).layer}/0@1"
@@ -106,4 +110,4 @@ for name, (fill, frame, dither) in styles.items():
 view.max_hier()
 view.zoom_fit()
 view.save_image(png, 1400, 1400)
-print(f"SPARE PICTURE {len(groups)} groups, reach {reach} um, {png}")
+print(f"SPARE PICTURE {len(groups)} groups, {len(used)} with used cells, reach {reach} um, {png}")

@@ -17,6 +17,7 @@ parser.add_argument("--reach", type=float, default=150.0)
 parser.add_argument("--step", type=float, default=10.0)
 parser.add_argument("--listed-miss", default="RM_IHPSG13_2P_1024x32_c2_bm_bist",
                     help="macros whose interior is a listed miss")
+parser.add_argument("--used", help="spare cells that an ECO connected, one name per line")
 parser.add_argument("--out", default="build/checks/spares")
 args = parser.parse_args()
 
@@ -29,7 +30,8 @@ def verdict(ok, text):
     sys.exit(0 if ok else 1)
 
 
-missing = [name for name in [args.def_file, args.spares] + args.lef if not Path(name).is_file()]
+missing = [name for name in [args.def_file, args.spares] + args.lef + ([args.used] if args.used else [])
+           if not Path(name).is_file()]
 if missing:
     verdict(False, f"cannot run: missing {' '.join(missing)}")
 try:
@@ -55,6 +57,14 @@ for number, line in enumerate(Path(args.spares).read_text().splitlines(), 1):
 if not groups:
     verdict(False, f"cannot run: {args.spares} lists no group")
 
+used = set()
+if args.used:
+    used = {line.strip() for line in Path(args.used).read_text().splitlines() if line.strip()}
+    listed = {name for _, names in groups for name in names}
+    if not used or used - listed:
+        verdict(False, f"cannot run: {args.used} names no spare or a cell outside the groups "
+                       f"({' '.join(sorted(used - listed)[:3])})")
+
 cells = []
 for index, names in groups:
     kinds = set()
@@ -73,8 +83,9 @@ for index, names in groups:
         problems.append(f"group {index} lacks {', '.join(sorted(set(KINDS) - kinds))}")
 
 # TIED INPUTS
-# Every signal input of a spare is on a net driven by a tie cell; the flop's
-# clock pin may take a clock.
+# Every signal input of a free spare is on a net driven by a tie cell; the
+# flop's clock pin may take a clock. A spare that an ECO used must have left
+# its tie on every input.
 spare_names = {cell[2] for cell in cells}
 net_of = {}
 for net, connections in design.nets.items():
@@ -82,6 +93,7 @@ for net, connections in design.nets.items():
         if inst in spare_names:
             net_of[(inst, pin)] = net
 untied = []
+still_tied = []
 for index, kind, name, master, x, y in cells:
     for pin, (direction, use) in macros[master].pins.items():
         if direction != "INPUT" or use not in ("SIGNAL", "CLOCK"):
@@ -90,10 +102,18 @@ for index, kind, name, master, x, y in cells:
         if (use == "CLOCK" or pin == "CLK") and net is not None:
             continue
         drivers = [design.components.get(inst, ("",))[0] for inst, _ in design.nets.get(net, [])]
-        if net is None or not any(driver.startswith("sg13g2_tie") for driver in drivers):
+        tied = net is not None and any(driver.startswith("sg13g2_tie") for driver in drivers)
+        if name in used and tied and pin not in ("SCD", "SCE"):
+            still_tied.append(f"{name}/{pin}")
+        elif name not in used and not tied:
             untied.append(f"{name}/{pin}")
 if untied:
     problems.append(f"{len(untied)} spare inputs not tied ({' '.join(untied[:3])})")
+if still_tied:
+    problems.append(f"{len(still_tied)} inputs of used spares still tied ({' '.join(still_tied[:3])})")
+
+# Reach counts the free spares only.
+free_cells = [cell for cell in cells if cell[2] not in used]
 
 # COVERAGE
 # Points of a grid over the core are classed as rows, listed macros or other
@@ -117,7 +137,7 @@ for name, (master, location) in design.components.items():
             in_listed |= inside
 distance = numpy.zeros(grid_x.shape)
 for kind in KINDS:
-    points = numpy.array([(cell[4], cell[5]) for cell in cells if cell[1] == kind])
+    points = numpy.array([(cell[4], cell[5]) for cell in free_cells if cell[1] == kind])
     if len(points) == 0:
         verdict(False, f"no placed spare {kind}")
     nearest = numpy.full(grid_x.shape, numpy.inf)
@@ -139,9 +159,10 @@ for label, mask in classes.items():
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 with open(out / "spare_cells.txt", "w") as handle:
-    handle.write("group kind instance master x_um y_um\n")
+    handle.write("group kind instance master x_um y_um state\n")
     for index, kind, name, master, x, y in sorted(cells):
-        handle.write(f"{index} {kind.replace(' ', '_')} {name} {master} {x:.2f} {y:.2f}\n")
+        state = "used" if name in used else "free"
+        handle.write(f"{index} {kind.replace(' ', '_')} {name} {master} {x:.2f} {y:.2f} {state}\n")
 image = numpy.full(grid_x.shape + (3,), 255, numpy.uint8)
 image[on_rows] = (200, 230, 200)
 image[in_macro] = (190, 190, 190)
@@ -150,7 +171,8 @@ image[in_macro & (distance > args.reach)] = (240, 160, 60)
 for index, kind, name, master, x, y in cells:
     column = min(int((x - core[0]) / args.step), image.shape[1] - 1)
     row = min(int((y - core[1]) / args.step), image.shape[0] - 1)
-    image[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = (30, 60, 200)
+    colour = (200, 0, 200) if name in used else (30, 60, 200)
+    image[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = colour
 image = numpy.repeat(numpy.repeat(image[::-1], 4, axis=0), 4, axis=1)
 raw = b"".join(b"\x00" + line.tobytes() for line in image)
 
@@ -170,7 +192,7 @@ for label in ("rows", "other macros", "other core"):
     if figures[label][1] > 0:
         problems.append(f"{label}: {figures[label][1]:.0f} um2 beyond {args.reach:g} um, worst {figures[label][0]:.1f} um")
 listed = figures["listed macros"]
-summary = (f"{len(groups)} groups; worst on the rows {figures['rows'][0]:.1f} um, in other macros "
+summary = (f"{len(groups)} groups, {len(used)} spare cells used; free spares' worst on the rows {figures['rows'][0]:.1f} um, in other macros "
            f"{figures['other macros'][0]:.1f} um, elsewhere in the core {figures['other core'][0]:.1f} um; listed miss inside the 1024x32 memories {listed[1]:.0f} um2 "
            f"beyond {args.reach:g} um, worst {listed[0]:.1f} um; map in {out}")
 if problems:

@@ -1,6 +1,8 @@
 include tools/checks_tools.mk
 
 CHECKS_OUT := build/checks
+RESET_X_RTL = $(sort $(wildcard rtl/*.sv))
+SPARES_USED :=
 CHECK_PYTHON := PYTHONPATH=scripts PYTHONDONTWRITEBYTECODE=1 python3
 
 # INPUTS
@@ -45,7 +47,7 @@ own-checks: $(OWN_CHECKS) $(addsuffix -bad,$(filter-out check-clock-slew,$(OWN_C
 
 # RESET FROM AN UNKNOWN STATE
 check-reset-x:
-	@$(RESET_X) --label rtl --design $(sort $(wildcard rtl/*.sv))
+	@$(RESET_X) --label rtl --design $(RESET_X_RTL)
 	@$(RESET_X) --label netlist --design $(SYNTH_NETLIST)
 
 check-reset-x-bad:
@@ -76,7 +78,7 @@ check-decap-bad:
 # SPARE CELLS
 check-spares:
 	@$(CHECK_PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --lef $(CHECK_LEFS) --spares $(SPARE_LIST) \
-	  --out $(CHECKS_OUT)/spares
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) --out $(CHECKS_OUT)/spares
 
 check-spares-bad:
 	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_spares.py --def tests/cases/spares/far_groups.def --lef $(CHECK_LEFS) --spares tests/cases/spares/far_groups.txt --out $(CHECKS_OUT)/spares_bad)
