@@ -92,11 +92,40 @@ for cell in final_layout.each_cell():
 
 
 def placements(cell):
-    return sorted(f"{instance.cell.name} {instance.cna} {instance.cnb} {instance.trans}"
-                  for instance in cell.each_inst())
+    found = []
+    for instance in cell.each_inst():
+        array = instance.cell_inst
+        found.append(f"{instance.cell.name} {array.trans} {array.na} {array.nb} {array.a} {array.b}")
+    return sorted(found)
 
 
-moved = set(placements(start_top)) ^ set(placements(final_top))
+# A via is a small cell of cuts and their metals that the router places; a
+# via placed or removed changes the masks it is drawn on. Any other
+# placement that differs is a moved, added or removed cell.
+ROUTING_LAYERS = {8, 10, 30, 50, 67, 126, 134, 19, 29, 49, 66, 125, 133}
+
+
+def via_masks(layout, name):
+    cell = layout.cell(name)
+    if cell is None or cell.child_cells() > 0:
+        return None
+    found = {layout.get_info(index).layer for index in layout.layer_indexes() if not cell.shapes(index).is_empty()}
+    if not found or not found <= ROUTING_LAYERS:
+        return None
+    return found
+
+
+moved = []
+via_changes = {}
+for text in set(placements(start_top)) ^ set(placements(final_top)):
+    name = text.split()[0]
+    found = via_masks(start_layout, name) or via_masks(final_layout, name)
+    if found is None:
+        moved.append(text)
+        continue
+    for number in found:
+        mask = names.get(number, f"layer {number}")
+        via_changes[mask] = via_changes.get(mask, 0) + 1
 
 # TOP-CELL SHAPES
 # Wires, vias, fill and pins of the top cell, layer by layer, by XOR.
@@ -118,13 +147,16 @@ for number, datatype in sorted(layers):
         changed[mask] = changed.get(mask, 0.0) + area
         print(f"mask {mask} ({number}/{datatype}): {area:.2f} um2 differ")
 
+for mask, count in sorted(via_changes.items()):
+    print(f"mask {mask}: {count} vias placed or removed")
+    changed.setdefault(mask, 0.0)
 for mask in sorted(changed):
-    print(f"changed mask {mask}: {changed[mask]:.2f} um2")
+    print(f"changed mask {mask}: {changed[mask]:.2f} um2 of shapes, {via_changes.get(mask, 0)} vias")
 problems = []
 if changed_cells:
     problems.append(f"{len(changed_cells)} cells differ ({' '.join(sorted(changed_cells)[:3])})")
 if moved:
-    problems.append(f"{len(moved)} placements differ")
+    problems.append(f"{len(moved)} cell placements differ ({' '.join(sorted(moved)[:2])})")
 outside = sorted(set(changed) - allowed)
 if outside:
     problems.append(f"masks outside the allowed list changed: {' '.join(outside)}")
