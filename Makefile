@@ -148,7 +148,7 @@ signoff: $(FINAL)/$(TOP).gds eco1 $(ECO1)/design.json
 	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad \
 	  check-capture check-capture-bad check-capture-timing check-capture-timing-bad report-ports fill-report \
 	  || status=1; \
-	$(MAKE) -k --no-print-directory eco1-own-checks eco1-masks eco1-masks-bad || status=1; \
+	$(MAKE) -k --no-print-directory eco1-own-checks eco1-masks eco1-masks-bad eco1-bench-base || status=1; \
 	exit $$status
 
 # CONSTRAINT AND SUPPLY CHECKS

@@ -191,6 +191,9 @@ Role changes
   ``IRQ_STATUS`` bit 7 where masked in).
 
 The same holds when the select changes because ``ds_sd`` drops or returns.
+The register that holds the previous select is cleared by the datapath reset,
+so a last node's return receiver also sees one clock without signal after
+each reset, while it is hunting anyway.
 Release 1.0 lacks this: its return receiver keeps the old lock through a role
 change until three bad headers, and for up to three frames its routing engine
 acts on the old stream's positions in the new stream.

@@ -16,6 +16,8 @@ ECO1_THREADS ?= 4
 # takes the base rules only.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO1_FLOW)))
 
+include eco/eco1_bench.mk
+
 # PATCHED SOURCES
 inputs_eco1_src := $(RTL) $(wildcard tb/*) $(wildcard model/*) $(ECO1_PATCHES) design.json scripts/eco_design.py
 $(ECO1)/design.json: $(STAMPS)/eco1_src.md5

@@ -14,14 +14,8 @@ ECO1_BENCH_RUNS := rolechange relay lastnode master lock stream packet ctrl spi 
 .PHONY: eco1-src eco1-bench eco1-bench-base
 
 # RELEASE 1.1 SOURCES
-eco1-src: $(ECO1_PATCHES)
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	@cp -r rtl tb model $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do \
-	  patch -p1 -s --batch --forward -d $(ECO1_SRC) -i $(CURDIR)/$$patch || { echo "eco1-src: $$patch does not apply"; exit 1; }; \
-	done
-	@echo "eco1-src: rtl, tb and model with $(ECO1_PATCHES) in $(ECO1_SRC)"
+# The patched copy is the one that eco/eco1.mk writes.
+eco1-src: $(ECO1)/design.json
 
 # BENCH ON RELEASE 1.1
 eco1-bench: eco1-src
