@@ -39,7 +39,7 @@ grep " FAIL: " $(CHECKS_OUT)/$(1).log; echo "$(1): fails on its bad input, as it
 endef
 
 OWN_CHECKS := check-reset-x check-scan-shift check-utilization check-decap check-spares check-pinout check-tm2 check-clock-slew
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(filter-out check-clock-slew,$(OWN_CHECKS))) check-current check-current-bad
+.PHONY: check-spares-used-bad own-checks $(OWN_CHECKS) $(addsuffix -bad,$(filter-out check-clock-slew,$(OWN_CHECKS))) check-current check-current-bad
 
 # Everything that the placed design allows, with each bad case; the current
 # density waits for a whole sign-off run.
@@ -82,6 +82,11 @@ check-spares:
 
 check-spares-bad:
 	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_spares.py --def tests/cases/spares/far_groups.def --lef $(CHECK_LEFS) --spares tests/cases/spares/far_groups.txt --out $(CHECKS_OUT)/spares_bad)
+
+# On an ECO layout, a used list that names a spare the ECO left on its tie
+# must fail.
+check-spares-used-bad:
+	$(call expect_fail,$@,$(CHECK_PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --lef $(CHECK_LEFS) --spares $(SPARE_LIST) --used tests/cases/spares/still_tied.txt --out $(CHECKS_OUT)/spares_used_bad)
 
 # PINOUT
 # The released layout against the pinout file and the generated pinout page:
