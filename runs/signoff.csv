@@ -17,3 +17,21 @@ easelo_rnc,setup_slack_ns,0.782257
 easelo_rnc,synth_cells,29332
 easelo_rnc,timed_endpoints,55319
 easelo_rnc,wire_length_um,2.77946e+06
+easelo_rnc_eco1,bench_hop_clocks,5
+easelo_rnc_eco1,bench_ring_mbps,800
+easelo_rnc_eco1,bench_workload_end_ns,2.97725e+06
+easelo_rnc_eco1,bench_workload_start_ns,2.76433e+06
+easelo_rnc_eco1,cell_area_um2,753544
+easelo_rnc_eco1,core_area_um2,3.93884e+06
+easelo_rnc_eco1,die_area_um2,7.53393e+06
+easelo_rnc_eco1,excepted_endpoints,463
+easelo_rnc_eco1,exceptions,27
+easelo_rnc_eco1,hold_slack_ns,0.079348
+easelo_rnc_eco1,max_delays_ns,45
+easelo_rnc_eco1,multicycles,16
+easelo_rnc_eco1,period_ns,10
+easelo_rnc_eco1,power_mw,79.1615
+easelo_rnc_eco1,setup_slack_ns,0.782258
+easelo_rnc_eco1,synth_cells,29270
+easelo_rnc_eco1,timed_endpoints,55327
+easelo_rnc_eco1,wire_length_um,2.78111e+06
