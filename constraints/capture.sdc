@@ -20,11 +20,13 @@ source constraints/test.sdc
 set_case_analysis 1 [get_ports rst_n]
 
 # The tester strobes the outputs before the capture pulse, and next in the
-# first shift cycle, 50 ns after it; the capture edge's value has five ring
-# clock periods to reach them.
-set_multicycle_path -setup 5 -to $test_outputs
+# first shift cycle, a fifth of the shift period ahead of the first shift
+# edge, 40 ns after the capture edge; the capture edge's value has four ring
+# clock periods to reach them. make check-capture and check-capture-timing
+# assert this on the routed netlist.
+set_multicycle_path -setup 4 -to $test_outputs
 # Hold stays at the capture edge.
-set_multicycle_path -hold 4 -to $test_outputs
+set_multicycle_path -hold 3 -to $test_outputs
 
 # The signal detect pins enter through synchronizers in this mode too, so
 # they are bounded as asynchronous inputs, as in the functional mode.
