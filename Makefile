@@ -260,8 +260,10 @@ PAD_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.
 PINOUT_PAGE = PYTHONPATH=scripts PYTHONDONTWRITEBYTECODE=1 python3 scripts/pinout_page.py \
   --pinout doc/pinout.csv --settings flow/settings/floorplan.tcl --def $(FINAL)/$(TOP).def --lef $(PAD_LEFS)
 
-.PHONY: pinout-page
-views:
+.PHONY: pinout-page views layout-views
+views: layout-views
+
+layout-views:
 	@for file in $(VIEW_INPUTS); do \
 	  test -f $$file || { echo "views: $$file is missing, make gds builds it"; exit 1; }; \
 	done

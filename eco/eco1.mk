@@ -75,8 +75,10 @@ eco1-own-checks:
 # The 1.1 views come from the ECO's database by the base views target, whose
 # spare map marks the used cells.
 .PHONY: eco1-views
+views: eco1-views
+
 eco1-views:
-	@$(MAKE) --no-print-directory views BUILD=$(ECO1_FLOW) VIEWS=$(ECO1)/views
+	@$(MAKE) --no-print-directory layout-views BUILD=$(ECO1_FLOW) VIEWS=$(ECO1)/views
 
 # SPARE CHOICE
 # The groups nearest the loopback register and the return receiver's
