@@ -44,6 +44,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include tests/capture.mk
 include tests/units.mk
+include tests/multicycle.mk
 
 .PHONY: all synth floorplan place route gds views signoff ci ci-flow early early-signoff equiv picture final-picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
 .SECONDEXPANSION:
@@ -146,7 +147,8 @@ signoff: $(FINAL)/$(TOP).gds eco1 $(ECO1)/design.json
 	wait $$base || status=1; cat $(BUILD)/signoff.log; \
 	wait $$eco || status=1; cat $(ECO1_FLOW)/signoff.log; \
 	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad \
-	  check-capture check-capture-bad check-capture-timing check-capture-timing-bad report-ports fill-report \
+	  check-capture check-capture-bad check-capture-timing check-capture-timing-bad \
+	  check-multicycle check-multicycle-bad report-ports fill-report \
 	  || status=1; \
 	$(MAKE) -k --no-print-directory eco1-own-checks eco1-masks eco1-masks-bad eco1-bench-base || status=1; \
 	exit $$status
