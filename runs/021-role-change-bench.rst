@@ -10,9 +10,9 @@ at the old stream's positions, and they leave on ``us_txd``. Release 1.1
 counts a change of the select as a loss of signal for the return receiver
 in the clock after it (``eco/eco1_rtl.patch``).
 
-We added the testbench run ``+test=rolechange`` and the model's knowledge of
-the 1.1 behaviour as ``eco/eco1_tb.patch``. The run was written against the
-1.0 RTL first and fails there, and it passes on the 1.1 RTL.
+The testbench run ``+test=rolechange`` and the model's knowledge of the 1.1
+behaviour are ``eco/eco1_tb.patch``. The run was written against the 1.0
+RTL first and fails there, and it passes on the 1.1 RTL.
 
 The run
 -------
