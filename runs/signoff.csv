@@ -10,7 +10,7 @@ easelo_rnc,excepted_endpoints,463
 easelo_rnc,exceptions,27
 easelo_rnc,hold_slack_ns,0.079342
 easelo_rnc,max_delays_ns,45
-easelo_rnc,multicycles,16
+easelo_rnc,multicycles,7
 easelo_rnc,period_ns,10
 easelo_rnc,power_mw,79.158
 easelo_rnc,setup_slack_ns,0.782257
@@ -28,7 +28,7 @@ easelo_rnc_eco1,excepted_endpoints,463
 easelo_rnc_eco1,exceptions,27
 easelo_rnc_eco1,hold_slack_ns,0.079348
 easelo_rnc_eco1,max_delays_ns,45
-easelo_rnc_eco1,multicycles,16
+easelo_rnc_eco1,multicycles,7
 easelo_rnc_eco1,period_ns,10
 easelo_rnc_eco1,power_mw,79.1615
 easelo_rnc_eco1,setup_slack_ns,0.782258
