@@ -62,7 +62,7 @@ eco1-signoff: eco1
 # netlist, the reset check reads the patched RTL, and the used spares must
 # have left their ties.
 ECO1_CHECKS := check-reset-x check-scan-shift check-utilization check-decap check-spares check-spares-used-bad \
-  check-pinout check-tm2 check-current check-clock-tree
+  check-pinout check-tm2 check-current check-clock-tree report-ports
 ECO1_CHECK_VARS := BUILD=$(ECO1_FLOW) CHECKS_OUT=build/checks-eco1 SIGNOFF_OUT=build/signoff/$(TOP)_eco1 \
   RESET_X_RTL="$$(echo $(ECO1_SRC)/rtl/*.sv)" SYNTH_NETLIST=$(ECO1_NETLIST) STITCHED_NETLIST=$(ECO1_FINAL)/$(TOP).v \
   CHAIN_LIST=$(BUILD)/scan_chains.txt SPARE_LIST=$(BUILD)/spare_cells.txt SPARES_USED=$(ECO1_FLOW)/spares_used.txt \
