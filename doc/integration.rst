@@ -328,11 +328,61 @@ A fix is made in the layout tool on the final database:
 
 Cells, pads and the supply grid do not move, so the front-end layers and Cont
 stay as they are. Signals route on Metal2 to Metal5 only and reach the cells'
-Metal1 pins through Via1, whose Metal1 enclosure lands on the pin. A fix
-therefore changes Via1 to Via4 and Metal2 to Metal5, and Metal1 only by those
-enclosures. The fill on Metal2 to Metal5 is made again around the new wires,
-on masks that the fix changes anyway. TopVia1 and the layers above carry only
+Metal1 pins through Via1, whose Metal1 enclosure lands on the pin. The router
+rebuilds every net whose pins change, on the layers of its new global route,
+so a fix that taps a net running on Metal4 or Metal5 changes those masks as
+well. A fix whose touched nets all run on Metal1 to Metal3, routed on Metal2
+and Metal3, changes Via1, Via2, Metal2 and Metal3, and Metal1 only by the
+Via1 enclosures. The fill is made again by the same script, and differs only
+on the masks whose wires changed. TopVia1 and the layers above carry only
 the grid and the pads and stay.
+
+Worked case: release 1.1
+------------------------
+
+Release 1.1 is the first metal-only fix (``runs/023-metal-eco1.rst``). It
+makes the return receiver hunt again in the clock after the loopback select
+changes (*Easelo-RNC specification*, section Role changes). ``make eco1``
+applies ``eco/eco1_rtl.patch`` and the bench patch to a copy of the sources,
+synthesises the patched RTL for the equivalence proof, and runs
+``flow/metal_eco.tcl`` with the connections of ``eco/eco1.tcl`` on the
+released database. ``make eco1-views`` writes the 1.1 views from it.
+
+- Spares used: six cells of groups 54 and 37, the groups nearest the
+  loopback register (156.5 um from its farthest pin) and the return
+  receiver's signal-low gates (187.1 um), as queried by ``make eco1-spares``
+  from the released map. Group 54 gives a clone of the loopback register
+  and its inverter, group 37 a flop that delays the clone by one clock, a
+  NOR, an inverter and a mux. The two flops stay outside the scan chains.
+- Masks changed: Metal1 (Via1 landings only), Via1, Metal2, Via2 and
+  Metal3. The loopback select runs on Metal4 and Metal5, so the patch taps
+  the register's own D net instead of the select, and every touched net
+  ran on Metal1 to Metal3. ``make eco1-masks`` compares the merged GDS with
+  the released one, and sign-off's frozen check holds Via3 to TopMetal2.
+- Nets rerouted: 13 (six new, six with changed pins and one neighbour).
+  No cell was added, removed, moved or resized.
+
+The spare map below marks the used groups in green.
+
+.. image:: spare_map_eco1.png
+   :width: 480
+
+========================================  ===================  ===================
+figure                                    1.0, rebuilt         1.1
+========================================  ===================  ===================
+setup slack, worst mode and corner        +0.782257 ns         +0.782258 ns
+hold slack, worst (fast corner)           +0.079342 ns         +0.079348 ns
+IR drop at the workload, VDD and VSS      0.271%, 0.232%       0.271%, 0.232%
+power at the peak workload                79.158 mW            79.162 mW
+routed wire length                        2,779,455 um         2,781,110 um
+logic cells (sign-off count)              27,476               27,485
+========================================  ===================  ===================
+
+Both columns come from run 026 (``runs/026-release-1.1.rst``), the sign-off
+of both configurations on one build of commit 6bde11a. The ECO's own paths
+are far from binding: in the ECO stage's timing, the path through the new
+mux had 4.22 ns of setup slack and the two new flops' paths 0.36 and 0.40 ns
+of hold slack.
 
 What is estimated
 =================
@@ -354,3 +404,15 @@ Known misses
   In run 019, 96,600 um2 inside the two memories lay beyond 150 um of any
   group. About 33,000 um2 at the centre of each is beyond 150 um of any
   point where a cell can stand.
+- Since ECO 1 used the flops of spare groups 37 and 54, 60,700 um2 of the
+  rows lies beyond 150 um of a free spare flop, worst 239.7 um (run 025).
+  A later fix that needs a flop in that area takes one from farther away.
+- In releases 1.0 and 1.1, ``mii_rxd``, ``mii_rx_dv`` and ``mii_rx_er`` can
+  change before the rising ``mii_rx_clk`` edge at the pins: by up to
+  0.707 ns at the fast corner and 1.296 ns at the slow one (run 024), not
+  at or after it as *Easelo-RNC interface*, section Port timing, gives. A
+  host that samples them at that edge with any hold requirement can take
+  the next nibble.
+- A datapath reset clears the MII and TDM outputs at the ring clock edge
+  where it is applied, not at an edge of their own clocks, so the host or
+  codec can see them change within a bit time (run 024).

@@ -18,3 +18,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018-fill-margin,gds,n/a,n/a,n/a,n/a,1,n/a,strips in the core on Metal2 to Metal4 and a larger front-end tile; worst Metal2 window 28.06%; Activ 36.69% GatPoly 16.22%; kit deck: density and filler rules clean; 512 metal1_pin_Offgrid in the kit's 256x32 SRAM
 019-clean-signoff,signoff,0.78,0.00,0.08,194,0,753544,make signoff from a clean checkout of fb7fb31 in 65 min; SIGNOFF PASS with 29 checks; own checks pass; spare reach in the 1024x32 centres stays open
 020-release,release,0.78,0.00,0.08,194,0,753544,release 1.0 of fb7fb31: make views in 31 s; signoff --release SIGNOFF PASS in 36 min
+021-role-change-bench,bench,n/a,n/a,n/a,n/a,n/a,n/a,+test=rolechange: fails on the 1.0 RTL with 313 errors (46 and 45 new-stream bytes served at old positions) and passes on the 1.1 RTL; bypass 8 clocks after the CTRL write
+022-record-items,checks,n/a,n/a,n/a,n/a,n/a,n/a,capture outputs held from the capture edge to the first shift strobe at 40 ns in RTL and routed simulation and in timing; rnc_ctrl_direction unit bench repeats run 016's table
+023-metal-eco1,eco,n/a,n/a,n/a,n/a,0,n/a,metal-only ECO 1 on the release database: six spares of groups 54 and 37; 13 nets rerouted on Metal2 and Metal3; masks Metal1 (Via1 landings) Via1 Metal2 Via2 Metal3 changed; no cell added moved resized or removed
+024-port-multicycles,checks,n/a,n/a,n/a,n/a,n/a,n/a,MII and TDM exceptions hold in RTL and routed simulation; MII output hold at the mii_rx_clk pin -1.296 ns slow and -0.707 ns fast; crossings line 38 also names scan and reset pins (passing)
+025-clean-signoff-1.1,signoff,0.78,0.00,0.08,n/a,0,753544,make signoff from a clean sibling clone of 3ae10c1 in 71 min: base 29 and ECO 30 checks passed; both failed record on the multicycle sum (7 against 16 recorded after the capture multicycle change); own checks fail only on listed items
+026-release-1.1,release,0.78,0.00,0.08,n/a,0,753544,release 1.1 of 6bde11a on run 025's build: base SIGNOFF PASS (30); ECO SIGNOFF PASS (31) and with --release in 34 min; 13 nets rerouted and no cell changed; make views in 31 s
