@@ -367,6 +367,15 @@ The spare map below marks the used groups in green.
 .. image:: spare_map_eco1.png
    :width: 480
 
+The wires that the ECO adds (Metal2 red, Metal3 blue, vias black) and takes
+away (orange), over the layout's Metal1 to Metal3 in grey, between about
+(1076, 1150) and (1253, 1777) um; ``make eco1-picture`` draws it from the
+two merged GDS files. Group 54 (y = 1749.5 um) sits near the top of the
+window and group 37 (y = 1322.4 um) about a quarter of the way up.
+
+.. image:: eco1_wires.png
+   :height: 600
+
 ========================================  ===================  ===================
 figure                                    1.0, rebuilt         1.1
 ========================================  ===================  ===================

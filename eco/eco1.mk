@@ -98,6 +98,14 @@ ECO1_MASKS := Metal1 Via1 Metal2 Via2 Metal3
 COMPARE_MASKS = klayout -b -r scripts/compare_masks.py -rd start=$(FINAL)/$(TOP).gds -rd final=$(ECO1_FINAL)/$(TOP).gds \
   -rd layer_map=$(PLATFORM_DIR)/sg13g2.map
 
+# PICTURE
+# The Metal2 and Metal3 wires and vias that the ECO adds and takes away, for
+# the integration notes (doc/eco1_wires.png is this target's output).
+.PHONY: eco1-picture
+eco1-picture: $(FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TOP).gds
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd start=$(FINAL)/$(TOP).gds \
+	  -rd final=$(ECO1_FINAL)/$(TOP).gds -rd png=doc/eco1_wires.png -rd size=900
+
 eco1-masks:
 	@mkdir -p build/checks-eco1
 	@$(COMPARE_MASKS) -rd allowed="$(ECO1_MASKS)" > build/checks-eco1/masks.log 2>&1 || (cat build/checks-eco1/masks.log; exit 1)
