@@ -18,7 +18,7 @@ Each check's line, with its time from the start of the run:
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (not applicable: no locked files beside the clone, so nothing was compared)
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 4 s
