@@ -139,7 +139,8 @@ and 50 ps for hold.
      - out
      - east
      - ``ring_clk`` / 4
-     - 25 MHz, same clock as ``mii_tx_clk``
+     - 25 MHz, rises one ring clock (10 ns) before ``mii_tx_clk`` (release
+       1.2, the same clock in 1.0 and 1.1)
    * - ``mii_rxd[3:0]``, ``mii_rx_dv``, ``mii_rx_er``
      - out
      - east
@@ -174,11 +175,29 @@ Ring transmit
    launched it.
 
 MII
-   ``mii_rxd``, ``mii_rx_dv`` and ``mii_rx_er`` change after a rising edge of
-   ``mii_rx_clk`` at its pin, never before it, and are valid 16 ns before the
-   next rising edge. ``mii_txd``, ``mii_tx_en`` and ``mii_tx_er`` may change from
-   0 ns to 18 ns after a rising edge of ``mii_tx_clk`` at its pin, and the chip
-   samples them at the next rising edge.
+   Both MII clocks have a 40 ns period and a 50% duty cycle, and in release
+   1.2 ``mii_rx_clk`` rises one ring clock (10 ns) before ``mii_tx_clk``. The chip
+   launches ``mii_rxd``, ``mii_rx_dv`` and ``mii_rx_er`` at the ring clock
+   edge where ``mii_tx_clk`` rises, one ring clock after the rising edge of
+   ``mii_rx_clk``. At the pins they change after a rising edge of
+   ``mii_rx_clk``, never before it, and are valid 16 ns before the next rising
+   edge, where the host samples them, 30 ns after the launch. ``mii_txd``,
+   ``mii_tx_en`` and ``mii_tx_er`` may change from 0 ns to 18 ns after a
+   rising edge of ``mii_tx_clk`` at its pin, and the chip samples them at the
+   next rising edge.
+
+   The host must time each direction from its own clock. It launches
+   ``mii_txd``, ``mii_tx_en`` and ``mii_tx_er`` from ``mii_tx_clk`` and
+   samples ``mii_rxd``, ``mii_rx_dv`` and ``mii_rx_er`` at the rising edge of
+   ``mii_rx_clk``. A host that launches ``mii_txd`` from ``mii_rx_clk`` can
+   change it at the chip's sampling edge.
+
+   In releases 1.0 and 1.1 both MII clocks are the same clock, and a host
+   may time both directions from either. The receive outputs launch at the
+   ring clock edge where that clock rises, and at the pins they can change up
+   to 1.296 ns (slow corner) and 0.707 ns (fast corner) before the rising
+   ``mii_rx_clk`` edge, which the rule above rules out. This is a known miss
+   of those releases.
 
 TDM
    ``tdm_dout`` and ``tdm_fsync`` change after a falling edge of ``tdm_bclk``
@@ -891,13 +910,23 @@ Ports during resets
      - running
    * - ``mii_rxd``, ``mii_rx_dv``, ``mii_rx_er``
      - 0
-     - 0
+     - 0 from the first ring clock edge where they launch
    * - MII inputs, ``tdm_din``
      - ignored
      - ignored
    * - ``tdm_dout``, ``tdm_fsync``
      - 0
-     - 0
+     - 0 from the first falling edge of ``tdm_bclk``
+
+Chip reset clears the MII and TDM outputs at once. A datapath reset clears
+each group only at the edge where it launches, so the outputs keep to the
+windows of section Port timing. The MII receive outputs keep their last value
+until the first ring clock edge in the reset where ``mii_tx_clk`` rises, one
+ring clock after a rising ``mii_rx_clk`` edge, and are 0 from there. The TDM
+outputs keep theirs until the first falling edge of ``tdm_bclk`` in the reset
+and are 0 from there. In releases 1.0 and 1.1 a datapath reset clears both
+groups at the first ring clock edge after the register write, whatever the
+phase of their clocks, so they can change within a bit time.
 
 After the datapath reset ``tdm_fsync`` marks the start of a new TDM frame, and a
 testbench aligns to it.
