@@ -547,10 +547,17 @@ Clocking
      - pad, asynchronous
      - 40 ns at the fastest
      - mode 0, used on its rising edge only
-   * - ``mii_clk_div``, ``mii_tx_clk``, ``mii_rx_clk``
-     - ``ring_clk`` divided by 4, forwarded on two pads
+   * - ``mii_clk_div``, ``mii_tx_clk``
+     - ``ring_clk`` divided by 4 (``mii_clk_out``), forwarded
      - 40 ns
      - 25 MHz
+   * - ``mii_rx_clk_div``, ``mii_rx_clk``
+     - ``mii_clk_out`` inverted one ring clock later (``mii_rx_clk_out``),
+       forwarded
+     - 40 ns
+     - 25 MHz, rises one ring clock before ``mii_tx_clk`` (release 1.2).
+       In 1.0 and 1.1 it is ``mii_clk_out`` on a second pad, the same clock
+       as ``mii_tx_clk``, generated from ``mii_clk_div``.
    * - ``tdm_clk_div``, ``tdm_bclk``
      - ``ring_clk`` divided by 8, forwarded
      - 80 ns
@@ -561,27 +568,62 @@ Clocking
      - forwarded with each transmit byte
 
 A three-bit counter ``div_cnt`` in ``u_clkrst`` advances at each ``ring_clk``
-edge and is cleared by chip reset. The MII clock is a flop that copies
-``div_cnt[1]``, and ``tdm_bclk`` a flop that copies ``div_cnt[2]``. The MII and
-TDM logic runs on ``ring_clk`` with enables from the counter, and the divided
-clocks only leave the chip. Port paths to them carry multicycle exceptions that
-follow from these phases, and the testbench asserts the phases.
+edge and is cleared by chip reset. The MII transmit clock is a flop
+(``mii_clk_out``) that copies ``div_cnt[1]``, and ``tdm_bclk`` a flop that
+copies ``div_cnt[2]``. In release 1.2 the MII receive clock is a flop of its
+own (``mii_rx_clk_out``) that loads the inverse of ``mii_clk_out``, so it rises
+one ring clock before ``mii_tx_clk`` with the same period and a 50% duty cycle.
+Chip reset clears it with the divider, so ``mii_rx_clk`` is low in reset and
+rises at the first edge after it. In releases 1.0 and 1.1 ``mii_clk_out``
+drives both MII clock pads. The MII and TDM logic runs on ``ring_clk`` with
+enables from the counter, and the divided clocks only leave the chip. Port
+paths to them carry multicycle exceptions that follow from these phases, and
+the testbench asserts the phases.
 
-.. list-table:: Divider phases, by the value of ``div_cnt`` before the edge
+.. list-table:: Divider phases in release 1.2, by the value of ``div_cnt`` before the edge
    :header-rows: 1
 
    * - ``div_cnt``
      - at this ``ring_clk`` edge
+   * - 0, 4
+     - ``mii_rx_clk`` rises
    * - 1, 5
-     - MII clocks rise, MII outputs update, MII inputs are sampled
+     - ``mii_tx_clk`` rises, MII outputs update, MII inputs are sampled
+   * - 2, 6
+     - ``mii_rx_clk`` falls
    * - 3
-     - MII clocks fall, ``tdm_bclk`` rises, TDM inputs are sampled
+     - ``mii_tx_clk`` falls, ``tdm_bclk`` rises, TDM inputs are sampled
    * - 7
-     - MII clocks fall, ``tdm_bclk`` falls, TDM outputs update
+     - ``mii_tx_clk`` falls, ``tdm_bclk`` falls, TDM outputs update
 
-The host side of the MII therefore launches after one rising edge and the chip
-samples at the next, 40 ns later. TDM data changes at the falling edge and is
-sampled at the rising edge half a bit period later.
+In releases 1.0 and 1.1 both MII clocks rise at 1, 5 and fall at 3, 7.
+
+The host launches MII transmit data after a rising ``mii_tx_clk`` edge and the
+chip samples it at the next, 40 ns later. The chip launches MII receive data
+one ring clock after a rising ``mii_rx_clk`` edge and the host samples it at
+the next rising ``mii_rx_clk`` edge, 30 ns after the launch. TDM data changes
+at the falling edge and is sampled at the rising edge half a bit period later.
+
+The receive outputs may change in the 24 ns from a rising ``mii_rx_clk`` edge
+to 16 ns before the next. A launch one ring clock after the rise leaves about
+14 ns of that window for the data's delay to its pad beyond the clock's own,
+and 10 ns for hold. A launch at its falling edge, two ring clocks after the
+rise, would leave about 4 ns. Clock and data leave through the same kind of
+pad and reach their pins within about 0.2 ns of each other, so about 3.5 ns of
+slack would remain at the slow corner. We keep the one-clock lead for its wider
+margins and because it leaves the clock low in reset.
+
+In the release 1.2 constraints each MII clock is generated at its own pad from
+the buffer that drives it, so sign-off times each pin on its real path. The
+timer gives both clocks the same ideal waveform, and the receive output
+multicycles carry the lead. Setup spans three ring clocks (``-start 3``,
+30 ns), and hold stays at ``-start 3``, which puts the check at the receive
+clock rise one ring clock before the launch (hold relation -10 ns). The usual
+``-hold -start 2`` would check against a receive clock edge at the launch,
+which release 1.2 does not have. The constraints of 1.0 and 1.1 time
+``mii_rx_clk`` from the ``mii_tx_clk`` pad's driver, which does not reach the
+``mii_rx_clk`` pad, so their sign-off did not see the miss given in
+*Easelo-RNC interface*, section Port timing.
 
 Clock-domain crossing
 ---------------------
@@ -632,6 +674,19 @@ asynchronously and released while ``spi_sck`` is idle low, so it needs no
 synchronizer and loses no bit of the first transfer. The SDC times that release
 as recovery against ``spi_sck``.
 
+In release 1.2 the datapath reset reaches the MII receive output flops
+(``mii_rxd[3:0]``, ``mii_rx_dv``) and the TDM output flops (``tdm_dout[3:0]``,
+``tdm_fsync``) through a retiming flop per interface. The flop loads the
+datapath reset only at the edge where its outputs launch (where ``mii_tx_clk``
+rises, or where ``tdm_bclk`` falls) and drives their reset pins, so a clear
+lands where a new value would. Chip reset clears the retiming flops, and with
+them the outputs, at once. In test mode a mux on ``test_mode`` gives the
+output flops the datapath reset directly, because the retiming flops are
+outside the scan chains and a clear that one of them held during shift would
+break the chains through the output flops. In releases 1.0 and 1.1 the output
+flops take the datapath reset directly, so it clears them at the first ring
+clock edge after the register write.
+
 What each reset does alone
 --------------------------
 
@@ -652,9 +707,13 @@ Datapath reset
    at once for as long as the reset lasts, while registers and the connection
    table stay accessible. Packets in the packet buffers and messages in the
    control buffers are lost, the MII and TDM outputs are idle, and MII and TDM
-   inputs are ignored. ``tdm_bclk`` and the MII clocks keep running. After
-   release the receivers hunt, and each direction leaves bypass at the first
-   frame boundary after lock, with ``rfidx`` loaded again.
+   inputs are ignored. In release 1.2 the MII receive outputs go idle at their
+   first launch edge in the reset, one ring clock after a rising
+   ``mii_rx_clk`` edge, and the TDM outputs at the first falling edge of
+   ``tdm_bclk``. Each holds its last value until then. ``tdm_bclk`` and the
+   MII clocks keep running. After release the receivers hunt, and each
+   direction leaves bypass at the first frame boundary after lock, with
+   ``rfidx`` loaded again.
 
 Transfer reset
    Only the SPI bit counter and shift register are cleared. A request already
@@ -738,7 +797,10 @@ global placement. Chain i enters on ``us_rxd[i]`` and leaves on ``ds_txd[i]``
 through the test-mode mux (``rnc_test_mux`` in ``u_tx_fwd``) ahead of the
 output pad. In test mode ``rst_n`` drives the resets directly and the dividers
 are plain scan flops. The SRAM macros are outside the chains, and their DOUT
-flops are in them.
+flops are in them. The flops that release 1.2 adds (the MII receive clock flop
+and the two retiming flops of the output clears) are spare flops outside the
+chains. In shift the receive clock flop follows the scanned ``mii_clk_out``, so
+``mii_rx_clk`` toggles with the scan data, as ``mii_tx_clk`` does.
 
 Pinout
 ======
