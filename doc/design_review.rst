@@ -250,3 +250,103 @@ before scan insertion and without the setting that keeps unused registers.
        shows.
        Mutant 100 stays a survivor.
      - mutant check, run 016
+
+Release 1.2
+===========
+
+The plan for release 1.2, the metal-only ECO 2 that moves the MII receive
+clock, was reviewed in one round against the requirements, the released
+implementation and the locked limits. The common case held. The new clock
+rises one ring clock before ``mii_tx_clk`` with its 40 ns period and 50% duty
+cycle, and the receive outputs keep wide setup and hold margins at the pins.
+The plan was changed to fix each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - serious
+     - The chip testbench and the port monitor assert at every edge that
+       ``mii_rx_clk`` equals ``mii_tx_clk``, and the port timing check expects
+       a 40 ns setup span with hold at the launch edge. Every 1.2 bench run,
+       gate simulation and sign-off bench check would fail in the first MII
+       period, and no script of our own would time the 1.2 outputs at the
+       pins.
+     - The ECO's test patch asserts the 1.2 phase. The port timing check takes
+       its spans by release (for 1.2, 30 ns of setup and a hold relation of
+       -10 ns) and times the 1.2 layout with the ECO's constraints.
+     - ``make eco2-bench`` and the ECO's port monitor runs, the port timing
+       check on the 1.2 layout (``make check-multicycle-eco2``)
+   * - R14
+     - serious
+     - With the setup multicycle at ``-start 3``, the usual
+       ``-hold -start 2`` checks data launched at edge k against a receive
+       clock rise at edge k. That rise does not exist in 1.2 (it comes at
+       k - 1), and sign-off would report the released miss again (-1.296 ns
+       slow, -0.707 ns fast).
+     - Setup ``-start 3`` (30 ns), and hold kept at ``-start 3``, which puts
+       the check at the rise one ring clock before the launch (hold relation
+       -10 ns). The constraint gives the reason.
+     - sign-off port budgets and slack of the 1.2 configuration, the port
+       timing check
+   * - R15
+     - serious
+     - A datapath reset clears ``mii_rxd`` and ``mii_rx_dv`` at whichever
+       ring clock edge follows the register write. In the probe's sequence
+       the clear lands 30 ns after the 1.2 receive clock rise, 6 ns inside
+       the 16 ns budget before the next rise, and at one phase in four it
+       races the rise as in 1.1.
+     - The clear of the five MII receive output flops is retimed to their
+       launch edge by a spare flop that loads the datapath reset only there.
+       In test mode a spare mux on ``test_mode`` gives them the datapath reset
+       directly, because the retiming flop is not scanned and a clear that it
+       held during shift would break the chains through the output flops. The
+       TDM outputs are retimed the same way to the falling ``tdm_bclk`` edge.
+     - datapath reset probe at each of the four MII phases on the 1.2 RTL,
+       scan shift check on the 1.2 netlist
+   * - R16
+     - serious
+     - The 1.0 and 1.1 interface makes ``mii_rx_clk`` the same clock as
+       ``mii_tx_clk``, so a host may launch ``mii_txd`` from ``mii_rx_clk``.
+       In 1.2 that edge comes one ring clock early, and a launch up to 18 ns
+       after it covers the chip's sampling edge.
+     - 1.2 is an interface change. The host times each direction from its own
+       clock. The interface and the integration notes say so, keep the 1.0
+       and 1.1 text, and flag the change for board and host designers.
+     - *Easelo-RNC interface* and *Easelo-RNC integration notes* of 1.2, the
+       bench host of the ECO's test patch, which drives ``mii_txd`` from
+       ``mii_tx_clk``
+   * - R17
+     - minor
+     - The plan said that a launch at the falling edge would leave 4 ns, all
+       taken by the pads. Clock and data leave through the same kind of pad
+       and differ by about 0.2 ns, so about 3.5 ns of slack would remain.
+     - Text corrected. The one-clock lead is kept for its wider margins and a
+       clock that is low in reset.
+     - *Easelo-RNC specification*, section Clocking, with the corrected
+       margin of about 3.5 ns
+   * - R18
+     - minor
+     - Listing the used spares as exceptions of the frozen check hides
+       nothing that the check flags, since ECO 1 needed none, and would hide
+       a used spare that had moved or been resized.
+     - An exception only where the frozen check flags a used spare, each with
+       its reason.
+     - sign-off's frozen check on the 1.2 configuration, which has no
+       exception
+   * - R19
+     - minor
+     - The flop of group 113 was the nearest free flop to the MII corner, and
+       the synchronizer pin figures came from the 1.0 layout. The
+       synchronizer hold exception also covered the first stages' scan-data
+       and reset pins, whose checks sign-off therefore left out.
+     - The exception is narrowed to the first stages' data pins in the 1.2
+       constraints, so sign-off times the other pins. The spare reach and the
+       synchronizer figures are measured again on the 1.2 layout.
+     - spare and synchronizer figures measured again on the 1.2 layout
