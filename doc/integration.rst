@@ -234,7 +234,11 @@ Clocks
 - ``spi_sck`` is mode 0, up to 25 MHz, asynchronous to ``ring_clk``. It must be
   low whenever ``spi_cs_n`` or ``rst_n`` changes.
 - ``mii_tx_clk``, ``mii_rx_clk`` (25 MHz) and ``tdm_bclk`` (12.5 MHz) are
-  outputs, divided from ``ring_clk``. They stop low during chip reset.
+  outputs, divided from ``ring_clk``. They stop low during chip reset. In
+  release 1.2 ``mii_rx_clk`` rises one ring clock (10 ns) before
+  ``mii_tx_clk``, and the host must time each MII direction from its own
+  clock (see the worked case of release 1.2). In releases 1.0 and 1.1 both
+  MII clocks are the same clock.
 - ``us_tx_clk`` and ``ds_tx_clk`` are ``ring_clk`` forwarded with the transmit
   bytes, and run through both resets.
 
@@ -393,6 +397,74 @@ are far from binding: in the ECO stage's timing, the path through the new
 mux had 4.22 ns of setup slack and the two new flops' paths 0.36 and 0.40 ns
 of hold slack.
 
+Worked case: release 1.2
+------------------------
+
+Release 1.2 is the second metal-only fix, made on the 1.1 layout. It moves
+``mii_rx_clk`` one ring clock ahead of ``mii_tx_clk``, so that the MII receive
+outputs change one ring clock after the rising ``mii_rx_clk`` edge at the pins
+instead of racing it (*Easelo-RNC interface*, section Port timing). It also
+makes a datapath reset clear the MII receive outputs and the TDM outputs only
+at the edges where they launch (*Easelo-RNC specification*, section Resets).
+``make eco2`` applies the RTL and bench patches of both ECOs to a copy of the
+sources, synthesises the patched RTL for the equivalence proof, applies the
+constraint patches to a copy of the constraints, and runs
+``flow/metal_eco.tcl`` with the connections of ``eco/eco2.tcl`` on the 1.1
+database. ``make eco2-views`` writes the 1.2 views from it.
+
+The fix uses eight cells of spare groups 113, 33, 79 and 80, which
+``make eco2-spares`` finds in the 1.1 spare map as the groups nearest the
+cells that they serve:
+
+- Receive clock. The flop of group 113 loads the inverse of ``mii_clk_out``
+  through the group's inverter and drives the ``mii_rx_clk`` forward buffer
+  in place of ``mii_clk_out``. It takes the chip reset, so ``mii_rx_clk`` is
+  low in reset. Group 113 holds the nearest free flop and inverter to that
+  buffer, 54.1 um away. The flop is ``mii_rx_clk_out`` of the RTL patch.
+- MII output clear. The flop of group 33, the group nearest the MII receive
+  output flops, loads the datapath reset through the group's mux only at the
+  edge where ``mii_tx_clk`` rises, and keeps its value at every other edge.
+  The mux of group 113, selected by ``test_mode``, drives the reset pins of
+  ``mii_rxd[3:0]`` and ``mii_rx_dv`` from that flop, or from the datapath
+  reset itself in test mode. ``mii_rx_er`` is tied low and has no flop.
+- TDM output clear. The flop and mux of group 79, the group nearest the TDM
+  output flops, do the same at the edge where ``tdm_bclk`` falls, and the
+  mux of group 80, the next group along that edge, drives the reset pins of
+  ``tdm_dout[3:0]`` and ``tdm_fsync``.
+
+The enables, the chip reset and ``test_mode`` are nets of the 1.1 layout. The
+three flops take the chip reset and stay outside the scan chains. A clear that
+a retiming flop held during shift would stop the chains that run through the
+output flops, so each output clear has its test-mode mux. The new wiring is
+routed on Metal2 and Metal3, as in ECO 1. ``make eco2-masks`` compares the
+merged GDS with the 1.1 one and lets only Metal1 (Via1 landings), Via1,
+Metal2, Via2 and Metal3 differ, and sign-off's frozen check holds the masks
+from Via3 up against the 1.1 layout, with no exception for the used spares.
+
+The ECO reads its own copy of the constraints. Each MII clock is generated at
+its own pad from the buffer that drives it, the receive outputs have a setup
+multicycle of ``-start 3`` (30 ns) and a hold multicycle of ``-start 3`` (hold
+relation -10 ns), and the synchronizer hold exception covers only the first
+stages' data pins, so sign-off times their scan-data and reset pins. The 1.0
+and 1.1 configurations keep the released constraints. The 1.2 sign-off
+configuration has the same limits, proves the layout against the patched RTL,
+and has the goals of a metal-only fix (no cell added, removed, moved or
+resized, with the nets rerouted recorded). In the ECO stage's timing at the
+slow corner, the receive outputs had about 13 ns of setup margin against the
+16 ns budget at the pins, and about 8.8 ns of hold margin.
+
+.. warning::
+
+   Release 1.2 changes the MII interface for the board and the host. In
+   releases 1.0 and 1.1 both MII clocks are the same clock, so a host may
+   time both directions from either of them. In release 1.2 ``mii_rx_clk``
+   rises one ring clock (10 ns) before ``mii_tx_clk``. The host must launch
+   ``mii_txd``, ``mii_tx_en`` and ``mii_tx_er`` from ``mii_tx_clk`` and
+   sample ``mii_rxd``, ``mii_rx_dv`` and ``mii_rx_er`` at the rising edge of
+   ``mii_rx_clk``. A host that launches ``mii_txd`` from ``mii_rx_clk`` can
+   change it at the chip's sampling edge. A board that brings only one of the
+   two MII clocks to the host must bring both for 1.2 parts.
+
 What is estimated
 =================
 
@@ -416,12 +488,17 @@ Known misses
 - Since ECO 1 used the flops of spare groups 37 and 54, 60,700 um2 of the
   rows lies beyond 150 um of a free spare flop, worst 239.7 um (run 025).
   A later fix that needs a flop in that area takes one from farther away.
+  ECO 2 uses the flops of groups 113, 33 and 79 as well, so the reach of
+  free spare flops is measured again on the 1.2 layout.
 - In releases 1.0 and 1.1, ``mii_rxd``, ``mii_rx_dv`` and ``mii_rx_er`` can
   change before the rising ``mii_rx_clk`` edge at the pins: by up to
   0.707 ns at the fast corner and 1.296 ns at the slow one (run 024), not
   at or after it as *Easelo-RNC interface*, section Port timing, gives. A
   host that samples them at that edge with any hold requirement can take
-  the next nibble.
-- A datapath reset clears the MII and TDM outputs at the ring clock edge
-  where it is applied, not at an edge of their own clocks, so the host or
-  codec can see them change within a bit time (run 024).
+  the next nibble. Release 1.2 moves ``mii_rx_clk`` one ring clock ahead
+  for this (see its worked case).
+- In releases 1.0 and 1.1, a datapath reset clears the MII and TDM outputs
+  at the ring clock edge where it is applied, not at an edge of their own
+  clocks, so the host or codec can see them change within a bit time
+  (run 024). Release 1.2 retimes both clears to the edges where the outputs
+  launch.
