@@ -134,23 +134,27 @@ fill-report:
 	  --out $(basename $(FILL_GDS)).density.txt
 
 include eco/eco1.mk
+include eco/eco2.mk
 
 # SIGN-OFF
-# The release and the ECO are signed off side by side on their merged GDS,
-# then our own checks and reports run on each layout; each failure is
+# Release 1.0 and the two ECOs are signed off side by side on their merged
+# GDS, then our own checks and reports run on each layout; each failure is
 # reported and the target fails at the end.
-signoff: $(FINAL)/$(TOP).gds eco1 $(ECO1)/design.json
+signoff: $(FINAL)/$(TOP).gds eco1 $(ECO1)/design.json eco2
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) > $(BUILD)/signoff.log 2>&1 & base=$$!; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(ECO1_THREADS) -D build=$(BUILD) -D eco=$(ECO1_FLOW) \
 	  > $(ECO1_FLOW)/signoff.log 2>&1 & eco=$$!; \
+	$(ECO2_SIGNOFF) > $(ECO2_FLOW)/signoff.log 2>&1 & eco2=$$!; \
 	wait $$base || status=1; cat $(BUILD)/signoff.log; \
 	wait $$eco || status=1; cat $(ECO1_FLOW)/signoff.log; \
+	wait $$eco2 || status=1; cat $(ECO2_FLOW)/signoff.log; \
 	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad \
 	  check-capture check-capture-bad check-capture-timing check-capture-timing-bad \
 	  check-multicycle check-multicycle-bad report-ports fill-report \
 	  || status=1; \
 	$(MAKE) -k --no-print-directory eco1-own-checks eco1-masks eco1-masks-bad eco1-bench-base || status=1; \
+	$(MAKE) -k --no-print-directory eco2-own-checks eco2-masks eco2-masks-bad eco2-clocks-on-1.1 || status=1; \
 	exit $$status
 
 # CONSTRAINT AND SUPPLY CHECKS
@@ -244,6 +248,7 @@ doc/placed.png: $(STAMPS)/picture.md5
 VIEWS ?= $(BUILD)/views
 VIEW_INPUTS = $(BUILD)/eco.odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 VIEW_MODES := func shift capture
+VIEW_SDC_DIR := constraints
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MAIN_CORNER := typ_1p20V_25C
 view_libs_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -274,7 +279,7 @@ layout-views:
 	@cp $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP).gds
 	@$(foreach corner,$(VIEW_CORNERS),echo "views: Liberty and SPEF, $(corner)"; \
 	  VIEW_CORNER=$(corner) VIEW_LIBS="$(view_libs_$(corner))" VIEW_C_SCALE=$(view_scale_$(corner)) \
-	  VIEW_MAIN_CORNER=$(VIEW_MAIN_CORNER) VIEW_MODES="$(VIEW_MODES)" VIEW_DIR=$(VIEWS) \
+	  VIEW_MAIN_CORNER=$(VIEW_MAIN_CORNER) VIEW_MODES="$(VIEW_MODES)" VIEW_SDC_DIR=$(VIEW_SDC_DIR) VIEW_DIR=$(VIEWS) \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS)/logs/views_$(corner).log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/views_$(corner).log; exit 1; };)
 	@echo "views: spare map"

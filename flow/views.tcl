@@ -39,7 +39,7 @@ read_spef $spef
 # driving cell, which the model would otherwise count into every input arc.
 rename set_driving_cell board_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc $::env(VIEW_SDC_DIR)/func.sdc
 rename set_driving_cell {}
 rename board_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
@@ -62,7 +62,7 @@ if {$corner == $::env(VIEW_MAIN_CORNER)} {
   write_abstract_lef $out/$top.lef
   write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $out/$top.v
   foreach mode $::env(VIEW_MODES) {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $::env(VIEW_SDC_DIR)/$mode.sdc
     write_sdc -mode $mode $out/${top}_$mode.sdc
   }
 }

@@ -2,6 +2,8 @@ include tools/checks_tools.mk
 
 CHECKS_OUT := build/checks
 RESET_X_RTL = $(sort $(wildcard rtl/*.sv))
+# The folder of the constraints that the clock tree and port reports read
+CHECK_SDC_DIR := constraints
 SPARES_USED :=
 CHECK_PYTHON := PYTHONPATH=scripts PYTHONDONTWRITEBYTECODE=1 python3
 
@@ -157,7 +159,7 @@ for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
     typ*) libs="$(clock_libs_typ_1p20V_25C)";; \
     *) libs="$(clock_libs_fast_1p32V_m40C)";; \
   esac; \
-  CLOCK_OUT=$(CHECKS_OUT) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$$mode.sdc CLOCK_LIBS="$$libs" \
+  CLOCK_OUT=$(CHECKS_OUT) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CLOCK_LIBS="$$libs" \
     CLOCK_SPEF=$(1)/$$corner.spef CLOCK_DEF=$(CLOCK_DEF) CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIMITS=$(2) \
     $(CLOCK_TREE) > $(CHECKS_OUT)/clock_tree_$${mode}_$${corner}.log 2>&1 || status=1; \
   grep "^CHECK clock_tree" $(CHECKS_OUT)/clock_tree_$${mode}_$${corner}.log || \
@@ -191,7 +193,7 @@ report-ports:
 	    typ*) libs="$(clock_libs_typ_1p20V_25C)";; \
 	    *) libs="$(clock_libs_fast_1p32V_m40C)";; \
 	  esac; \
-	  PORT_CORNER=$$corner PORT_LIBS="$$libs" PORT_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef PORT_DEF=$(CLOCK_DEF) \
+	  PORT_SDC=$(CHECK_SDC_DIR)/func.sdc PORT_CORNER=$$corner PORT_LIBS="$$libs" PORT_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef PORT_DEF=$(CLOCK_DEF) \
 	    PORT_LEFS="$(CHECK_LEFS)" openroad -exit -no_splash -threads 4 scripts/report_ports.tcl \
 	    > $(CHECKS_OUT)/ports_$$corner.log 2>&1 || status=1; \
 	  grep "^PORTS" $(CHECKS_OUT)/ports_$$corner.log || { echo "PORTS FAIL: cannot run, see $(CHECKS_OUT)/ports_$$corner.log"; status=1; }; \

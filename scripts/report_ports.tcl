@@ -26,7 +26,7 @@ if {[catch {
     read_liberty $lib
   }
   read_def $::env(PORT_DEF)
-  read_sdc constraints/func.sdc
+  read_sdc $::env(PORT_SDC)
   read_spef $::env(PORT_SPEF)
   set_propagated_clock [all_clocks]
 } message]} {
