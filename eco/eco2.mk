@@ -156,9 +156,10 @@ eco2-spares:
 
 # MASKS
 # Against the 1.1 GDS, only the ECO's metal masks may differ, and every cell
-# must stand as in 1.1. With Metal3 taken off the list the comparison must
-# fail.
-ECO2_MASKS := Metal1 Via1 Metal2 Via2 Metal3
+# must stand as in 1.1. Metal4, Metal5 and their vias change only where
+# rerouted nets leave them (eco/eco2.tcl). With Metal3 taken off the list the
+# comparison must fail.
+ECO2_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 COMPARE_MASKS_ECO2 = klayout -b -r scripts/compare_masks.py -rd start=$(ECO1_FINAL)/$(TOP).gds \
   -rd final=$(ECO2_FINAL)/$(TOP).gds -rd layer_map=$(PLATFORM_DIR)/sg13g2.map
 

@@ -96,6 +96,9 @@ set eco_expect {
 }
 
 # ROUTING
-# The nets that the patch touches run on Metal1 to Metal3, as in ECO 1, so
-# the new wiring stays there too.
+# The new wiring stays on Metal2 and Metal3. Every copy of test_mode, the
+# enable decodes, the chip reset buffers tapped near groups 113 and 79, and
+# the datapath reset nets that the TDM output flops leave run partly on Metal4
+# and Metal5 in 1.1, so rerouting them takes shapes and vias away there:
+# Metal1 (Via1 landings) to Metal5 change, TopVia1 and above do not.
 set eco_layers Metal2-Metal3

@@ -20,15 +20,16 @@ def = "$eco/final/easelo_rnc.def"
 gds = "$eco/final/easelo_rnc.gds"
 
 # FROZEN
-# Against the 1.1 layout: the ECO rewires eight spare cells in place and
-# changes wiring on Metal1 to Metal3 only, so every mask from Via3 up is held.
-# No frozen item flags the spares themselves (their places and clocks are
-# unchanged), so none is excepted.
+# Against the 1.1 layout: the ECO rewires eight spare cells in place. Its new
+# wiring is on Metal1 to Metal3, and rerouted nets leave Metal4 and Metal5
+# shapes behind, so every mask from TopVia1 up is held. No frozen item flags
+# the spares themselves (their places and clocks are unchanged), so none is
+# excepted.
 [frozen]
 start = "$eco1/final/easelo_rnc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only ECO on Metal1 to Metal3 with spare cells placed in the release"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only ECO on Metal1 to Metal5 with spare cells placed in the release"
 
 # ECO TARGETS
 # Metal only: no cell is added, removed, moved or resized.
