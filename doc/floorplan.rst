@@ -163,6 +163,16 @@ Clock                             Defined on                         Period  Mod
 The divided clocks name the ``ring_clk`` port as their source: with the
 divider flop's own clock pin as the source, the timer did not finish.
 
+The table gives the released constraints of 1.0 and 1.1, where
+``mii_clk_div`` sits on the buffer that drives the ``mii_tx_clk`` pad. Since
+the forward buffers went in, that buffer no longer reaches the ``mii_rx_clk``
+pad, so those releases time ``mii_rx_clk`` as an ideal clock. Release 1.2
+patches a copy of the constraints (``eco/eco2_clocks.patch``): ``mii_clk_div``
+stays on the ``mii_tx_clk`` buffer, ``mii_rx_clk_div`` goes on the buffer of
+the ``mii_rx_clk`` pad, and each port clock is generated from its own buffer.
+The receive clock's lead of one ring clock is carried by the multicycles of
+``eco/eco2_ports.patch``.
+
 Each mode reads its own file in ``constraints/``, which takes the shared files
 by clock and interface:
 
