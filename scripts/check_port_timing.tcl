@@ -17,6 +17,41 @@ foreach file [concat $::env(MULTICYCLE_SDC) $::env(MULTICYCLE_LIBS) $::env(MULTI
   }
 }
 
+# MII OUTPUT PHASE
+# Releases 1.0 and 1.1 launch the MII outputs at the rising mii_rx_clk edge,
+# so setup spans 40 ns and hold sits at the launch (0 ns). From release 1.2
+# mii_rx_clk leads by one ring clock: 30 ns and -10 ns. The setup multicycle
+# is the span in ring clocks, and the hold multicycle puts the hold relation
+# where the release has it.
+set ring_period 10.0
+set mii_setup_span 40.0
+set mii_hold_relation 0.0
+set mii_output_lines ""
+foreach {name variable} {MULTICYCLE_MII_SETUP_SPAN mii_setup_span MULTICYCLE_MII_HOLD_RELATION mii_hold_relation} {
+  if {[info exists ::env($name)] && $::env($name) != ""} {
+    if {![string is double -strict $::env($name)]} {
+      fail "cannot run, $name is $::env($name), not a number of ns"
+    }
+    set $variable $::env($name)
+  }
+}
+if {[info exists ::env(MULTICYCLE_MII_OUTPUT_LINES)] && $::env(MULTICYCLE_MII_OUTPUT_LINES) != ""} {
+  set mii_output_lines $::env(MULTICYCLE_MII_OUTPUT_LINES)
+}
+set mii_setup_cycles [expr {round($mii_setup_span / $ring_period)}]
+set mii_hold_cycles [expr {$mii_setup_cycles - 1 - round($mii_hold_relation / $ring_period)}]
+if {abs($mii_setup_cycles * $ring_period - $mii_setup_span) > 0.001 || $mii_setup_cycles < 1 || $mii_setup_cycles > 4} {
+  fail "cannot run, an MII setup span of $mii_setup_span ns is not one to four ring clocks"
+}
+if {abs(round($mii_hold_relation / $ring_period) * $ring_period - $mii_hold_relation) > 0.001} {
+  fail "cannot run, an MII hold relation of $mii_hold_relation ns is not a whole number of ring clocks"
+}
+if {$mii_hold_cycles < 0} {
+  fail "cannot run, an MII hold relation of $mii_hold_relation ns needs a negative hold multicycle with a $mii_setup_span ns setup span"
+}
+puts [format "PORT_SETTINGS %s mii_outputs: setup over %.1f ns (-setup -start %d), hold at %.1f ns (-hold -start %d)" \
+  $::env(MULTICYCLE_CORNER) $mii_setup_span $mii_setup_cycles $mii_hold_relation $mii_hold_cycles]
+
 # DESIGN
 if {[catch {
   foreach lef $::env(MULTICYCLE_LEFS) {
@@ -37,7 +72,6 @@ if {[catch {
 # Name, exception lines, direction, ports, clock pin, division of ring_clk,
 # launching edge of the external side, maximum and minimum port delay, and
 # the sampler nets of the bind file for the routed netlist.
-set ring_period 10.0
 set interfaces {
   {mii_inputs mii_ports.sdc:9,11 in {mii_txd[*] mii_tx_en mii_tx_er} mii_tx_clk 4 rise 18.0 0.0
     {u_core.u_packet.u_mii_rx.txd_q[0] u_core.u_packet.u_mii_rx.txd_q[1] u_core.u_packet.u_mii_rx.txd_q[2]
@@ -96,6 +130,19 @@ set failed 0
 set pin_clocks {}
 foreach interface $interfaces {
   lassign $interface name lines direction pattern clock_port divide launch max_delay min_delay samplers
+  set setup_expected [expr {4 * $ring_period}]
+  set hold_expected 0.0
+  set output_setup_cycles 4
+  set output_hold_cycles 3
+  if {$name == "mii_outputs"} {
+    if {$mii_output_lines != ""} {
+      set lines $mii_output_lines
+    }
+    set setup_expected $mii_setup_span
+    set hold_expected $mii_hold_relation
+    set output_setup_cycles $mii_setup_cycles
+    set output_hold_cycles $mii_hold_cycles
+  }
   set ports [get_ports $pattern]
   set errors {}
 
@@ -152,12 +199,11 @@ foreach interface $interfaces {
   }
   set setup_span [expr {[lindex $setup_edges 1 0] - [lindex $setup_edges 0 0]}]
   set hold_span [expr {[lindex $hold_edges 1 0] - [lindex $hold_edges 0 0]}]
-  set cycles [expr {4 * $ring_period}]
-  if {abs($setup_span - $cycles) > 0.001} {
-    lappend errors "setup is timed over $setup_span ns, not four ring clocks"
+  if {abs($setup_span - $setup_expected) > 0.001} {
+    lappend errors "setup is timed over $setup_span ns, not $setup_expected ns"
   }
-  if {abs($hold_span) > 0.001} {
-    lappend errors "hold is timed $hold_span ns from the launching edge"
+  if {abs($hold_span - $hold_expected) > 0.001} {
+    lappend errors "hold is timed $hold_span ns from the launching edge, not $hold_expected ns"
   }
 
   # AT THE PINS
@@ -190,8 +236,8 @@ foreach interface $interfaces {
   } else {
     set_output_delay -add_delay -clock $pin_clock -max $max_delay $ports
     set_output_delay -add_delay -clock $pin_clock -min $min_delay $ports
-    set_multicycle_path -setup -start 4 -from [get_clocks ring_clk] -to [get_clocks $pin_clock]
-    set_multicycle_path -hold -start 3 -from [get_clocks ring_clk] -to [get_clocks $pin_clock]
+    set_multicycle_path -setup -start $output_setup_cycles -from [get_clocks ring_clk] -to [get_clocks $pin_clock]
+    set_multicycle_path -hold -start $output_hold_cycles -from [get_clocks ring_clk] -to [get_clocks $pin_clock]
     set pin_setup [worst [path_facts -to [get_clocks $pin_clock] -through $ports -path_delay max]]
     set pin_hold [worst [path_facts -to [get_clocks $pin_clock] -through $ports -path_delay min]]
   }
