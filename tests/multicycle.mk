@@ -5,6 +5,8 @@ MULTICYCLE_NETLIST ?= $(BUILD)/final/$(TOP).v
 MULTICYCLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 MULTICYCLE_RTL_TESTS := relay lastnode master lock stream packet ctrl spi resets workload
 MULTICYCLE_NETLIST_TESTS := packet stream
+MULTICYCLE_PROBE_TESTS := packet stream
+MULTICYCLE_PROBE_PHASE ?= 1
 MULTICYCLE_SRAM_MODELS = $(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v) \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -89,8 +91,11 @@ check-multicycle-bad:
 	$(call expect_fail,$@-ports,$(call MULTICYCLE_TIMING,slow_1p08V_125C,tests/multicycle/cases/mii_setup_five.sdc,$(SYNC_SDC),scripts/check_port_timing.tcl))
 	$(call expect_fail,$@-sync,$(call MULTICYCLE_TIMING,fast_1p32V_m40C,constraints/func.sdc,tests/multicycle/cases/second_stages.sdc,scripts/check_sync_hold.tcl))
 
-# A datapath reset set one clock after a rising MII clock edge, in the middle
-# of a frame. The MII outputs clear at once through their reset pins, away
-# from the MII clock edge, so this run fails while the RTL does so.
+# A datapath reset set one clock after a rising MII clock edge, while a frame
+# leaves on MII (packet) or a high bit on TDM (stream); MULTICYCLE_PROBE_PHASE
+# moves it to another ring clock edge of the MII period. The outputs clear at
+# once through their reset pins, away from the MII and TDM launch edges, so
+# this run fails while the RTL does so.
 probe-multicycle-dp-reset:
-	@$(MULTICYCLE_RTL) --label dp_reset --tests packet --probe tests/multicycle/dp_reset_probe.sv
+	@$(MULTICYCLE_RTL) --label dp_reset --tests $(MULTICYCLE_PROBE_TESTS) --probe tests/multicycle/dp_reset_probe.sv \
+	  --probe-phase $(MULTICYCLE_PROBE_PHASE)

@@ -19,6 +19,20 @@ module multicycle_port_monitor (
 
   localparam int LISTED = 10;
 
+  // RELEASE PHASE
+  // Ring clocks by which mii_rx_clk leads mii_tx_clk: 0 in releases 1.0 and
+  // 1.1, 1 from release 1.2 on (+mii_rx_lead=1).
+  int mii_rx_lead = 0;
+
+  initial begin
+    void'($value$plusargs("mii_rx_lead=%d", mii_rx_lead));
+    $display("MULTICYCLE phase: mii_rx_clk leads mii_tx_clk by %0d ring clocks", mii_rx_lead);
+    if (mii_rx_lead < 0 || mii_rx_lead > 1) begin
+      miss(0, $sformatf("+mii_rx_lead=%0d is neither 0 nor 1", mii_rx_lead));
+      mii_rx_lead = 0;
+    end
+  end
+
   // GROUPS
   // 0 clocks, 1 MII inputs, 2 MII outputs, 3 TDM inputs, 4 TDM outputs
   string  group_name [5] = '{"clocks", "mii_inputs", "mii_outputs", "tdm_inputs", "tdm_outputs"};
@@ -57,6 +71,7 @@ module multicycle_port_monitor (
   int         tdm_phase;
   logic       mii_tx_prev;
   logic       mii_rx_prev;
+  bit         mii_rx_rose_before;
   logic       bclk_prev;
   logic [5:0] mii_samplers_prev;
   logic [3:0] tdm_samplers_prev;
@@ -67,6 +82,7 @@ module multicycle_port_monitor (
   // COUNTS
   longint edges;
   longint mii_rises;
+  longint mii_rx_rises;
   longint bclk_rises;
   longint mii_loads;
   longint mii_new_values;
@@ -80,6 +96,7 @@ module multicycle_port_monitor (
   always @(negedge ring_clk) begin
     bit mii_rose;
     bit mii_rx_rose;
+    bit mii_launch;
     bit bclk_rose;
     bit bclk_fell;
     bit samplers_on;
@@ -95,11 +112,16 @@ module multicycle_port_monitor (
       samplers_on = dp_run_prev && (dp_run === 1'b1);
 
       // MII CLOCKS
-      // Both MII clocks rise every fourth ring_clk edge and stay high for two.
+      // Both MII clocks rise every fourth ring_clk edge and stay high for two,
+      // mii_rx_clk at the same edge as mii_tx_clk or mii_rx_lead edges before.
       if (mii_synced) begin
         edges++;
         mii_phase = (mii_phase + 1) % 4;
-        if (mii_tx_clk !== mii_rx_clk) miss(0, "mii_tx_clk and mii_rx_clk differ");
+        if (mii_rx_lead == 0) begin
+          if (mii_tx_clk !== mii_rx_clk) miss(0, "mii_tx_clk and mii_rx_clk differ");
+        end else if (mii_rx_clk !== ((mii_phase + mii_rx_lead) % 4 < 2)) begin
+          miss(0, $sformatf("mii_rx_clk is %b at edge %0d after the mii_tx_clk rise, %0d ring clock ahead of it", mii_rx_clk, mii_phase, mii_rx_lead));
+        end
         if (mii_rose != (mii_phase == 0)) miss(0, $sformatf("mii_tx_clk %s at edge %0d after its rise", mii_rose ? "rose" : "did not rise", mii_phase == 0 ? 4 : mii_phase));
         if (mii_tx_clk !== (mii_phase < 2)) miss(0, $sformatf("mii_tx_clk is %b at edge %0d after its rise", mii_tx_clk, mii_phase));
       end else if (mii_rose) begin
@@ -118,6 +140,7 @@ module multicycle_port_monitor (
         tdm_phase = 0;
       end
       if (mii_rose) mii_rises++;
+      if (mii_rx_rose) mii_rx_rises++;
       if (bclk_rose) bclk_rises++;
 
       // MII INPUT SAMPLERS
@@ -158,11 +181,13 @@ module multicycle_port_monitor (
       end
 
       // MII OUTPUTS
-      // They change in the time step of the edge where mii_rx_clk rises, and
-      // hold for the four edges until the host samples them.
+      // They change in the time step of the edge where mii_rx_clk rises, or
+      // with a lead at the edge after it, where mii_tx_clk rises, and hold
+      // until the host samples them at the next rise of mii_rx_clk.
+      mii_launch = (mii_rx_lead == 0) ? mii_rx_rose : (mii_rose && mii_rx_rose_before);
       if (mii_synced && mii_outputs !== mii_outputs_prev) begin
         mii_output_changes++;
-        if (!mii_rx_rose) miss(2, $sformatf("outputs changed from %b to %b at edge %0d after the rising edge", mii_outputs_prev, mii_outputs, mii_phase));
+        if (!mii_launch) miss(2, $sformatf("outputs changed from %b to %b at edge %0d after the rising edge", mii_outputs_prev, mii_outputs, mii_phase));
         else if (mii_change_time != edge_time) miss(2, $sformatf("outputs changed at %0t, away from the edge at %0t", mii_change_time, edge_time));
       end
 
@@ -177,6 +202,7 @@ module multicycle_port_monitor (
     end
 
     mii_tx_prev = mii_tx_clk;
+    mii_rx_rose_before = (mii_rx_prev === 1'b0) && (mii_rx_clk === 1'b1);
     mii_rx_prev = mii_rx_clk;
     bclk_prev = tdm_bclk;
     mii_samplers_prev = mii_samplers;
@@ -188,7 +214,8 @@ module multicycle_port_monitor (
 
   // SUMMARY
   final begin
-    $display("MULTICYCLE clocks: %0d edges, %0d mii_tx_clk rises, %0d tdm_bclk rises, %0d misses", edges, mii_rises, bclk_rises, errors[0]);
+    $display("MULTICYCLE clocks: %0d edges, %0d mii_tx_clk rises, %0d tdm_bclk rises, %0d mii_rx_clk rises, %0d misses",
+             edges, mii_rises, bclk_rises, mii_rx_rises, errors[0]);
     $display("MULTICYCLE mii_inputs: %0d bit loads at a rising edge, %0d of a new value, holds against a changed pin at edges 1/2/3: %0d/%0d/%0d, %0d misses",
              mii_loads, mii_new_values, mii_held[1], mii_held[2], mii_held[3], errors[1]);
     $display("MULTICYCLE mii_outputs: %0d changes, %0d misses", mii_output_changes, errors[2]);
