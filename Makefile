@@ -154,7 +154,8 @@ signoff: $(FINAL)/$(TOP).gds eco1 $(ECO1)/design.json eco2
 	  check-multicycle check-multicycle-bad report-ports fill-report \
 	  || status=1; \
 	$(MAKE) -k --no-print-directory eco1-own-checks eco1-masks eco1-masks-bad eco1-bench-base || status=1; \
-	$(MAKE) -k --no-print-directory eco2-own-checks eco2-masks eco2-masks-bad eco2-clocks-on-1.1 || status=1; \
+	$(MAKE) -k --no-print-directory eco2-own-checks eco2-masks eco2-masks-bad eco2-clocks-on-1.1 eco2-bench-base \
+	  check-multicycle-eco2 check-multicycle-eco2-on-1.1 || status=1; \
 	exit $$status
 
 # CONSTRAINT AND SUPPLY CHECKS

@@ -26,9 +26,11 @@ ifeq ($(filter $(abspath $(BUILD)),$(abspath $(ECO1_FLOW)) $(abspath $(ECO2_FLOW
 
 # CONSTRAINTS
 # A copy of constraints/ with the patches applied, whose files source each
-# other from their own folder.
+# other from their own folder. The copy is emptied first, so a folder outside
+# the ECO's stops the rule.
 # $(1): folder, $(2): patches
 define patched_constraints
+@case "$(abspath $(1))" in $(abspath $(ECO2))/*) ;; *) echo "eco2: $(1) is outside $(ECO2)"; exit 1;; esac
 @rm -rf $(1)
 @mkdir -p $(1)
 @cp $(SDC) $(1)/
@@ -94,6 +96,8 @@ eco2-signoff: eco2
 
 eco2-release: eco2
 	$(ECO2_SIGNOFF) --release --out build/signoff/$(TOP)_eco2_release
+
+include tests/multicycle_eco2.mk
 
 # MII CLOCKS AT THEIR PADS ON 1.1
 # The sign-off's slack check on the 1.1 layout with each MII clock generated
