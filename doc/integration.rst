@@ -436,10 +436,15 @@ The enables, the chip reset and ``test_mode`` are nets of the 1.1 layout. The
 three flops take the chip reset and stay outside the scan chains. A clear that
 a retiming flop held during shift would stop the chains that run through the
 output flops, so each output clear has its test-mode mux. The new wiring is
-routed on Metal2 and Metal3, as in ECO 1. ``make eco2-masks`` compares the
-merged GDS with the 1.1 one and lets only Metal1 (Via1 landings), Via1,
-Metal2, Via2 and Metal3 differ, and sign-off's frozen check holds the masks
-from Via3 up against the 1.1 layout, with no exception for the used spares.
+routed on Metal2 and Metal3, as in ECO 1. Unlike ECO 1, the fix must tap nets
+that run partly on Metal4 and Metal5: every copy of ``test_mode``, the enable
+decodes, two chip reset buffers, and the datapath reset nets that the TDM
+output flops leave. The router rebuilds each touched net from new guides, so
+those nets lose their Metal4 and Metal5 shapes and vias, and Via3, Metal4,
+Via4 and Metal5 change by removal only. ``make eco2-masks`` compares the
+merged GDS with the 1.1 one and lets only Metal1 (Via1 landings) to Metal5
+and Via1 to Via4 differ, and sign-off's frozen check holds TopVia1 and every
+mask above it against the 1.1 layout, with no exception for the used spares.
 
 The ECO reads its own copy of the constraints. Each MII clock is generated at
 its own pad from the buffer that drives it, the receive outputs have a setup

@@ -747,10 +747,11 @@ pipelines that must see the release, with margin.
      - recovery of the SPI-side release against ``spi_sck``, and the
        ``ring_clk`` synchronizer (two clocks) before a request can arrive
    * - datapath reset, minimum
-     - 4 ring clocks
-     - the registered reset and the bridge's view of it. Two SPI writes are at
-       least 56 ``spi_sck`` periods apart (2.24 us at 25 MHz), so a reset set
-       and cleared by the host always exceeds it.
+     - 4 ring clocks (1.0, 1.1), 8 ring clocks (1.2)
+     - the registered reset and the bridge's view of it, and in 1.2 a falling
+       ``tdm_bclk`` edge, where the TDM output clear lands. Two SPI writes are
+       at least 56 ``spi_sck`` periods apart (2.24 us at 25 MHz), so a reset
+       set and cleared by the host always exceeds it.
    * - ``spi_cs_n`` high, minimum
      - 40 ns
      - the asynchronous clear of the bit counter and shift register
