@@ -470,6 +470,48 @@ slow corner, the receive outputs had about 13 ns of setup margin against the
    change it at the chip's sampling edge. A board that brings only one of the
    two MII clocks to the host must bring both for 1.2 parts.
 
+The spare map of 1.2 marks the groups used by both ECOs in green.
+
+.. image:: spare_map_eco2.png
+   :width: 480
+
+The wires that ECO 2 adds (Metal2 red, Metal3 blue, vias black) and takes
+away (orange), over the layout's Metal1 to Metal3 in grey;
+``make eco2-picture`` draws it from the 1.1 and 1.2 merged GDS files. The
+picture shows Metal2 and Metal3 only, so the Metal4 and Metal5 wiring that
+the rerouted nets leave is not drawn. The ``test_mode`` branches run from
+the east edge's pad and from the core's centre to groups 113 and 80, and
+the MII and TDM clears along the east and north rows of port flops.
+
+.. image:: eco2_wires.png
+   :height: 600
+
+==========================================  ======================  ======================
+figure                                      1.1                     1.2
+==========================================  ======================  ======================
+MII output hold at the ``mii_rx_clk`` pin   -1.346 ns slow,         +8.865 ns slow,
+(sign-off's slack, own clock definitions)   -0.757 ns fast          +9.322 ns fast
+MII output setup at the pin (16 ns budget)  +23.218 ns slow         +13.024 ns slow
+                                            (over 40 ns)            (over 30 ns)
+setup slack, worst mode and corner          +0.782258 ns            +0.782151 ns
+hold slack, worst (fast corner)             +0.079348 ns            +0.079490 ns
+IR drop at the workload, VDD and VSS        0.271%, 0.232%          0.271%, 0.232%
+power at the peak workload                  79.162 mW               79.175 mW
+routed wire length                          2,781,110 um            2,784,045 um
+nets rerouted against the previous layout   13                      32
+masks changed against the previous layout   5                       9 (Metal1 to Metal5,
+                                                                    Via1 to Via4)
+==========================================  ======================  ======================
+
+The 1.2 column and the 1.1 hold row come from run 027
+(``runs/027-metal-eco2.rst``): the 1.2 sign-off, and sign-off's slack check
+on the 1.1 layout with the ECO's clock definitions (``make
+eco2-clocks-on-1.1``), which also gives the 1.1 setup row. The other 1.1
+figures are run 026's. The released 1.1
+constraints time ``mii_rx_clk`` as an ideal clock, so run 026 shows no MII
+miss. The retimed clears are far from binding: recovery slack 7.83 ns and
+removal slack 0.43 ns or more at the output flops.
+
 What is estimated
 =================
 

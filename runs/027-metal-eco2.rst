@@ -81,7 +81,9 @@ Every buffered copy of ``test_mode`` in 1.1 has wiring on Metal4, and all
 but one on Metal5; so have the two enable copies, the chip reset buffers
 tapped near groups 113 and 79, and the old datapath reset nets of
 ``tdm_dout[0..1]`` and ``tdm_fsync``. The router rebuilds each touched net
-from new guides, so these lose their Metal4 and Metal5 shapes. ECO 1 could
+from new guides, so these lose their Metal4 and Metal5 shapes. Sign-off's
+goals count 32 nets rerouted against the 1.1 DEF: the 27 and five
+neighbours that the detailed router moved. ECO 1 could
 avoid such nets by cloning the signals it needed; a clone of ``test_mode``
 would need ``test_mode`` itself, so ECO 2 cannot. ``make eco2-masks``
 against the 1.1 GDS:
@@ -169,3 +171,28 @@ test mode the two muxes on ``test_mode`` pass the datapath reset, so the
 retiming flops, their load muxes and the muxes' other input are not seen
 at all: about 40 stuck-at faults that only a functional test covers. With
 ECO 1's two flops, about 80 faults lie outside a combinational ATPG run.
+
+Sign-off
+--------
+
+``signoff run signoff/easelo_rnc_eco2.toml --record`` (8 jobs, about 24 min):
+
+::
+
+  PASS  frozen       11 of 11 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  slack        57 of 57 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          25 of 25 items passed
+  PASS  goals        8 of 8 items passed
+          note: nets_rerouted = 32, with no bound
+  SIGNOFF PASS easelo_rnc_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures went into ``runs/signoff.csv``: setup +0.78215 ns, hold
++0.07949 ns, 79.175 mW, IR drop 0.271% (VDD) and 0.232% (VSS), 2,784,045 um
+of wire, 29,302 cells synthesised from the patched RTL, and a multicycle sum
+of 10, since the receive outputs' setup multiplier is now 3. A first run
+before the test patch existed failed bench and gatesim at the 1.1 bench's
+assertion that both MII clocks are equal, and frozen on the Via3 to Metal5
+removals above; neither configuration was kept.
