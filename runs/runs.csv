@@ -24,3 +24,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 024-port-multicycles,checks,n/a,n/a,n/a,n/a,n/a,n/a,MII and TDM exceptions hold in RTL and routed simulation; MII output hold at the mii_rx_clk pin -1.296 ns slow and -0.707 ns fast; crossings line 38 also names scan and reset pins (passing)
 025-clean-signoff-1.1,signoff,0.78,0.00,0.08,n/a,0,753544,make signoff from a clean sibling clone of 3ae10c1 in 71 min: base 29 and ECO 30 checks passed; both failed record on the multicycle sum (7 against 16 recorded after the capture multicycle change); own checks fail only on listed items
 026-release-1.1,release,0.78,0.00,0.08,n/a,0,753544,release 1.1 of 6bde11a on run 025's build: base SIGNOFF PASS (30); ECO SIGNOFF PASS (31) and with --release in 34 min; 13 nets rerouted and no cell changed; make views in 31 s
+027-metal-eco2,eco,0.78,0.00,0.08,n/a,0,753544,metal-only ECO 2 on the 1.1 database: eight spares of groups 113 33 79 and 80; mii_rx_clk from a flop one ring clock ahead of the outputs (hold +8.865 ns slow at its pin); MII and TDM clears retimed; 32 nets rerouted; masks Metal1 to Metal5 and Via1 to Via4 changed; SIGNOFF PASS (30) with --record
+028-clean-signoff-1.2,signoff,0.78,0.00,0.08,n/a,0,753544,make signoff from a clean sibling clone of 7578652 in 68 min: 1.0 SIGNOFF PASS (30) 1.1 SIGNOFF PASS (31) 1.2 SIGNOFF PASS (31) side by side; own checks fail only on listed items; the 1.1 and 1.2 DEFs equal runs 025 and 027; make views in 38 s
+029-release-1.2,release,0.78,0.00,0.08,n/a,0,753544,release 1.2 of 7578652 on run 028's build: SIGNOFF PASS (31) with --release in 25 min; mii_rx_clk one ring clock ahead of the MII outputs (hold +8.865 ns slow at its pin)
