@@ -350,7 +350,9 @@ changes (*Easelo-RNC specification*, section Role changes). ``make eco1``
 applies ``eco/eco1_rtl.patch`` and the bench patch to a copy of the sources,
 synthesises the patched RTL for the equivalence proof, and runs
 ``flow/metal_eco.tcl`` with the connections of ``eco/eco1.tcl`` on the
-released database. ``make eco1-views`` writes the 1.1 views from it.
+released database. ``make eco1-views`` writes the 1.1 views from it, and
+``make eco2-views`` the 1.2 views, into ``build/eco2/views``, with the
+ECO's constraints in their SDC (run 028).
 
 - Spares used: six cells of groups 54 and 37, the groups nearest the
   loopback register (156.5 um from its farthest pin) and the return
@@ -535,8 +537,10 @@ Known misses
 - Since ECO 1 used the flops of spare groups 37 and 54, 60,700 um2 of the
   rows lies beyond 150 um of a free spare flop, worst 239.7 um (run 025).
   A later fix that needs a flop in that area takes one from farther away.
-  ECO 2 uses the flops of groups 113, 33 and 79 as well, so the reach of
-  free spare flops is measured again on the 1.2 layout.
+  ECO 2 uses the flops of groups 113, 33 and 79 as well. On the 1.2 layout
+  79,000 um2 of the rows (worst 239.7 um), 14,500 um2 inside the other
+  macros (192.4 um) and 6,100 um2 of the rest of the core (201.3 um) lie
+  beyond 150 um of a free spare flop (runs 027 and 028).
 - In releases 1.0 and 1.1, ``mii_rxd``, ``mii_rx_dv`` and ``mii_rx_er`` can
   change before the rising ``mii_rx_clk`` edge at the pins: by up to
   0.707 ns at the fast corner and 1.296 ns at the slow one (run 024), not
