@@ -144,7 +144,9 @@ the eleven RTL runs (847,854 edges, 887 MII and 23,741 TDM output changes)
 or in the routed runs, and the datapath reset probe passes at all four MII
 phases in RTL and on the routed netlist: the MII outputs clear at the next
 rising ``mii_tx_clk`` edge and the TDM outputs at the next falling
-``tdm_bclk`` edge. ``make check-multicycle-eco2-on-1.1`` fails in every
+``tdm_bclk`` edge. The four phases are those of an MII period, so they
+cover four of the eight edges of a TDM bit; the other four are not probed.
+``make check-multicycle-eco2-on-1.1`` fails in every
 case, as it must, and the 1.2 bench fails on the 1.1 sources in all eleven
 runs at its phase assertion.
 
