@@ -39,3 +39,37 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	@tail -3 $(LOGS)/equiv.log
 
 comma := ,
+
+# FOLD EQUIVALENCE
+# Release 1.2's RTL (release commit 7578652 with both ECO patches) against
+# the synthesized netlist of the RTL, with test_mode and scan_en low. The
+# equivalence above proves the netlist against the RTL, so the two show that
+# the folded ECOs keep 1.2's function.
+RELEASE_COMMIT := 7578652
+FOLD_DIR = $(realpath $(BUILD))/equiv_fold
+FOLD_PATCHES := eco/eco1_rtl.patch eco/eco2_rtl.patch
+
+.PHONY: equiv-fold
+equiv-fold: $(NETLIST)
+	@rm -rf $(BUILD)/equiv_fold
+	@mkdir -p $(BUILD)/equiv_fold/release $(BUILD)/equiv_fold/in $(LOGS)
+	@echo "equivalence: release 1.2's RTL against the synthesized netlist"
+	@git archive $(RELEASE_COMMIT) rtl eco | tar -x -C $(BUILD)/equiv_fold/release
+	@for patch in $(FOLD_PATCHES); do patch -p1 -s -d $(BUILD)/equiv_fold/release < $(BUILD)/equiv_fold/release/$$patch || exit 1; done
+	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/equiv_fold/in/ref.v \
+	  $(BUILD)/equiv_fold/release/rtl/*.sv tools/equiv_pads.v > $(LOGS)/equiv_fold_ref.log 2>&1 \
+	  || (tail -20 $(LOGS)/equiv_fold_ref.log; exit 1)
+	@perl -0pe 's/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \([^;]*\);\n//mg' $(NETLIST) > $(BUILD)/equiv_fold/in/net.v
+	@cp tools/equiv_pads.v $(BUILD)/equiv_fold/in/pads.v
+	@cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv_fold/in/stages
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv_fold/job.yaml
+	@cd $(FOLD_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv_fold.log 2>&1 \
+	  || (tail -30 $(realpath $(LOGS))/equiv_fold.log; exit 1)
+	@tail -3 $(LOGS)/equiv_fold.log
+
+# The same proof against release 1.1's RTL, which lacks ECO 2, must fail.
+.PHONY: equiv-fold-bad
+equiv-fold-bad: $(NETLIST)
+	@if $(MAKE) --no-print-directory equiv-fold FOLD_PATCHES=eco/eco1_rtl.patch > $(LOGS)/equiv_fold_bad.log 2>&1; then \
+	  cat $(LOGS)/equiv_fold_bad.log; echo "equiv-fold-bad: release 1.1's RTL passed"; exit 1; fi
+	@grep "Verdict" $(LOGS)/equiv_fold_bad.log; echo "equiv-fold-bad: fails on release 1.1's RTL, as it must"
