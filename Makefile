@@ -45,6 +45,7 @@ include scripts/checks.mk
 include tests/capture.mk
 include tests/units.mk
 include tests/multicycle.mk
+include tests/bench.mk
 
 .PHONY: all synth floorplan place route gds views signoff ci ci-flow early early-signoff equiv picture final-picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
 .SECONDEXPANSION:
@@ -133,29 +134,17 @@ fill-report:
 	@python3 scripts/fill_report.py $(FILL_GDS) --rules $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
 	  --out $(basename $(FILL_GDS)).density.txt
 
-include eco/eco1.mk
-include eco/eco2.mk
-
 # SIGN-OFF
-# Release 1.0 and the two ECOs are signed off side by side on their merged
-# GDS, then our own checks and reports run on each layout; each failure is
-# reported and the target fails at the end.
-signoff: $(FINAL)/$(TOP).gds eco1 $(ECO1)/design.json eco2
+# The sign-off run on the merged GDS, then our own checks and reports on the
+# same layout; each failure is reported and the target fails at the end.
+signoff: $(FINAL)/$(TOP).gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) > $(BUILD)/signoff.log 2>&1 & base=$$!; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(ECO1_THREADS) -D build=$(BUILD) -D eco=$(ECO1_FLOW) \
-	  > $(ECO1_FLOW)/signoff.log 2>&1 & eco=$$!; \
-	$(ECO2_SIGNOFF) > $(ECO2_FLOW)/signoff.log 2>&1 & eco2=$$!; \
-	wait $$base || status=1; cat $(BUILD)/signoff.log; \
-	wait $$eco || status=1; cat $(ECO1_FLOW)/signoff.log; \
-	wait $$eco2 || status=1; cat $(ECO2_FLOW)/signoff.log; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff.log; \
 	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad \
 	  check-capture check-capture-bad check-capture-timing check-capture-timing-bad \
 	  check-multicycle check-multicycle-bad report-ports fill-report \
 	  || status=1; \
-	$(MAKE) -k --no-print-directory eco1-own-checks eco1-masks eco1-masks-bad eco1-bench-base || status=1; \
-	$(MAKE) -k --no-print-directory eco2-own-checks eco2-masks eco2-masks-bad eco2-clocks-on-1.1 eco2-bench-base \
-	  check-multicycle-eco2 check-multicycle-eco2-on-1.1 || status=1; \
 	exit $$status
 
 # CONSTRAINT AND SUPPLY CHECKS

@@ -84,7 +84,8 @@
       "+test=ctrl",
       "+test=spi",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=rolechange"
     ],
     "timescale": "1ns/1ps"
   },

@@ -33,6 +33,11 @@ set_false_path -hold -from [get_ports rst_n] -to $reset_sync
 # SYNCHRONIZER FIRST STAGES
 set sync_first_stages [get_cells {u_core.*sync*.meta*}]
 
-# The first stage of a synchronizer samples a value from another clock, so its
-# hold check has no meaning; the bounds above stay.
-set_false_path -hold -to [get_pins -of_objects $sync_first_stages -filter "direction == input && !is_clock"]
+# The first stage of a synchronizer samples a value from another clock at its
+# data pin, so the hold check there has no meaning; the bounds above stay. Its
+# scan data and reset pins are driven from ring_clk and keep their checks.
+set sync_data_pins {}
+foreach cell $sync_first_stages {
+  lappend sync_data_pins [get_pins [get_full_name $cell]/D]
+}
+set_false_path -hold -to $sync_data_pins

@@ -218,6 +218,7 @@ package rnc_model_pkg;
     bit us_sd;
     bit ds_sd;
     bit loopback;
+    bit loopback_changed;
     bit wake;
 
     // Receivers and bypass
@@ -402,6 +403,16 @@ package rnc_model_pkg;
       end
       rx_state[d] = HUNT;
       pos[d] = -1;
+    endfunction
+
+    // The loopback select changes at the first byte of the new stream. Its change counts as a
+    // loss of signal for the return receiver, so the receiver hunts from that byte on, and the
+    // byte goes out in bypass with no window.
+    function void select_loopback(bit v, longint t);
+      if (v == loopback) return;
+      loopback = v;
+      loopback_changed = 1;
+      lose_lock(1, t);
     endfunction
 
     // Position of the byte just received; kept for the header byte that loses lock
@@ -871,6 +882,10 @@ package rnc_model_pkg;
       queue_clock(d, p, !bypass[d]);
       e.pos = p;
       e.bypass = bypass[d];
+      if (d == 1 && loopback_changed) begin
+        window[1] = 0;
+        loopback_changed = 0;
+      end
       if (window[d] > 0) begin
         window[d]--;
         e.either = 1;

@@ -15,6 +15,7 @@ module rnc_clock_reset (
   output logic       rst_xfer_n,
   output logic [2:0] div_cnt,
   output logic       mii_clk_out,
+  output logic       mii_rx_clk_out,
   output logic       tdm_bclk_out,
   output logic       us_tx_clk_out,
   output logic       ds_tx_clk_out
@@ -99,6 +100,19 @@ module rnc_clock_reset (
       div_cnt      <= div_next;
       mii_clk_out  <= div_next[1];
       tdm_bclk_out <= div_next[2];
+    end
+  end
+
+  // MII RECEIVE CLOCK
+  // The receive clock loads the inverse of mii_clk_out, so it rises one ring
+  // clock before mii_clk_out and keeps its 50% duty cycle. The receive outputs
+  // load where mii_clk_out rises, and so change one ring clock after the
+  // rising mii_rx_clk edge. Chip reset holds it low.
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      mii_rx_clk_out <= 1'b0;
+    end else begin
+      mii_rx_clk_out <= !mii_clk_out;
     end
   end
 

@@ -43,6 +43,7 @@ module rnc_core #(
   logic       rst_xfer_n;
   logic [2:0] div_cnt;
   logic       mii_clk_out;
+  logic       mii_rx_clk_out;
   logic       tdm_bclk_out;
   logic       dp_reset;
 
@@ -62,13 +63,14 @@ module rnc_core #(
     .rst_xfer_n    (rst_xfer_n),
     .div_cnt       (div_cnt),
     .mii_clk_out   (mii_clk_out),
+    .mii_rx_clk_out (mii_rx_clk_out),
     .tdm_bclk_out  (tdm_bclk_out),
     .us_tx_clk_out (us_tx_clk),
     .ds_tx_clk_out (ds_tx_clk)
   );
 
   assign mii_tx_clk = mii_clk_out;
-  assign mii_rx_clk = mii_clk_out;
+  assign mii_rx_clk = mii_rx_clk_out;
   assign tdm_bclk   = tdm_bclk_out;
 
   // CONFIGURATION AND STATUS
@@ -147,8 +149,21 @@ module rnc_core #(
   logic       ev_lock_lost_r;
 
   // The last node feeds its own forward output back into the return receiver.
+  // A change of the loopback select counts as a loss of signal for the return
+  // receiver in the clock after it, so that the receiver hunts on the new
+  // stream at once and the return direction enters bypass.
+  logic loopback_q;
+
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      loopback_q <= 1'b0;
+    end else begin
+      loopback_q <= loopback;
+    end
+  end
+
   assign ret_rxd = loopback ? f_txd_q : ds_rxd;
-  assign ret_sd  = loopback | ds_sd_s;
+  assign ret_sd  = (loopback | ds_sd_s) & ~(loopback ^ loopback_q);
 
   rnc_ring_rx u_rx_fwd (
     .clk          (clk),
@@ -508,6 +523,7 @@ module rnc_core #(
     .clk          (clk),
     .rst_chip_n   (rst_chip_n),
     .rst_dp_n     (rst_dp_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .div_cnt      (div_cnt),
     .tdm_din      (tdm_din),
@@ -663,6 +679,8 @@ module rnc_core #(
   rnc_packet_engine u_packet (
     .clk            (clk),
     .rst_dp_n       (rst_dp_n),
+    .rst_chip_n     (rst_chip_n),
+    .test_mode      (test_mode),
     .div_cnt        (div_cnt),
     .mii_txd        (mii_txd),
     .mii_tx_en      (mii_tx_en),

@@ -2,6 +2,8 @@
 module rnc_packet_engine (
   input  logic        clk,
   input  logic        rst_dp_n,
+  input  logic        rst_chip_n,
+  input  logic        test_mode,
   input  logic [2:0]  div_cnt,
   // MII
   input  logic [3:0]  mii_txd,
@@ -166,6 +168,8 @@ module rnc_packet_engine (
   rnc_packet_mii_tx u_mii_tx (
     .clk          (clk),
     .rst_n        (rst_dp_n),
+    .rst_chip_n   (rst_chip_n),
+    .test_mode    (test_mode),
     .mii_rise     (mii_rise),
     .wr_commit_f  (rx_commit_f),
     .wr_commit_r  (rx_commit_r),

@@ -2,6 +2,8 @@
 module rnc_packet_mii_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_chip_n,
+  input  logic        test_mode,
   input  logic        mii_rise,
   input  logic [9:0]  wr_commit_f,
   input  logic [9:0]  wr_commit_r,
@@ -174,37 +176,26 @@ module rnc_packet_mii_tx (
       out_state  <= OUT_IDLE;
       count      <= '0;
       shift_word <= '0;
-      mii_rxd    <= '0;
-      mii_rx_dv  <= 1'b0;
     end else if (mii_rise) begin
       case (out_state)
         OUT_IDLE: begin
-          mii_rxd   <= 4'h0;
-          mii_rx_dv <= 1'b0;
           if ((load_state == LOAD_DONE) && next_valid) begin
-            mii_rxd   <= 4'h5;
-            mii_rx_dv <= 1'b1;
             count     <= 12'd1;
             out_state <= OUT_PREAMBLE;
           end
         end
 
         OUT_PREAMBLE: begin
-          mii_rx_dv <= 1'b1;
           if (count == PREAMBLE_LAST) begin
-            mii_rxd    <= 4'hD;
             shift_word <= next_word;
             count      <= '0;
             out_state  <= OUT_DATA;
           end else begin
-            mii_rxd <= 4'h5;
             count   <= count + 12'd1;
           end
         end
 
         OUT_DATA: begin
-          mii_rxd   <= shift_word[3:0];
-          mii_rx_dv <= 1'b1;
           count     <= count + 12'd1;
           if (count[2:0] == 3'd7) begin
             shift_word <= next_word;
@@ -218,12 +209,72 @@ module rnc_packet_mii_tx (
         end
 
         default: begin
-          mii_rxd   <= 4'h0;
-          mii_rx_dv <= 1'b0;
           count     <= count + 12'd1;
           if (count == GAP_LAST) begin
             out_state <= OUT_IDLE;
           end
+        end
+      endcase
+    end
+  end
+
+  // OUTPUT CLEAR
+  // A datapath reset clears the output flops only at the MII rising-edge
+  // enable: out_rst_q loads rst_n there and nowhere else, and drives their
+  // reset pins, so the pins change only one ring clock after the rising
+  // mii_rx_clk edge. Chip reset clears it at once. In test mode the reset
+  // pins take rst_n directly, because an asynchronous reset must be held from a
+  // pin during shift.
+  logic out_rst_q;
+  logic out_rst_n;
+
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      out_rst_q <= 1'b0;
+    end else if (mii_rise) begin
+      out_rst_q <= rst_n;
+    end
+  end
+
+  rnc_clock_mux u_out_rst_mux (
+    .clk0    (out_rst_q),
+    .clk1    (rst_n),
+    .sel     (test_mode),
+    .clk_out (out_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
+      mii_rxd    <= '0;
+      mii_rx_dv  <= 1'b0;
+    end else if (mii_rise) begin
+      case (out_state)
+        OUT_IDLE: begin
+          mii_rxd   <= 4'h0;
+          mii_rx_dv <= 1'b0;
+          if ((load_state == LOAD_DONE) && next_valid) begin
+            mii_rxd   <= 4'h5;
+            mii_rx_dv <= 1'b1;
+          end
+        end
+
+        OUT_PREAMBLE: begin
+          mii_rx_dv <= 1'b1;
+          if (count == PREAMBLE_LAST) begin
+            mii_rxd <= 4'hD;
+          end else begin
+            mii_rxd <= 4'h5;
+          end
+        end
+
+        OUT_DATA: begin
+          mii_rxd   <= shift_word[3:0];
+          mii_rx_dv <= 1'b1;
+        end
+
+        default: begin
+          mii_rxd   <= 4'h0;
+          mii_rx_dv <= 1'b0;
         end
       endcase
     end

@@ -5,6 +5,7 @@ module rnc_stream_mapper #(
   input  logic        clk,
   input  logic        rst_chip_n,
   input  logic        rst_dp_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic [2:0]  div_cnt,
   input  logic [3:0]  tdm_din,
@@ -280,6 +281,43 @@ module rnc_stream_mapper #(
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       output_shift <= '0;
+    end else if (bclk_fall) begin
+      for (int p = 0; p < 4; p++) begin
+        if (slot_end) begin
+          output_shift[p] <= {sink_byte[p][6:0], 1'b0};
+        end else begin
+          output_shift[p] <= {output_shift[p][6:0], 1'b0};
+        end
+      end
+    end
+  end
+
+  // OUTPUT CLEAR
+  // A datapath reset clears the output flops only at the edge where tdm_bclk
+  // falls: out_rst_q loads rst_dp_n there and nowhere else, and drives their
+  // reset pins. Chip reset clears it at once. In test mode the reset pins
+  // take rst_dp_n directly, because an asynchronous reset must be held from a
+  // pin during shift.
+  logic out_rst_q;
+  logic out_rst_n;
+
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      out_rst_q <= 1'b0;
+    end else if (bclk_fall) begin
+      out_rst_q <= rst_dp_n;
+    end
+  end
+
+  rnc_clock_mux u_out_rst_mux (
+    .clk0    (out_rst_q),
+    .clk1    (rst_dp_n),
+    .sel     (test_mode),
+    .clk_out (out_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
       tdm_dout <= '0;
       tdm_fsync <= 1'b0;
     end else if (bclk_fall) begin
@@ -287,10 +325,8 @@ module rnc_stream_mapper #(
       for (int p = 0; p < 4; p++) begin
         if (slot_end) begin
           tdm_dout[p] <= sink_byte[p][7];
-          output_shift[p] <= {sink_byte[p][6:0], 1'b0};
         end else begin
           tdm_dout[p] <= output_shift[p][7];
-          output_shift[p] <= {output_shift[p][6:0], 1'b0};
         end
       end
     end

@@ -24,8 +24,8 @@ set lines [split [read $source] "\n"]
 close $source
 set number $::env(SYNC_LINE)
 set exception [lindex $lines [expr {$number - 1}]]
-if {![regexp {^\s*set_false_path\s+-hold\s+-to\s+(\[.*\])\s*$} $exception -> target]} {
-  fail "cannot run, $::env(SYNC_SDC):$number is no hold false path to a pin list: $exception"
+if {![regexp {^\s*set_false_path\s+-hold\s+-to\s+(\[.*\]|\$[A-Za-z_]+)\s*$} $exception -> target]} {
+  fail "cannot run, $::env(SYNC_SDC):$number is no hold false path to a pin list or a list variable: $exception"
 }
 
 # The constraints folder is copied with the exception's file in place of

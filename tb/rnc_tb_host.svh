@@ -149,6 +149,7 @@
           spi_refusals++;
         end else if (clk_run) begin
           void'(m.host_write(j.addr + 16'(w), j.words[w]));
+          if (j.addr + 16'(w) == REG_CTRL) ctrl_written(j.words[w]);
         end else begin
           deferred.push_back('{1, j.addr + 16'(w), j.words[w]});
         end
@@ -318,6 +319,8 @@
       for (int i = 0; i < 7; i++) bytes.push_back(8'h55);
       bytes.push_back(8'hD5);
       foreach (frame.b[i]) bytes.push_back(frame.b[i]);
+      // Launched from mii_tx_clk alone. Since release 1.2 mii_rx_clk rises one ring clock
+      // before the edge where the chip samples these pins.
       @(posedge mii_tx_clk);
       #5;
       foreach (bytes[i]) begin
@@ -354,7 +357,8 @@
     mii_gap = 100;
   end
 
-  always @(negedge mii_rx_clk) begin
+  // Sampled at the rising mii_rx_clk edge, three ring clocks after the outputs were launched
+  always @(posedge mii_rx_clk) begin
     if (!rst_n || !powered_up || !mii_monitor_on) begin
       mii_nibbles.delete();
       mii_gap = 100;

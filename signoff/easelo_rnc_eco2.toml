@@ -1,227 +1,0 @@
-include = "signoff/easelo_rnc_eco2.limits.toml"
-design = "build/eco2/design.json"
-patience = 4
-
-# The ECO's folders; a run from another folder passes -D eco=FOLDER for the
-# ECO's layout, -D eco2=FOLDER for its patched constraints, -D eco1=FOLDER for
-# the 1.1 layout that the ECO started from and -D build=FOLDER for the
-# released layout.
-[vars]
-build = "build/flow"
-eco1 = "build/eco1/flow"
-eco = "build/eco2/flow"
-eco2 = "build/eco2"
-
-# The patched RTL's synthesis netlist, so that equiv and rtl prove the patched
-# layout against the patched RTL of 1.1 and 1.2.
-[files]
-synth = "$eco/synth/easelo_rnc.v"
-def = "$eco/final/easelo_rnc.def"
-gds = "$eco/final/easelo_rnc.gds"
-
-# FROZEN
-# Against the 1.1 layout: the ECO rewires eight spare cells in place. Its new
-# wiring is on Metal1 to Metal3, and rerouted nets leave Metal4 and Metal5
-# shapes behind, so every mask from TopVia1 up is held. No frozen item flags
-# the spares themselves (their places and clocks are unchanged), so none is
-# excepted.
-[frozen]
-start = "$eco1/final/easelo_rnc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only ECO on Metal1 to Metal5 with spare cells placed in the release"
-
-# ECO TARGETS
-# Metal only: no cell is added, removed, moved or resized.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-# CORNERS
-# Pad views for each locked corner
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# MODES
-# The ECO's copy of the constraints: each MII clock generated at its own pad,
-# the 1.2 receive phase, and the synchronizer exception on the data pins only.
-[[mode]]
-name = "func"
-sdc = ["$eco2/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["$eco2/constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["$eco2/constraints/capture.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# PADS
-# The kit's pad cells and bond pads come from the flow platform's views, as
-# the layout was made with them; their timing is in each corner's extra_lib.
-[[macro]]
-name = "sg13g2_io"
-lib = {}
-
-# A bond pad is only metal on the pad pin, so its own views hold that pin alone.
-[[macro]]
-name = "bondpad_70x70"
-lib = { slow = "flow/views/bondpad_70x70.lib", typical = "flow/views/bondpad_70x70.lib", fast = "flow/views/bondpad_70x70.lib" }
-model = ["flow/views/bondpad_70x70.v"]
-
-# PORT BUDGETS
-# rst_n is released while spi_sck is idle and is timed as recovery at half
-# the SPI period.
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 20.0]
-
-# The status outputs change at a ring clock edge and are read by software.
-[[timing.port]]
-name = ["irq_n", "wake_out"]
-modes = ["func"]
-output_ns = [0.0, 0.0]
-
-# The tester drives every input and strobes every output at a fifth of the
-# ring clock period.
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [10.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_ns = [2.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# The board drives every input as the constraints assume.
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-
-# OUTPUT PADS
-# The 5 pF board load lies above the pads' own Liberty limits, though within
-# the range of their tables.
-[[timing.macro_pin]]
-name = ["g_us_txd*.u_pad/pad", "g_ds_txd*.u_pad/pad", "g_mii_rxd*.u_pad/pad", "g_tdm_dout*.u_pad/pad",
-  "u_pad_us_tx_clk/pad", "u_pad_ds_tx_clk/pad", "u_pad_irq_n/pad", "u_pad_wake_out/pad",
-  "u_pad_mii_rx_clk/pad", "u_pad_mii_tx_clk/pad", "u_pad_mii_rx_dv/pad", "u_pad_mii_rx_er/pad",
-  "u_pad_spi_miso/pad", "u_pad_tdm_bclk/pad", "u_pad_tdm_fsync/pad"]
-reason = "every output drives the 5 pF board load, above the pad's own capacitance limit"
-
-# CROSSINGS
-# The SPI logic is reset by rst_n directly, and the reset is released while
-# spi_sck is idle low, so no synchronizer is needed there; the release is
-# timed as recovery against spi_sck.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_host.u_spi.*"]
-modes = ["func"]
-reason = "SPI logic reset, released while spi_sck is idle and timed as recovery against it"
-
-# Everywhere else the chip reset is asserted asynchronously and released
-# through the reset synchronizer.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "chip reset pin, released through u_rst_sync"
-
-# In test mode rst_n drives every reset directly through the reset muxes.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "the tester holds rst_n steady while it clocks"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["us_sd", "ds_sd"]
-reason = "signal detect pins from the transceiver"
-
-# The SPI request and refuse toggles cross into ring_clk, and the
-# acknowledge toggle back into spi_sck, each through a two-flop synchronizer.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_host.u_spi.request_toggle", "u_core.u_host.u_spi.refuse_toggle", "u_core.u_host.u_bridge.ack_toggle"]
-reason = "request, refuse and acknowledge toggles of the SPI bridge"
-
-# Busy, interrupt and init-done reach the SPI status byte through a
-# three-bit synchronizer; each bit is a level that changes rarely.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_host.u_regs.dp_in_reset_q", "u_core.u_host.u_regs.init_done_q", "u_core.u_host.u_regs.irq_n"]
-reason = "status levels from ring_clk into the SPI status byte"
-
-# Command, address and write data are held from the last spi_sck edge of
-# their field until the acknowledge, and the read result until the next
-# request.
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_host.u_spi.hold_we", "u_core.u_host.u_spi.hold_addr", "u_core.u_host.u_spi.hold_wdata",
-  "u_core.u_host.u_bridge.result_ok", "u_core.u_host.u_bridge.result_rdata"]
-reason = "held command, address, write data and read result, used only after the synchronized toggle"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan flops and chains are added to the placed netlist"
-
-# CONSTANT OUTPUTS
-[[allow]]
-what = "constant_output"
-names = ["mii_rx_er"]
-reason = "the packet engine never signals a receive error, so mii_rx_er is tied low"
-
-# DECKS
-# A release leaves out the extra rules over 10,000 cells, and so do our runs.
-[decks]
-extra_rules = false
-
-# POWER
-# The peak workload run: every payload position replaced in both directions,
-# packets both ways and all TDM ports, over the window that the run prints.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
