@@ -44,17 +44,18 @@ comma := ,
 # Release 1.2's RTL (release commit 7578652 with both ECO patches) against
 # the synthesized netlist of the RTL, with test_mode and scan_en low. The
 # equivalence above proves the netlist against the RTL, so the two show that
-# the folded ECOs keep 1.2's function.
-RELEASE_COMMIT := 7578652
+# the folded ECOs keep 1.2's function. With RELEASE_COMMIT at a later commit
+# and no patches, the same proof holds a power measure to the RTL before it.
+RELEASE_COMMIT ?= 7578652
 FOLD_DIR = $(realpath $(BUILD))/equiv_fold
-FOLD_PATCHES := eco/eco1_rtl.patch eco/eco2_rtl.patch
+FOLD_PATCHES ?= eco/eco1_rtl.patch eco/eco2_rtl.patch
 
 .PHONY: equiv-fold
 equiv-fold: $(NETLIST)
 	@rm -rf $(BUILD)/equiv_fold
 	@mkdir -p $(BUILD)/equiv_fold/release $(BUILD)/equiv_fold/in $(LOGS)
-	@echo "equivalence: release 1.2's RTL against the synthesized netlist"
-	@git archive $(RELEASE_COMMIT) rtl eco | tar -x -C $(BUILD)/equiv_fold/release
+	@echo "equivalence: the RTL of $(RELEASE_COMMIT) $(if $(FOLD_PATCHES),with $(FOLD_PATCHES) )against the synthesized netlist"
+	@git archive $(RELEASE_COMMIT) rtl $(if $(FOLD_PATCHES),eco) | tar -x -C $(BUILD)/equiv_fold/release
 	@for patch in $(FOLD_PATCHES); do patch -p1 -s -d $(BUILD)/equiv_fold/release < $(BUILD)/equiv_fold/release/$$patch || exit 1; done
 	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/equiv_fold/in/ref.v \
 	  $(BUILD)/equiv_fold/release/rtl/*.sv tools/equiv_pads.v > $(LOGS)/equiv_fold_ref.log 2>&1 \
