@@ -215,6 +215,7 @@ module rnc_core #(
 
   rnc_sram_2p_1024x32 u_rmem_fwd (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (rm_f_a_en),
     .a_we    (1'b0),
     .a_addr  (rm_f_a_addr),
@@ -231,6 +232,7 @@ module rnc_core #(
 
   rnc_sram_2p_1024x32 u_rmem_ret (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (rm_r_a_en),
     .a_we    (1'b0),
     .a_addr  (rm_r_a_addr),
@@ -261,6 +263,7 @@ module rnc_core #(
 
   rnc_sram_1p_256x32 u_strm_fwd (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (sb_f_en),
     .we    (sb_f_we),
     .addr  (sb_f_addr),
@@ -271,6 +274,7 @@ module rnc_core #(
 
   rnc_sram_1p_256x32 u_strm_ret (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (sb_r_en),
     .we    (sb_r_we),
     .addr  (sb_r_addr),
@@ -354,6 +358,7 @@ module rnc_core #(
     .CHANNELS (CHANNELS)
   ) u_route_fwd (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_chip_n   (rst_chip_n),
     .rst_dp_n     (rst_dp_n),
     .s2_byte      (f_s2_byte),
@@ -416,6 +421,7 @@ module rnc_core #(
     .CHANNELS (CHANNELS)
   ) u_route_ret (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_chip_n   (rst_chip_n),
     .rst_dp_n     (rst_dp_n),
     .s2_byte      (r_s2_byte),
@@ -605,6 +611,7 @@ module rnc_core #(
 
   rnc_sram_2p_512x32 u_pkt_rx_fwd (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (prx_f_a_en),
     .a_we    (prx_f_a_we),
     .a_addr  (prx_f_a_addr),
@@ -621,6 +628,7 @@ module rnc_core #(
 
   rnc_sram_2p_512x32 u_pkt_rx_ret (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (prx_r_a_en),
     .a_we    (prx_r_a_we),
     .a_addr  (prx_r_a_addr),
@@ -637,6 +645,7 @@ module rnc_core #(
 
   rnc_sram_2p_512x32 u_pkt_tx_fwd (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (ptx_f_a_en),
     .a_we    (ptx_f_a_we),
     .a_addr  (ptx_f_a_addr),
@@ -653,6 +662,7 @@ module rnc_core #(
 
   rnc_sram_2p_512x32 u_pkt_tx_ret (
     .clk     (clk),
+    .scan_en (scan_en),
     .a_en    (ptx_r_a_en),
     .a_we    (ptx_r_a_we),
     .a_addr  (ptx_r_a_addr),
@@ -678,6 +688,7 @@ module rnc_core #(
 
   rnc_packet_engine u_packet (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_dp_n       (rst_dp_n),
     .rst_chip_n     (rst_chip_n),
     .test_mode      (test_mode),
@@ -774,6 +785,7 @@ module rnc_core #(
 
   rnc_sram_1p_256x32 u_ctl_fwd (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (cb_f_en),
     .we    (cb_f_we),
     .addr  (cb_f_addr),
@@ -784,6 +796,7 @@ module rnc_core #(
 
   rnc_sram_1p_256x32 u_ctl_ret (
     .clk   (clk),
+    .scan_en (scan_en),
     .en    (cb_r_en),
     .we    (cb_r_we),
     .addr  (cb_r_addr),
@@ -814,6 +827,7 @@ module rnc_core #(
 
   rnc_ctrl_channel u_ctrl (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_dp_n         (rst_dp_n),
     .node_addr        (node_addr),
     .send_f           (send_f),
@@ -900,6 +914,7 @@ module rnc_core #(
     .spi_mosi       (spi_mosi),
     .spi_miso       (spi_miso),
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_chip_n     (rst_chip_n),
     .init_done      (init_done),
     .locked_f       (f_s2_locked),

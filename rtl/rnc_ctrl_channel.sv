@@ -1,6 +1,7 @@
 // Control message channel for both ring directions.
 module rnc_ctrl_channel (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_dp_n,
   input  logic [15:0] node_addr,
   input  logic        send_f,

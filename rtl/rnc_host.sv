@@ -7,6 +7,7 @@ module rnc_host (
   output logic        spi_miso,
 
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_chip_n,
 
   input  logic        init_done,

@@ -1,6 +1,7 @@
 // Packet engine between both ring directions and the MII host port.
 module rnc_packet_engine (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_dp_n,
   input  logic        rst_chip_n,
   input  logic        test_mode,

@@ -3,6 +3,7 @@ module rnc_route_engine #(
   parameter int CHANNELS = 48
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_chip_n,
   input  logic        rst_dp_n,
   input  logic [7:0]  s2_byte,

@@ -1,6 +1,7 @@
 // Single-port 256x32 stream or control buffer around the IHP SRAM macro.
 module rnc_sram_1p_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,

@@ -1,6 +1,7 @@
 // Two-port 1024x32 routing memory around the IHP SRAM macro.
 module rnc_sram_2p_1024x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        a_en,
   input  logic        a_we,
   input  logic [9:0]  a_addr,

@@ -1,6 +1,7 @@
 // Two-port 512x32 packet buffer around the IHP SRAM macro.
 module rnc_sram_2p_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        a_en,
   input  logic        a_we,
   input  logic [8:0]  a_addr,
