@@ -12,6 +12,7 @@ module rnc_sram_1p_256x32 (
 
   logic [31:0] dout;
   logic        read_q;
+  logic        read_clk;
 
   // MACRO
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
@@ -36,12 +37,20 @@ module rnc_sram_1p_256x32 (
 
   // READ DATA REGISTER
   // Keep these flops at the macro pins with nothing but the load enable ahead of
-  // them, because the SRAM read leaves little of the cycle.
+  // them, because the SRAM read leaves little of the cycle. They are clocked
+  // only in the clock after a read.
   always_ff @(posedge clk) begin
     read_q <= en & ~we;
   end
 
-  always_ff @(posedge clk) begin
+  rnc_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_q) begin
       rdata <= dout;
     end

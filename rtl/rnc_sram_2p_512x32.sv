@@ -20,6 +20,7 @@ module rnc_sram_2p_512x32 (
   logic [31:0] b_dout;
   logic        a_read_q;
   logic        b_read_q;
+  logic        b_read_clk;
 
   // MACRO
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
@@ -61,7 +62,9 @@ module rnc_sram_2p_512x32 (
 
   // READ DATA REGISTERS
   // Keep these flops at the macro pins with nothing but the load enable ahead of
-  // them, because the 7.4 ns read leaves about 1.5 ns of the cycle.
+  // them, because the 7.4 ns read leaves about 1.5 ns of the cycle. Port B's
+  // register is clocked only in the clock after a read. Every packet buffer
+  // writes on port A and reads on port B.
   always_ff @(posedge clk) begin
     a_read_q <= a_en & ~a_we;
     b_read_q <= b_en & ~b_we;
@@ -73,7 +76,14 @@ module rnc_sram_2p_512x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rnc_clock_gate u_b_read_gate (
+    .clk     (clk),
+    .en      (b_read_q),
+    .test_en (scan_en),
+    .gclk    (b_read_clk)
+  );
+
+  always_ff @(posedge b_read_clk) begin
     if (b_read_q) begin
       b_rdata <= b_dout;
     end
