@@ -17,6 +17,8 @@ parser.add_argument("--models", nargs="*", default=[], help="macro models")
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--out", default="build/eco1/bench")
 parser.add_argument("--seconds", type=int, default=300)
+parser.add_argument("--extra", action="append", default=[], help="a further bench file, such as a bound monitor")
+parser.add_argument("--plusarg", action="append", default=[], help="a further plusarg, without its +")
 parser.add_argument("--expect-fail", action="store_true", help="pass only when the run ends with its own failure")
 args = parser.parse_args()
 
@@ -65,12 +67,12 @@ source = source.resolve()
 # The bench's own models of the kit cells come from the same tree as the bench.
 cells = source / "tb" / "kit_cell_models.sv"
 files = [str(source / name) for name in design["files"] + bench["files"]] + [str(cells)]
-files += [str(Path(name).resolve()) for name in args.models]
+files += [str(Path(name).resolve()) for name in args.models + args.extra]
 missing = [name for name in files if not Path(name).is_file()]
 if missing:
     cannot_run(f"missing {' '.join(missing)}")
 files += [f"+incdir+{source / folder}" for folder in bench["inc"]]
-plusargs = [f"+test={args.test}", f"+period_ns={design['clocks'][0]['period_ns']}"]
+plusargs = [f"+test={args.test}", f"+period_ns={design['clocks'][0]['period_ns']}"] + [f"+{arg}" for arg in args.plusarg]
 
 # SIMULATION
 out.mkdir(parents=True, exist_ok=True)
