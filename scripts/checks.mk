@@ -198,3 +198,11 @@ report-ports:
 	    > $(CHECKS_OUT)/ports_$$corner.log 2>&1 || status=1; \
 	  grep "^PORTS" $(CHECKS_OUT)/ports_$$corner.log || { echo "PORTS FAIL: cannot run, see $(CHECKS_OUT)/ports_$$corner.log"; status=1; }; \
 	done; exit $$status
+
+# OUTPUT CLEAR FAULTS IN TEST MODE
+# The stuck-at faults on the branch from each output clear's retiming flop to
+# its reset-pin mux, which test mode never observes; a report, listed in
+# signoff/pending.
+.PHONY: report-reset-mux-faults
+report-reset-mux-faults:
+	@$(CHECK_PYTHON) scripts/reset_mux_faults.py $(BUILD)/final/$(TOP).v
