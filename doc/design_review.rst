@@ -350,3 +350,72 @@ The plan was changed to fix each finding below.
        constraints, so sign-off times the other pins. The spare reach and the
        synchronizer figures are measured again on the 1.2 layout.
      - spare and synchronizer figures measured again on the 1.2 layout
+
+Release 2.0
+===========
+
+The plan for release 2.0, the all-layer respin that folds both ECOs into the
+RTL and recovers power, was reviewed in one round against the requirements,
+the released implementation and the locked limits. The plan was changed to
+fix each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R20
+     - serious
+     - Rebuilding releases 1.0 to 1.2 in a clone of their release commit
+       beside the 2.0 lock compares 1.0's testbench and model with 1.2's
+       locked ones, so all three configurations fail the lock check.
+     - The released builds run in a folder under ``build/`` with no lock
+       beside it. The lock was compared when 1.2 was released (runs 028 and
+       029), and the rebuild is held to SHA-256 sums of the released DEFs and
+       per-layer digests of the merged GDS files, recorded from the run 028
+       build.
+     - ``make released-builds``, at the 2.0 release
+   * - R21
+     - minor
+     - The release commit's own ``make signoff`` exits non-zero on its listed
+       own-check misses, so its exit status cannot judge a rebuild.
+     - The target passes on three SIGNOFF PASS lines, equal sums and digests,
+       and own-check failures that are all rows of that commit's pending
+       list.
+     - ``make released-builds`` (``released-judge-bad`` shows the judge
+       failing on bad inputs)
+   * - R22
+     - minor
+     - Copying the locked testbench folder whole puts its pending file beside
+       ``signoff/pending``, and sign-off stops on two lists of open items.
+     - The lock is copied without its pending file. ``signoff/pending`` stays
+       the one list, and the locked row ``*`` admits its rows.
+     - sign-off's lock check in ``make ci`` from the first 2.0 commit on
+   * - R23
+     - minor
+     - With the reset-pin mux selected by ``test_mode``, the retiming flops'
+       outputs never reach the output flops in shift or capture, so scanning
+       them leaves the clear path's faults untestable.
+     - The flops are scanned, so their D logic and Q stems are tested. The
+       faults that stay untestable, from each flop's Q branch to its mux, are
+       counted and listed in ``signoff/pending``. The select stays on
+       ``test_mode``, because an asynchronous reset must be held from a pin
+       during shift and capture.
+     - ``make report-reset-mux-faults``
+   * - R24
+     - minor
+     - The locked role-change run asserts that the role register loads four
+       ring clocks after the SPI write. A clock gate with a registered enable
+       would load it one clock later, and the run would fail.
+     - Every clock gate's enable is the register group's existing load
+       condition, computed in the same clock, and the registers keep that
+       condition in their own logic. No register loads in a different clock
+       than in 1.2. A measure that would need a registered enable is left
+       out.
+     - ``+test=rolechange`` and the other runs of the locked testbench on the
+       2.0 RTL and netlists; the equivalence proof of each measure against
+       the RTL before it
