@@ -230,6 +230,7 @@ module rnc_packet_engine (
   // RING TRANSMIT
   rnc_packet_ring_tx u_ring_tx_f (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .active     (active_f),
     .tx_req     (pkt_tx_req_f),
@@ -245,6 +246,7 @@ module rnc_packet_engine (
 
   rnc_packet_ring_tx u_ring_tx_r (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .active     (active_r),
     .tx_req     (pkt_tx_req_r),
