@@ -124,6 +124,7 @@ module rnc_packet_engine (
   // RING RECEIVE
   rnc_packet_ring_rx u_ring_rx_f (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .active     (active_f),
     .rx_valid   (pkt_rx_valid_f),
@@ -143,6 +144,7 @@ module rnc_packet_engine (
 
   rnc_packet_ring_rx u_ring_rx_r (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .active     (active_r),
     .rx_valid   (pkt_rx_valid_r),

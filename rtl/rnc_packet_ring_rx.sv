@@ -1,6 +1,7 @@
 // Ring packet receiver of one direction, storing whole frames in its receive buffer.
 module rnc_packet_ring_rx (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        active,
   input  logic        rx_valid,
@@ -51,6 +52,26 @@ module rnc_packet_ring_rx (
   logic [15:0] rx_length;
   logic        space_ok;
   logic        addr_ok;
+  logic        byte_valid;
+  logic        frame_start;
+  logic        length_ok;
+  logic        data_byte;
+  logic        data_write;
+  logic        crc_load;
+  logic        length_high_load;
+  logic        length_load;
+  logic        count_load;
+  logic        word_load;
+  logic        header_load;
+  logic        write_load;
+  logic        crc_clk;
+  logic        length_high_clk;
+  logic        length_clk;
+  logic        count_clk;
+  logic        word_clk;
+  logic        header_clk;
+  logic        write_clk;
+  logic        commit_clk;
 
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,28 +110,31 @@ module rnc_packet_ring_rx (
   assign space_ok   = ((word_ptr - rd_release) < 10'd512);
   assign addr_ok    = mac_match | bcast_match | promisc;
 
-  // FRAME PARSER AND BUFFER WRITE
+  // LOAD CONDITIONS
+  assign byte_valid       = in_active && in_valid;
+  assign frame_start      = byte_valid && (state == HUNT) && (in_byte == 8'h7E);
+  assign length_ok        = (rx_length >= MIN_LEN) && (rx_length <= MAX_LEN);
+  assign data_byte        = byte_valid && (state == DATA);
+  assign data_write       = data_byte && !overflow && space_ok;
+  assign crc_load         = frame_start | data_byte;
+  assign length_high_load = byte_valid && (state == LEN_HI);
+  assign length_load      = byte_valid && (state == LEN_LO) && length_ok;
+  assign count_load       = length_load | data_byte;
+  assign word_load        = length_load | (data_byte && (lane == 2'd3));
+  assign header_load      = frame_end && (crc == RESIDUE) && addr_ok && !overflow;
+  assign write_load       = data_write | header_load;
+
+  // FRAME PARSER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= HUNT;
-      len_high       <= '0;
-      length         <= '0;
-      bytes_left     <= '0;
       addr_index     <= '0;
       mac_match      <= 1'b0;
       bcast_match    <= 1'b0;
-      crc            <= '1;
-      hdr_ptr        <= '0;
-      word_ptr       <= '0;
-      lane           <= '0;
       overflow       <= 1'b0;
       frame_end      <= 1'b0;
       commit_pending <= 1'b0;
-      wr_commit      <= '0;
       buf_en         <= 1'b0;
-      buf_addr       <= '0;
-      buf_wdata      <= '0;
-      buf_lanes      <= '0;
       ev_crc         <= 1'b0;
       ev_filt        <= 1'b0;
       ev_ovf         <= 1'b0;
@@ -130,7 +154,6 @@ module rnc_packet_ring_rx (
           HUNT: begin
             if (in_byte == 8'h7E) begin
               state       <= LEN_HI;
-              crc         <= '1;
               addr_index  <= '0;
               mac_match   <= 1'b1;
               bcast_match <= 1'b1;
@@ -138,8 +161,7 @@ module rnc_packet_ring_rx (
           end
 
           LEN_HI: begin
-            len_high <= in_byte;
-            state    <= LEN_LO;
+            state <= LEN_LO;
           end
 
           LEN_LO: begin
@@ -147,32 +169,19 @@ module rnc_packet_ring_rx (
               ev_crc <= 1'b1;
               state  <= HUNT;
             end else begin
-              length     <= rx_length[10:0];
-              bytes_left <= rx_length[10:0];
-              word_ptr   <= hdr_ptr + 10'd1;
-              lane       <= '0;
-              overflow   <= 1'b0;
-              state      <= DATA;
+              overflow <= 1'b0;
+              state    <= DATA;
             end
           end
 
           DATA: begin
-            crc        <= crc_next;
-            bytes_left <= bytes_left - 11'd1;
-            lane       <= lane + 2'd1;
-            if (lane == 2'd3) begin
-              word_ptr <= word_ptr + 10'd1;
-            end
             if (addr_index != 3'd6) begin
               addr_index  <= addr_index + 3'd1;
               mac_match   <= mac_match & (in_byte == mac_byte);
               bcast_match <= bcast_match & (in_byte == 8'hFF);
             end
             if (!overflow && space_ok) begin
-              buf_en    <= 1'b1;
-              buf_addr  <= word_ptr[8:0];
-              buf_wdata <= {4{in_byte}};
-              buf_lanes <= 4'b0001 << lane;
+              buf_en <= 1'b1;
             end else begin
               overflow <= 1'b1;
             end
@@ -198,18 +207,154 @@ module rnc_packet_ring_rx (
           ev_ovf <= 1'b1;
         end else begin
           buf_en         <= 1'b1;
-          buf_addr       <= hdr_ptr[8:0];
-          buf_wdata      <= {21'd0, length};
-          buf_lanes      <= 4'b1111;
           commit_pending <= 1'b1;
-          hdr_ptr        <= (lane == 2'd0) ? word_ptr : word_ptr + 10'd1;
         end
       end
+    end
+  end
 
-      // publish after the length word is written
-      if (commit_pending) begin
-        wr_commit <= hdr_ptr;
-      end
+  // FRAME CRC
+  rnc_clock_gate u_crc_gate (
+    .clk     (clk),
+    .en      (crc_load),
+    .test_en (scan_en),
+    .gclk    (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= '1;
+    end else if (frame_start) begin
+      crc <= '1;
+    end else if (data_byte) begin
+      crc <= crc_next;
+    end
+  end
+
+  // FRAME LENGTH
+  rnc_clock_gate u_length_high_gate (
+    .clk     (clk),
+    .en      (length_high_load),
+    .test_en (scan_en),
+    .gclk    (length_high_clk)
+  );
+
+  always_ff @(posedge length_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      len_high <= '0;
+    end else if (length_high_load) begin
+      len_high <= in_byte;
+    end
+  end
+
+  rnc_clock_gate u_length_gate (
+    .clk     (clk),
+    .en      (length_load),
+    .test_en (scan_en),
+    .gclk    (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length <= '0;
+    end else if (length_load) begin
+      length <= rx_length[10:0];
+    end
+  end
+
+  // BYTE COUNT
+  rnc_clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (count_load),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bytes_left <= '0;
+      lane       <= '0;
+    end else if (length_load) begin
+      bytes_left <= rx_length[10:0];
+      lane       <= '0;
+    end else if (data_byte) begin
+      bytes_left <= bytes_left - 11'd1;
+      lane       <= lane + 2'd1;
+    end
+  end
+
+  // WORD POINTER
+  rnc_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (word_load),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_ptr <= '0;
+    end else if (length_load) begin
+      word_ptr <= hdr_ptr + 10'd1;
+    end else if (data_byte && (lane == 2'd3)) begin
+      word_ptr <= word_ptr + 10'd1;
+    end
+  end
+
+  // HEADER POINTER
+  rnc_clock_gate u_header_gate (
+    .clk     (clk),
+    .en      (header_load),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_ptr <= '0;
+    end else if (header_load) begin
+      hdr_ptr <= (lane == 2'd0) ? word_ptr : word_ptr + 10'd1;
+    end
+  end
+
+  // BUFFER WRITE
+  rnc_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf_addr  <= '0;
+      buf_wdata <= '0;
+      buf_lanes <= '0;
+    end else if (header_load) begin
+      buf_addr  <= hdr_ptr[8:0];
+      buf_wdata <= {21'd0, length};
+      buf_lanes <= 4'b1111;
+    end else if (data_write) begin
+      buf_addr  <= word_ptr[8:0];
+      buf_wdata <= {4{in_byte}};
+      buf_lanes <= 4'b0001 << lane;
+    end
+  end
+
+  // COMMIT POINTER
+  // Published after the length word is written.
+  rnc_clock_gate u_commit_gate (
+    .clk     (clk),
+    .en      (commit_pending),
+    .test_en (scan_en),
+    .gclk    (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_commit <= '0;
+    end else if (commit_pending) begin
+      wr_commit <= hdr_ptr;
     end
   end
 
