@@ -201,6 +201,7 @@ module rnc_packet_engine (
   // HOST FRAME INPUT
   rnc_packet_mii_rx u_mii_rx (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_dp_n),
     .mii_rise     (mii_rise),
     .mii_txd      (mii_txd),

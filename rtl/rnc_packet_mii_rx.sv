@@ -1,6 +1,7 @@
 // Host frame receiver on the MII transmit pins, queuing good frames for the ring.
 module rnc_packet_mii_rx (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        mii_rise,
   input  logic [3:0]  mii_txd,
@@ -53,6 +54,24 @@ module rnc_packet_mii_rx (
   logic [9:0]  release_ptr;
   logic        space_ok;
   logic        frame_bad;
+  logic        frame_start;
+  logic        nibble;
+  logic        byte_done;
+  logic        data_write;
+  logic        crc_load;
+  logic        count_load;
+  logic        word_load;
+  logic        end_load;
+  logic        write_load;
+  logic        commit_f_load;
+  logic        commit_r_load;
+  logic        crc_clk;
+  logic        count_clk;
+  logic        word_clk;
+  logic        end_clk;
+  logic        write_clk;
+  logic        commit_f_clk;
+  logic        commit_r_clk;
 
   // PIN SAMPLING
   always_ff @(posedge clk or negedge rst_n) begin
@@ -85,29 +104,32 @@ module rnc_packet_mii_rx (
   assign space_ok    = ((word_ptr - release_ptr) < 10'd512);
   assign frame_bad   = error_seen | high_phase | too_long | (byte_count < MIN_LEN) | (crc != RESIDUE);
 
-  // FRAME PARSER AND BUFFER WRITE
+  // LOAD CONDITIONS
+  assign frame_start   = sample && (state == PREAMBLE) && tx_en_q && (txd_q == 4'hD);
+  assign nibble        = sample && (state == DATA) && tx_en_q;
+  assign byte_done     = nibble && high_phase && (byte_count != MAX_LEN);
+  assign data_write    = byte_done && !overflow && space_ok;
+  assign crc_load      = frame_start | nibble;
+  assign count_load    = frame_start | byte_done;
+  assign word_load     = frame_start | (byte_done && (lane == 2'd3));
+  assign end_load      = sample && (state == DATA) && !tx_en_q && !frame_bad && !overflow;
+  assign write_load    = end_load | data_write;
+  assign commit_f_load = commit_pending && !dir;
+  assign commit_r_load = commit_pending && dir;
+
+  // FRAME PARSER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
       dir            <= 1'b0;
       low_nibble     <= '0;
       high_phase     <= 1'b0;
-      byte_count     <= '0;
-      crc            <= '1;
       error_seen     <= 1'b0;
       too_long       <= 1'b0;
       overflow       <= 1'b0;
-      word_ptr       <= '0;
-      lane           <= '0;
-      end_ptr        <= '0;
       commit_pending <= 1'b0;
-      wr_commit_f    <= '0;
-      wr_commit_r    <= '0;
       buf_en_f       <= 1'b0;
       buf_en_r       <= 1'b0;
-      buf_addr       <= '0;
-      buf_wdata      <= '0;
-      buf_lanes      <= '0;
       ev_bad         <= 1'b0;
       ev_ovf         <= 1'b0;
     end else begin
@@ -133,13 +155,9 @@ module rnc_packet_mii_rx (
               ev_bad <= 1'b1;
               state  <= IDLE;
             end else if (txd_q == 4'hD) begin
-              crc        <= '1;
               high_phase <= 1'b0;
-              byte_count <= '0;
               too_long   <= 1'b0;
               overflow   <= 1'b0;
-              word_ptr   <= commit_ptr + 10'd1;
-              lane       <= '0;
               state      <= DATA;
             end else if (txd_q != 4'h5) begin
               state <= DISCARD;
@@ -156,32 +174,19 @@ module rnc_packet_mii_rx (
               end else begin
                 buf_en_f       <= ~dir;
                 buf_en_r       <= dir;
-                buf_addr       <= commit_ptr[8:0];
-                buf_wdata      <= {21'd0, byte_count};
-                buf_lanes      <= 4'b1111;
-                end_ptr        <= (lane == 2'd0) ? word_ptr : word_ptr + 10'd1;
                 commit_pending <= 1'b1;
               end
             end else begin
               error_seen <= error_seen | tx_er_q;
-              crc        <= crc_next;
               high_phase <= ~high_phase;
               if (!high_phase) begin
                 low_nibble <= txd_q;
               end else if (byte_count == MAX_LEN) begin
                 too_long <= 1'b1;
               end else begin
-                byte_count <= byte_count + 11'd1;
-                lane       <= lane + 2'd1;
-                if (lane == 2'd3) begin
-                  word_ptr <= word_ptr + 10'd1;
-                end
                 if (!overflow && space_ok) begin
-                  buf_en_f  <= ~dir;
-                  buf_en_r  <= dir;
-                  buf_addr  <= word_ptr[8:0];
-                  buf_wdata <= {4{txd_q, low_nibble}};
-                  buf_lanes <= 4'b0001 << lane;
+                  buf_en_f <= ~dir;
+                  buf_en_r <= dir;
                 end else begin
                   overflow <= 1'b1;
                 end
@@ -197,15 +202,135 @@ module rnc_packet_mii_rx (
           end
         endcase
       end
+    end
+  end
 
-      // publish after the length word is written
-      if (commit_pending) begin
-        if (dir) begin
-          wr_commit_r <= end_ptr;
-        end else begin
-          wr_commit_f <= end_ptr;
-        end
-      end
+  // FRAME CRC
+  rnc_clock_gate u_crc_gate (
+    .clk     (clk),
+    .en      (crc_load),
+    .test_en (scan_en),
+    .gclk    (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= '1;
+    end else if (frame_start) begin
+      crc <= '1;
+    end else if (nibble) begin
+      crc <= crc_next;
+    end
+  end
+
+  // BYTE COUNT
+  rnc_clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (count_load),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_count <= '0;
+      lane       <= '0;
+    end else if (frame_start) begin
+      byte_count <= '0;
+      lane       <= '0;
+    end else if (byte_done) begin
+      byte_count <= byte_count + 11'd1;
+      lane       <= lane + 2'd1;
+    end
+  end
+
+  // WORD POINTER
+  rnc_clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (word_load),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_ptr <= '0;
+    end else if (frame_start) begin
+      word_ptr <= commit_ptr + 10'd1;
+    end else if (byte_done && (lane == 2'd3)) begin
+      word_ptr <= word_ptr + 10'd1;
+    end
+  end
+
+  // FRAME END POINTER
+  rnc_clock_gate u_end_gate (
+    .clk     (clk),
+    .en      (end_load),
+    .test_en (scan_en),
+    .gclk    (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_ptr <= '0;
+    end else if (end_load) begin
+      end_ptr <= (lane == 2'd0) ? word_ptr : word_ptr + 10'd1;
+    end
+  end
+
+  // BUFFER WRITE
+  rnc_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_load),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf_addr  <= '0;
+      buf_wdata <= '0;
+      buf_lanes <= '0;
+    end else if (end_load) begin
+      buf_addr  <= commit_ptr[8:0];
+      buf_wdata <= {21'd0, byte_count};
+      buf_lanes <= 4'b1111;
+    end else if (data_write) begin
+      buf_addr  <= word_ptr[8:0];
+      buf_wdata <= {4{txd_q, low_nibble}};
+      buf_lanes <= 4'b0001 << lane;
+    end
+  end
+
+  // COMMIT POINTERS
+  // Published after the length word is written.
+  rnc_clock_gate u_commit_f_gate (
+    .clk     (clk),
+    .en      (commit_f_load),
+    .test_en (scan_en),
+    .gclk    (commit_f_clk)
+  );
+
+  always_ff @(posedge commit_f_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_commit_f <= '0;
+    end else if (commit_f_load) begin
+      wr_commit_f <= end_ptr;
+    end
+  end
+
+  rnc_clock_gate u_commit_r_gate (
+    .clk     (clk),
+    .en      (commit_r_load),
+    .test_en (scan_en),
+    .gclk    (commit_r_clk)
+  );
+
+  always_ff @(posedge commit_r_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_commit_r <= '0;
+    end else if (commit_r_load) begin
+      wr_commit_r <= end_ptr;
     end
   end
 
