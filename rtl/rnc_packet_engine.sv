@@ -170,6 +170,7 @@ module rnc_packet_engine (
   // HOST FRAME OUTPUT
   rnc_packet_mii_tx u_mii_tx (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_dp_n),
     .rst_chip_n   (rst_chip_n),
     .test_mode    (test_mode),

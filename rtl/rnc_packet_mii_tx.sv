@@ -1,6 +1,7 @@
 // Host frame sender on the MII receive pins, serving both receive buffers in turn.
 module rnc_packet_mii_tx (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_chip_n,
   input  logic        test_mode,
@@ -60,6 +61,22 @@ module rnc_packet_mii_tx (
   logic [31:0] rdata;
   logic [8:0]  rdata_words;
   logic        word_taken;
+  logic        frame_sent;
+  logic        next_word_load;
+  logic        length_load;
+  logic        size_load;
+  logic        fetch_load;
+  logic        words_left_load;
+  logic        release_f_load;
+  logic        release_r_load;
+  logic        next_word_clk;
+  logic        length_clk;
+  logic        size_clk;
+  logic        fetch_clk;
+  logic        words_left_clk;
+  logic        release_f_clk;
+  logic        release_r_clk;
+  logic        output_clk;
 
   // BUFFER SELECTION
   assign avail_f     = (rd_release_f != wr_commit_f);
@@ -70,25 +87,28 @@ module rnc_packet_mii_tx (
   assign rdata_words = rdata[10:2] + {8'd0, (rdata[1:0] != 2'd0)};
   assign word_taken  = mii_rise && (((out_state == OUT_PREAMBLE) && (count == PREAMBLE_LAST)) || ((out_state == OUT_DATA) && (count[2:0] == 3'd7)));
   assign fetch_word  = (load_state == LOAD_DONE) && !next_valid && (read_valid == 3'd0) && (words_left != 9'd0);
+  assign frame_sent  = mii_rise && (out_state == OUT_DATA) && (count == last_nibble);
+
+  // LOAD CONDITIONS
+  assign next_word_load  = read_valid[2] && !read_head[2];
+  assign length_load     = (load_state == LOAD_HEAD) && read_valid[2];
+  assign size_load       = (load_state == LOAD_SIZE);
+  assign fetch_load      = start_load | fetch_word;
+  assign words_left_load = length_load | fetch_word;
+  assign release_f_load  = frame_sent && !sel;
+  assign release_r_load  = frame_sent && sel;
 
   // BUFFER READS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_state   <= LOAD_IDLE;
-      sel          <= 1'b0;
-      last_sel     <= 1'b1;
-      length       <= '0;
-      last_nibble  <= '0;
-      fetch_ptr    <= '0;
-      words_left   <= '0;
-      end_ptr      <= '0;
-      read_valid   <= '0;
-      read_head    <= '0;
-      next_word    <= '0;
-      next_valid   <= 1'b0;
-      buf_en_f     <= 1'b0;
-      buf_en_r     <= 1'b0;
-      buf_addr     <= '0;
+      load_state <= LOAD_IDLE;
+      sel        <= 1'b0;
+      last_sel   <= 1'b1;
+      read_valid <= '0;
+      read_head  <= '0;
+      next_valid <= 1'b0;
+      buf_en_f   <= 1'b0;
+      buf_en_r   <= 1'b0;
     end else begin
       buf_en_f   <= 1'b0;
       buf_en_r   <= 1'b0;
@@ -102,43 +122,33 @@ module rnc_packet_mii_tx (
             last_sel   <= pick_r;
             buf_en_f   <= ~pick_r;
             buf_en_r   <= pick_r;
-            buf_addr   <= pick_r ? rd_release_r[8:0] : rd_release_f[8:0];
-            fetch_ptr  <= (pick_r ? rd_release_r : rd_release_f) + 10'd1;
             load_state <= LOAD_HEAD;
           end
         end
 
         LOAD_HEAD: begin
           if (read_valid[2]) begin
-            length     <= rdata[10:0];
-            words_left <= rdata_words;
             load_state <= LOAD_SIZE;
           end
         end
 
         LOAD_SIZE: begin
-          end_ptr     <= fetch_ptr + {1'b0, words_left};
-          last_nibble <= {length, 1'b0} - 12'd1;
-          load_state  <= LOAD_DONE;
+          load_state <= LOAD_DONE;
         end
 
         default: begin
           if (fetch_word) begin
-            buf_en_f   <= ~sel;
-            buf_en_r   <= sel;
-            buf_addr   <= fetch_ptr[8:0];
-            fetch_ptr  <= fetch_ptr + 10'd1;
-            words_left <= words_left - 9'd1;
+            buf_en_f <= ~sel;
+            buf_en_r <= sel;
           end
-          if (mii_rise && (out_state == OUT_DATA) && (count == last_nibble)) begin
+          if (frame_sent) begin
             load_state <= LOAD_IDLE;
           end
         end
       endcase
 
       // prefetched word
-      if (read_valid[2] && !read_head[2]) begin
-        next_word  <= rdata;
+      if (next_word_load) begin
         next_valid <= 1'b1;
       end else if (word_taken) begin
         next_valid <= 1'b0;
@@ -146,32 +156,148 @@ module rnc_packet_mii_tx (
     end
   end
 
+  // READ ADDRESS
+  rnc_clock_gate u_fetch_gate (
+    .clk     (clk),
+    .en      (fetch_load),
+    .test_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ptr <= '0;
+      buf_addr  <= '0;
+    end else if (start_load) begin
+      buf_addr  <= pick_r ? rd_release_r[8:0] : rd_release_f[8:0];
+      fetch_ptr <= (pick_r ? rd_release_r : rd_release_f) + 10'd1;
+    end else if (fetch_word) begin
+      buf_addr  <= fetch_ptr[8:0];
+      fetch_ptr <= fetch_ptr + 10'd1;
+    end
+  end
+
+  // FRAME LENGTH
+  rnc_clock_gate u_length_gate (
+    .clk     (clk),
+    .en      (length_load),
+    .test_en (scan_en),
+    .gclk    (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length <= '0;
+    end else if (length_load) begin
+      length <= rdata[10:0];
+    end
+  end
+
+  // WORDS LEFT TO READ
+  rnc_clock_gate u_words_left_gate (
+    .clk     (clk),
+    .en      (words_left_load),
+    .test_en (scan_en),
+    .gclk    (words_left_clk)
+  );
+
+  always_ff @(posedge words_left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= '0;
+    end else if (length_load) begin
+      words_left <= rdata_words;
+    end else if (fetch_word) begin
+      words_left <= words_left - 9'd1;
+    end
+  end
+
+  // FRAME SIZE
+  rnc_clock_gate u_size_gate (
+    .clk     (clk),
+    .en      (size_load),
+    .test_en (scan_en),
+    .gclk    (size_clk)
+  );
+
+  always_ff @(posedge size_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_ptr     <= '0;
+      last_nibble <= '0;
+    end else if (size_load) begin
+      end_ptr     <= fetch_ptr + {1'b0, words_left};
+      last_nibble <= {length, 1'b0} - 12'd1;
+    end
+  end
+
+  // PREFETCHED WORD
+  rnc_clock_gate u_next_word_gate (
+    .clk     (clk),
+    .en      (next_word_load),
+    .test_en (scan_en),
+    .gclk    (next_word_clk)
+  );
+
+  always_ff @(posedge next_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_word <= '0;
+    end else if (next_word_load) begin
+      next_word <= rdata;
+    end
+  end
+
   // RELEASE POINTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  rnc_clock_gate u_release_f_gate (
+    .clk     (clk),
+    .en      (release_f_load),
+    .test_en (scan_en),
+    .gclk    (release_f_clk)
+  );
+
+  always_ff @(posedge release_f_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_release_f <= '0;
+    end else if (release_f_load) begin
+      rd_release_f <= end_ptr;
+    end
+  end
+
+  rnc_clock_gate u_release_r_gate (
+    .clk     (clk),
+    .en      (release_r_load),
+    .test_en (scan_en),
+    .gclk    (release_r_clk)
+  );
+
+  always_ff @(posedge release_r_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rd_release_r <= '0;
-      ev_rx_f      <= 1'b0;
-      ev_rx_r      <= 1'b0;
-    end else begin
+    end else if (release_r_load) begin
+      rd_release_r <= end_ptr;
+    end
+  end
+
+  // RECEIVE EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ev_rx_f <= 1'b0;
       ev_rx_r <= 1'b0;
-      if (mii_rise && (out_state == OUT_DATA) && (count == last_nibble)) begin
-        if (sel) begin
-          rd_release_r <= end_ptr;
-          ev_rx_r      <= 1'b1;
-        end else begin
-          rd_release_f <= end_ptr;
-          ev_rx_f      <= 1'b1;
-        end
-      end
+    end else begin
+      ev_rx_f <= release_f_load;
+      ev_rx_r <= release_r_load;
     end
   end
 
   // MII OUTPUT
   // Every output flop loads only at the MII rising-edge enable, so the pins
   // stay stable for the whole 40 ns period.
-  always_ff @(posedge clk or negedge rst_n) begin
+  rnc_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (mii_rise),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_state  <= OUT_IDLE;
       count      <= '0;
