@@ -124,6 +124,7 @@ module rnc_packet_engine (
   // RING RECEIVE
   rnc_packet_ring_rx u_ring_rx_f (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .active     (active_f),
     .rx_valid   (pkt_rx_valid_f),
@@ -143,6 +144,7 @@ module rnc_packet_engine (
 
   rnc_packet_ring_rx u_ring_rx_r (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .active     (active_r),
     .rx_valid   (pkt_rx_valid_r),
@@ -168,6 +170,7 @@ module rnc_packet_engine (
   // HOST FRAME OUTPUT
   rnc_packet_mii_tx u_mii_tx (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_dp_n),
     .rst_chip_n   (rst_chip_n),
     .test_mode    (test_mode),
@@ -199,6 +202,7 @@ module rnc_packet_engine (
   // HOST FRAME INPUT
   rnc_packet_mii_rx u_mii_rx (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_dp_n),
     .mii_rise     (mii_rise),
     .mii_txd      (mii_txd),
@@ -230,6 +234,7 @@ module rnc_packet_engine (
   // RING TRANSMIT
   rnc_packet_ring_tx u_ring_tx_f (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .active     (active_f),
     .tx_req     (pkt_tx_req_f),
@@ -245,6 +250,7 @@ module rnc_packet_engine (
 
   rnc_packet_ring_tx u_ring_tx_r (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .active     (active_r),
     .tx_req     (pkt_tx_req_r),
