@@ -14,6 +14,11 @@ core ``rnc_core`` are built and signed off together. All core flops run on
 the rising edge of ``ring_clk`` except the SPI shift logic. The ports,
 registers and message formats are specified in *Easelo-RNC interface*.
 
+This note describes release 2.0, an all-layer respin whose pins, interface
+timing and function are those of release 1.2. Releases 1.0, 1.1 and 1.2 stay
+supported, and a short note marks each place where they behave differently
+or where 1.2 was built differently.
+
 Directions and frames
 =====================
 
@@ -130,8 +135,8 @@ and three bad headers in a row lose lock and restart the hunt. Signal detect
 low, after its synchronizer, forces hunting at once. The forward receiver
 follows ``us_sd`` and the return receiver ``ds_sd``, except in loopback, where
 the return receiver takes the signal as present, and in the clock after the
-loopback select changes, where it takes the signal as lost. The stage 2 position is valid
-only while locked.
+loopback select changes, where it takes the signal as lost. The stage 2
+position is valid only while locked.
 
 Ring roles
 ==========
@@ -194,9 +199,11 @@ The same holds when the select changes because ``ds_sd`` drops or returns.
 The register that holds the previous select is cleared by the datapath reset,
 so a last node's return receiver also sees one clock without signal after
 each reset, while it is hunting anyway.
-Release 1.0 lacks this: its return receiver keeps the old lock through a role
-change until three bad headers, and for up to three frames its routing engine
-acts on the old stream's positions in the new stream.
+
+In release 1.0 the return receiver keeps the old lock through a role change
+until three bad headers, and for up to three frames its routing engine acts on
+the old stream's positions in the new stream. Releases 1.1 and 1.2 behave as
+described above.
 
 After a chip reset ``CTRL`` reads relay, so the host must set the master role
 again. Until it does, the forward stream out of that node is the raw
@@ -555,9 +562,9 @@ Clocking
      - ``mii_clk_out`` inverted one ring clock later (``mii_rx_clk_out``),
        forwarded
      - 40 ns
-     - 25 MHz, rises one ring clock before ``mii_tx_clk`` (release 1.2).
-       In 1.0 and 1.1 it is ``mii_clk_out`` on a second pad, the same clock
-       as ``mii_tx_clk``, generated from ``mii_clk_div``.
+     - 25 MHz, rises one ring clock before ``mii_tx_clk``. In releases 1.0
+       and 1.1 it is ``mii_clk_out`` on a second pad, the same clock as
+       ``mii_tx_clk``, generated from ``mii_clk_div``.
    * - ``tdm_clk_div``, ``tdm_bclk``
      - ``ring_clk`` divided by 8, forwarded
      - 80 ns
@@ -570,17 +577,18 @@ Clocking
 A three-bit counter ``div_cnt`` in ``u_clkrst`` advances at each ``ring_clk``
 edge and is cleared by chip reset. The MII transmit clock is a flop
 (``mii_clk_out``) that copies ``div_cnt[1]``, and ``tdm_bclk`` a flop that
-copies ``div_cnt[2]``. In release 1.2 the MII receive clock is a flop of its
-own (``mii_rx_clk_out``) that loads the inverse of ``mii_clk_out``, so it rises
-one ring clock before ``mii_tx_clk`` with the same period and a 50% duty cycle.
-Chip reset clears it with the divider, so ``mii_rx_clk`` is low in reset and
-rises at the first edge after it. In releases 1.0 and 1.1 ``mii_clk_out``
-drives both MII clock pads. The MII and TDM logic runs on ``ring_clk`` with
-enables from the counter, and the divided clocks only leave the chip. Port
-paths to them carry multicycle exceptions that follow from these phases, and
-the testbench asserts the phases.
+copies ``div_cnt[2]``. The MII receive clock is a flop of its own
+(``mii_rx_clk_out``) that loads the inverse of ``mii_clk_out``, so it rises
+one ring clock before ``mii_tx_clk`` and one ring clock ahead of the MII
+receive data, with the same period and a 50% duty cycle. Chip reset clears it
+with the divider, so ``mii_rx_clk`` is low in reset and rises at the first
+edge after it. In releases 1.0 and 1.1 ``mii_clk_out`` drives both MII clock
+pads. The MII and TDM logic runs on ``ring_clk`` with enables from the
+counter, and the divided clocks only leave the chip. Port paths to them carry
+multicycle exceptions that follow from these phases, and the testbench asserts
+the phases.
 
-.. list-table:: Divider phases in release 1.2, by the value of ``div_cnt`` before the edge
+.. list-table:: Divider phases, by the value of ``div_cnt`` before the edge
    :header-rows: 1
 
    * - ``div_cnt``
@@ -613,16 +621,16 @@ pad and reach their pins within about 0.2 ns of each other, so about 3.5 ns of
 slack would remain at the slow corner. We keep the one-clock lead for its wider
 margins and because it leaves the clock low in reset.
 
-In the release 1.2 constraints each MII clock is generated at its own pad from
-the buffer that drives it, so sign-off times each pin on its real path. The
-timer gives both clocks the same ideal waveform, and the receive output
-multicycles carry the lead. Setup spans three ring clocks (``-start 3``,
-30 ns), and hold stays at ``-start 3``, which puts the check at the receive
-clock rise one ring clock before the launch (hold relation -10 ns). The usual
-``-hold -start 2`` would check against a receive clock edge at the launch,
-which release 1.2 does not have. The constraints of 1.0 and 1.1 time
-``mii_rx_clk`` from the ``mii_tx_clk`` pad's driver, which does not reach the
-``mii_rx_clk`` pad, so their sign-off did not see the miss given in
+The constraints are those of release 1.2. Each MII clock is generated at its
+own pad from the buffer that drives it, so sign-off times each pin on its real
+path. The timer gives both clocks the same ideal waveform, and the receive
+output multicycles carry the lead. Setup spans three ring clocks
+(``-start 3``, 30 ns), and hold stays at ``-start 3``, which puts the check at
+the receive clock rise one ring clock before the launch (hold relation
+-10 ns). The usual ``-hold -start 2`` would check against a receive clock edge
+at the launch, which the chip does not have. The constraints of 1.0 and 1.1
+time ``mii_rx_clk`` from the ``mii_tx_clk`` pad's driver, which does not reach
+the ``mii_rx_clk`` pad, so their sign-off did not see the miss given in
 *Easelo-RNC interface*, section Port timing.
 
 Clock-domain crossing
@@ -674,18 +682,26 @@ asynchronously and released while ``spi_sck`` is idle low, so it needs no
 synchronizer and loses no bit of the first transfer. The SDC times that release
 as recovery against ``spi_sck``.
 
-In release 1.2 the datapath reset reaches the MII receive output flops
-(``mii_rxd[3:0]``, ``mii_rx_dv``) and the TDM output flops (``tdm_dout[3:0]``,
-``tdm_fsync``) through a retiming flop per interface. The flop loads the
-datapath reset only at the edge where its outputs launch (where ``mii_tx_clk``
-rises, or where ``tdm_bclk`` falls) and drives their reset pins, so a clear
-lands where a new value would. Chip reset clears the retiming flops, and with
-them the outputs, at once. In test mode a mux on ``test_mode`` gives the
-output flops the datapath reset directly, because the retiming flops are
-outside the scan chains and a clear that one of them held during shift would
-break the chains through the output flops. In releases 1.0 and 1.1 the output
-flops take the datapath reset directly, so it clears them at the first ring
-clock edge after the register write.
+The datapath reset reaches the MII receive output flops (``mii_rxd[3:0]``,
+``mii_rx_dv``) and the TDM output flops (``tdm_dout[3:0]``, ``tdm_fsync``)
+through a retiming flop per interface (``out_rst_q`` in
+``rnc_packet_mii_tx`` and in ``rnc_stream_mapper``). The flop loads the
+datapath reset only at the edge where its outputs launch (where
+``mii_tx_clk`` rises, or where ``tdm_bclk`` falls) and drives their reset
+pins, so a clear lands where a new value would. Chip reset clears the
+retiming flops, and with them the outputs, at once.
+
+In test mode a mux on ``test_mode`` (``u_out_rst_mux``) gives the output
+flops' reset pins the datapath reset directly, because an asynchronous reset
+must be held from a pin during shift and capture. The retiming flop is in a
+scan chain, and if it drove the reset pins in test mode, the data shifting
+through it would clear the output flops in the middle of a shift and break the
+chains that pass through them. The faults that the mux leaves untestable are
+given under Modes and scan.
+
+In releases 1.0 and 1.1 the output flops take the datapath reset directly,
+so it clears them at the first ring clock edge after the register write.
+Release 1.2 retimes the clears as described here.
 
 What each reset does alone
 --------------------------
@@ -707,8 +723,8 @@ Datapath reset
    at once for as long as the reset lasts, while registers and the connection
    table stay accessible. Packets in the packet buffers and messages in the
    control buffers are lost, the MII and TDM outputs are idle, and MII and TDM
-   inputs are ignored. In release 1.2 the MII receive outputs go idle at their
-   first launch edge in the reset, one ring clock after a rising
+   inputs are ignored. The MII receive outputs go idle at their first launch
+   edge in the reset, one ring clock after a rising
    ``mii_rx_clk`` edge, and the TDM outputs at the first falling edge of
    ``tdm_bclk``. Each holds its last value until then. ``tdm_bclk`` and the
    MII clocks keep running. After release the receivers hunt, and each
@@ -747,8 +763,8 @@ pipelines that must see the release, with margin.
      - recovery of the SPI-side release against ``spi_sck``, and the
        ``ring_clk`` synchronizer (two clocks) before a request can arrive
    * - datapath reset, minimum
-     - 4 ring clocks (1.0, 1.1), 8 ring clocks (1.2)
-     - the registered reset and the bridge's view of it, and in 1.2 a falling
+     - 8 ring clocks (4 in releases 1.0 and 1.1)
+     - the registered reset and the bridge's view of it, and a falling
        ``tdm_bclk`` edge, where the TDM output clear lands. Two SPI writes are
        at least 56 ``spi_sck`` periods apart (2.24 us at 25 MHz), so a reset
        set and cleared by the host always exceeds it.
@@ -797,11 +813,32 @@ Eight scan chains of equal length are stitched by location after the first
 global placement. Chain i enters on ``us_rxd[i]`` and leaves on ``ds_txd[i]``
 through the test-mode mux (``rnc_test_mux`` in ``u_tx_fwd``) ahead of the
 output pad. In test mode ``rst_n`` drives the resets directly and the dividers
-are plain scan flops. The SRAM macros are outside the chains, and their DOUT
-flops are in them. The flops that release 1.2 adds (the MII receive clock flop
-and the two retiming flops of the output clears) are spare flops outside the
-chains. In shift the receive clock flop follows the scanned ``mii_clk_out``, so
-``mii_rx_clk`` toggles with the scan data, as ``mii_tx_clk`` does.
+are plain scan flops. Every flop of the core is in one of the eight chains,
+among them the register of the previous loopback select, the MII receive clock
+flop and the two retiming flops of the output clears. The SRAM macros are
+outside the chains, and their DOUT flops are in them. In shift the MII and TDM
+clock flops carry scan data, so ``mii_tx_clk``, ``mii_rx_clk`` and
+``tdm_bclk`` toggle with it.
+
+In test mode the output flops' reset pins take the datapath reset through the
+mux on ``test_mode`` (see Resets), so the branch from each retiming flop's
+output to its mux is never observed. These stuck-at faults are untestable by
+scan:
+
+- the mux's A0 input stuck at 0 and at 1,
+- both faults at each pin of a buffer between the retiming flop and A0,
+- the mux's select stuck at 1, since ``test_mode`` is held high through shift
+  and capture.
+
+The retiming flops themselves, their data logic and the stems of their
+outputs stay testable through the chains. ``make report-reset-mux-faults``
+counts the untestable faults on the final netlist (10 at the two muxes on the
+first 2.0 layout), and the count is listed among the open items in
+``signoff/pending``.
+
+In releases 1.1 and 1.2 the flops that their metal-only ECOs added were spare
+flops outside the chains, and in 1.2 the receive clock flop followed the
+scanned ``mii_clk_out`` in shift.
 
 Pinout
 ======
