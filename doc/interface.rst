@@ -9,6 +9,10 @@ host configures the chip and reaches its memories over SPI. This note gives what
 is seen at the ports and registers. The frame format, ring roles, clocking and
 resets are in *Easelo-RNC specification*.
 
+This note describes release 2.0, whose ports, timing and function are exactly
+those of release 1.2. Releases 1.0 and 1.1 stay supported, and a short note
+marks each place where they differ.
+
 Ports
 =====
 
@@ -139,8 +143,8 @@ and 50 ps for hold.
      - out
      - east
      - ``ring_clk`` / 4
-     - 25 MHz, rises one ring clock (10 ns) before ``mii_tx_clk`` (release
-       1.2, the same clock in 1.0 and 1.1)
+     - 25 MHz, rises one ring clock (10 ns) before ``mii_tx_clk`` (in
+       releases 1.0 and 1.1 the same clock)
    * - ``mii_rxd[3:0]``, ``mii_rx_dv``, ``mii_rx_er``
      - out
      - east
@@ -175,8 +179,8 @@ Ring transmit
    launched it.
 
 MII
-   Both MII clocks have a 40 ns period and a 50% duty cycle, and in release
-   1.2 ``mii_rx_clk`` rises one ring clock (10 ns) before ``mii_tx_clk``. The chip
+   Both MII clocks have a 40 ns period and a 50% duty cycle, and
+   ``mii_rx_clk`` rises one ring clock (10 ns) before ``mii_tx_clk``. The chip
    launches ``mii_rxd``, ``mii_rx_dv`` and ``mii_rx_er`` at the ring clock
    edge where ``mii_tx_clk`` rises, one ring clock after the rising edge of
    ``mii_rx_clk``. At the pins they change after a rising edge of
@@ -226,8 +230,8 @@ is present. A low ``us_sd`` forces the forward receiver to hunt. A low
 ``ds_sd`` selects loopback, and the return receiver then takes its bytes from
 the forward transmit register. Each change of the loopback select, by
 ``CTRL.role`` or by ``ds_sd``, sends the return receiver back to hunting, and a
-receiver that was locked counts one lock-lost event (release 1.1; release 1.0
-keeps the old lock until three bad headers).
+receiver that was locked counts one lock-lost event. In release 1.0 the
+receiver keeps the old lock until three bad headers.
 
 In test mode ``us_rxd[i]`` is the scan input and ``ds_txd[i]`` the scan output
 of chain i, for i = 0 to 7.
