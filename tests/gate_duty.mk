@@ -2,7 +2,7 @@
 # Each gate's enable is counted over the workload window of the chip
 # testbench, and the saving is estimated from the flops behind it. The
 # per-flop figures come from the sign-off power report of the folded RTL
-# before any gate was added (runs/030-power-1.2.rst, run 031).
+# before any gate was added (runs/031-fold-layout.rst).
 GATE_DUTY_OUT ?= build/checks/gate_duty
 GATE_FLOP_UW ?= 3.4
 GATE_STOPPED_UW ?= 0.006
