@@ -62,6 +62,7 @@ module rnc_ctrl_channel (
 
   rnc_ctrl_direction u_fwd (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_dp_n),
     .active       (active_f),
     .node_addr    (node_addr),
@@ -93,6 +94,7 @@ module rnc_ctrl_channel (
 
   rnc_ctrl_direction u_ret (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_dp_n),
     .active       (active_r),
     .node_addr    (node_addr),

@@ -1,6 +1,7 @@
 // Control message send, receive and buffer access for one ring direction.
 module rnc_ctrl_direction (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        active,
   input  logic [15:0] node_addr,
@@ -38,6 +39,7 @@ module rnc_ctrl_direction (
 
   rnc_ctrl_tx u_tx (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .active     (active),
     .send       (send),
@@ -61,6 +63,7 @@ module rnc_ctrl_direction (
 
   rnc_ctrl_rx u_rx (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .active     (active),
     .node_addr  (node_addr),

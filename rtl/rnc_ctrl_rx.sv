@@ -1,6 +1,7 @@
 // Control message receiver and receive slot FIFO for one ring direction.
 module rnc_ctrl_rx (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        active,
   input  logic [15:0] node_addr,
@@ -73,10 +74,21 @@ module rnc_ctrl_rx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = write_take || push;
+
+  rnc_clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (queue_load),
+    .test_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue <= '0;
-      queue_fill <= '0;
     end else begin
       if (write_take) begin
         queue[0] <= queue[1];
@@ -84,6 +96,13 @@ module rnc_ctrl_rx (
       if (push) begin
         queue[(write_take && (queue_fill != 2'd0)) ? queue_fill - 2'd1 : queue_fill] <= push_entry;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_fill <= '0;
+    end else begin
       queue_fill <= queue_fill + 2'(push) - 2'(write_take);
     end
   end
@@ -128,9 +147,75 @@ module rnc_ctrl_rx (
     end
   end
 
+  // PARSER STATE
+  // The state and the error pulse stay on the free clock, because they also
+  // load while the direction is inactive and in every clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HUNT;
+      bad <= 1'b0;
+    end else begin
+      bad <= 1'b0;
+
+      if (!active) begin
+        state <= HUNT;
+      end else if (rx_valid) begin
+        case (state)
+          HUNT: begin
+            if (rx_byte == START_BYTE) begin
+              state <= HEADER;
+            end
+          end
+
+          HEADER: begin
+            case (header_index)
+              3'd1, 3'd2, 3'd3, 3'd4: begin
+              end
+              default: begin
+                if (rx_byte > MAX_LENGTH) begin
+                  state <= HUNT;
+                  bad <= 1'b1;
+                end else begin
+                  state <= (rx_byte == 8'd0) ? CHECK : PAYLOAD;
+                end
+              end
+            endcase
+          end
+
+          PAYLOAD: begin
+            if (payload_last) begin
+              state <= CHECK;
+            end
+          end
+
+          default: begin
+            if (check_index) begin
+              state <= HUNT;
+              if (!message_good) begin
+                bad <= 1'b1;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // PARSER FIELDS
+  logic parser_load;
+  logic parser_clk;
+
+  assign parser_load = active && rx_valid;
+
+  rnc_clock_gate u_parser_gate (
+    .clk     (clk),
+    .en      (parser_load),
+    .test_en (scan_en),
+    .gclk    (parser_clk)
+  );
+
+  always_ff @(posedge parser_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_index <= '0;
       destination_high <= '0;
       source <= '0;
@@ -144,77 +229,59 @@ module rnc_ctrl_rx (
       assembly <= '0;
       crc <= 16'hFFFF;
       write_slot <= '0;
-      bad <= 1'b0;
-    end else begin
-      bad <= 1'b0;
-
-      if (!active) begin
-        state <= HUNT;
-      end else if (rx_valid) begin
-        crc <= crc_next;
-        case (state)
-          HUNT: begin
-            if (rx_byte == START_BYTE) begin
-              state <= HEADER;
-              header_index <= 3'd1;
-              crc <= 16'hFFFF;
-              slot_free <= (slots_used < 5'd8);
-              lane <= '0;
-              word_index <= '0;
-              assembly <= '0;
-              payload_count <= '0;
-              check_index <= 1'b0;
-            end
+    end else if (parser_load) begin
+      crc <= crc_next;
+      case (state)
+        HUNT: begin
+          if (rx_byte == START_BYTE) begin
+            header_index <= 3'd1;
+            crc <= 16'hFFFF;
+            slot_free <= (slots_used < 5'd8);
+            lane <= '0;
+            word_index <= '0;
+            assembly <= '0;
+            payload_count <= '0;
+            check_index <= 1'b0;
           end
+        end
 
-          HEADER: begin
-            header_index <= header_index + 3'd1;
-            case (header_index)
-              3'd1: destination_high <= rx_byte;
-              3'd2: address_ok <= ({destination_high, rx_byte} == node_addr)
-                                  || ({destination_high, rx_byte} == 16'hFFFF);
-              3'd3: source[15:8] <= rx_byte;
-              3'd4: source[7:0] <= rx_byte;
-              default: begin
-                if (rx_byte > MAX_LENGTH) begin
-                  state <= HUNT;
-                  bad <= 1'b1;
-                end else begin
-                  length <= rx_byte[5:0];
-                  state <= (rx_byte == 8'd0) ? CHECK : PAYLOAD;
-                end
-              end
-            endcase
-          end
-
-          PAYLOAD: begin
-            payload_count <= payload_count + 6'd1;
-            if ((lane == 2'd3) || payload_last) begin
-              assembly <= '0;
-              lane <= '0;
-              word_index <= word_index + 4'd1;
-            end else begin
-              assembly <= word_done;
-              lane <= lane + 2'd1;
-            end
-            if (payload_last) begin
-              state <= CHECK;
-            end
-          end
-
-          default: begin
-            check_index <= 1'b1;
-            if (check_index) begin
-              state <= HUNT;
-              if (message_good) begin
-                write_slot <= write_slot + 3'd1;
-              end else begin
-                bad <= 1'b1;
+        HEADER: begin
+          header_index <= header_index + 3'd1;
+          case (header_index)
+            3'd1: destination_high <= rx_byte;
+            3'd2: address_ok <= ({destination_high, rx_byte} == node_addr)
+                                || ({destination_high, rx_byte} == 16'hFFFF);
+            3'd3: source[15:8] <= rx_byte;
+            3'd4: source[7:0] <= rx_byte;
+            default: begin
+              if (rx_byte <= MAX_LENGTH) begin
+                length <= rx_byte[5:0];
               end
             end
+          endcase
+        end
+
+        PAYLOAD: begin
+          payload_count <= payload_count + 6'd1;
+          if ((lane == 2'd3) || payload_last) begin
+            assembly <= '0;
+            lane <= '0;
+            word_index <= word_index + 4'd1;
+          end else begin
+            assembly <= word_done;
+            lane <= lane + 2'd1;
           end
-        endcase
-      end
+        end
+
+        default: begin
+          check_index <= 1'b1;
+          if (check_index) begin
+            if (message_good) begin
+              write_slot <= write_slot + 3'd1;
+            end
+          end
+        end
+      endcase
     end
   end
 

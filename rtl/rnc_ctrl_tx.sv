@@ -1,6 +1,7 @@
 // Control message transmitter for one ring direction.
 module rnc_ctrl_tx (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        active,
   input  logic        send,
@@ -95,24 +96,23 @@ module rnc_ctrl_tx (
 
   // SEQUENCE
   logic [5:0] header_length;
+  logic       header_load;
+  logic       byte_step;
+  logic       message_start;
 
   assign header_length = (read_data[15:8] > 8'(MAX_LENGTH)) ? 6'(MAX_LENGTH) : read_data[13:8];
+  assign header_load = read_valid && busy && !header_ok;
+  assign byte_step = tx_req && sending;
+  assign message_start = send_pending && (in_flight == 2'd0) && !read_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_pending <= 1'b0;
       busy <= 1'b0;
       header_ok <= 1'b0;
-      destination <= '0;
-      length <= '0;
-      word_count <= '0;
       next_word <= '0;
       in_flight <= '0;
-      byte_index <= '0;
-      payload_lane <= '0;
-      crc <= 16'hFFFF;
       done <= 1'b0;
-      tx_byte <= 8'h00;
     end else begin
       done <= 1'b0;
 
@@ -125,24 +125,11 @@ module rnc_ctrl_tx (
         next_word <= next_word + 4'd1;
       end
 
-      if (read_valid && busy && !header_ok) begin
+      if (header_load) begin
         header_ok <= 1'b1;
-        destination <= read_data[31:16];
-        length <= header_length;
-        word_count <= 4'((7'(header_length) + 7'd3) >> 2);
       end
 
-      if (tx_req) begin
-        tx_byte <= sending ? current_byte : 8'h00;
-      end
-      if (tx_req && sending) begin
-        byte_index <= byte_index + 7'd1;
-        if (in_payload) begin
-          payload_lane <= payload_lane + 2'd1;
-        end
-        if (crc_byte) begin
-          crc <= crc_next;
-        end
+      if (byte_step) begin
         if (last_byte) begin
           busy <= 1'b0;
           done <= 1'b1;
@@ -153,15 +140,12 @@ module rnc_ctrl_tx (
       if (send && !busy) begin
         send_pending <= 1'b1;
       end
-      if (send_pending && (in_flight == 2'd0) && !read_valid) begin
+      if (message_start) begin
         send_pending <= 1'b0;
         if (active) begin
           busy <= 1'b1;
           header_ok <= 1'b0;
           next_word <= '0;
-          byte_index <= '0;
-          payload_lane <= '0;
-          crc <= 16'hFFFF;
         end
       end
 
@@ -171,14 +155,109 @@ module rnc_ctrl_tx (
     end
   end
 
+  // HEADER FIELDS
+  logic header_clk;
+
+  rnc_clock_gate u_header_gate (
+    .clk     (clk),
+    .en      (header_load),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      destination <= '0;
+      length <= '0;
+      word_count <= '0;
+    end else if (header_load) begin
+      destination <= read_data[31:16];
+      length <= header_length;
+      word_count <= 4'((7'(header_length) + 7'd3) >> 2);
+    end
+  end
+
+  // BYTE POSITION AND CRC
+  logic position_load;
+  logic position_clk;
+
+  assign position_load = byte_step || (message_start && active);
+
+  rnc_clock_gate u_position_gate (
+    .clk     (clk),
+    .en      (position_load),
+    .test_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_index <= '0;
+      payload_lane <= '0;
+      crc <= 16'hFFFF;
+    end else begin
+      if (byte_step) begin
+        byte_index <= byte_index + 7'd1;
+        if (in_payload) begin
+          payload_lane <= payload_lane + 2'd1;
+        end
+        if (crc_byte) begin
+          crc <= crc_next;
+        end
+      end
+      if (message_start && active) begin
+        byte_index <= '0;
+        payload_lane <= '0;
+        crc <= 16'hFFFF;
+      end
+    end
+  end
+
+  // OUTPUT BYTE
+  logic tx_byte_clk;
+
+  rnc_clock_gate u_tx_byte_gate (
+    .clk     (clk),
+    .en      (tx_req),
+    .test_en (scan_en),
+    .gclk    (tx_byte_clk)
+  );
+
+  always_ff @(posedge tx_byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_byte <= 8'h00;
+    end else if (tx_req) begin
+      tx_byte <= sending ? current_byte : 8'h00;
+    end
+  end
+
   // WORD QUEUE
+  logic words_load;
+  logic words_clk;
+
+  assign words_load = busy && (word_pop || word_push);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      words <= '0;
       word_fill <= '0;
     end else if (!busy) begin
       word_fill <= '0;
     end else begin
+      word_fill <= word_fill + 2'(word_push) - 2'(word_pop);
+    end
+  end
+
+  rnc_clock_gate u_words_gate (
+    .clk     (clk),
+    .en      (words_load),
+    .test_en (scan_en),
+    .gclk    (words_clk)
+  );
+
+  always_ff @(posedge words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words <= '0;
+    end else if (busy) begin
       if (word_pop) begin
         words[0] <= words[1];
         words[1] <= words[2];
@@ -186,7 +265,6 @@ module rnc_ctrl_tx (
       if (word_push) begin
         words[word_pop ? word_fill - 2'd1 : word_fill] <= read_data;
       end
-      word_fill <= word_fill + 2'(word_push) - 2'(word_pop);
     end
   end
 
