@@ -141,6 +141,7 @@ module rnc_host (
 
   rnc_host_bridge u_bridge (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_chip_n     (rst_chip_n),
     .request_toggle (request_toggle),
     .hold_we        (hold_we),
@@ -206,6 +207,7 @@ module rnc_host (
 
   rnc_host_regs u_regs (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_chip_n     (rst_chip_n),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -248,6 +250,7 @@ module rnc_host (
 
   rnc_host_counters u_counters (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_chip_n (rst_chip_n),
     .event_in   (event_in),
     .clear      (count_clear),

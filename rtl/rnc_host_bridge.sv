@@ -1,6 +1,7 @@
 // Ring-clock side of the host access crossing and the request ports.
 module rnc_host_bridge (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_chip_n,
 
   input  logic        request_toggle,
@@ -215,29 +216,17 @@ module rnc_host_bridge (
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
-      state        <= IDLE;
-      request_seen <= 1'b0;
-      op_we        <= 1'b0;
-      op_addr      <= '0;
-      op_wdata     <= '0;
-      select       <= '0;
-      tb_we        <= 1'b0;
-      ack_toggle   <= 1'b0;
-      result_ok    <= 1'b0;
-      result_rdata <= '0;
+      state      <= IDLE;
+      select     <= '0;
+      tb_we      <= 1'b0;
+      ack_toggle <= 1'b0;
     end else begin
       tb_we <= 1'b0;
 
       case (state)
         IDLE: begin
-          // The hold register has been stable since before the first
-          // synchronizer flop took the toggle, so it is sampled directly.
           if (request_sync != request_seen) begin
-            request_seen <= request_sync;
-            op_we        <= hold_we;
-            op_addr      <= hold_addr;
-            op_wdata     <= hold_wdata;
-            state        <= DECODE;
+            state <= DECODE;
           end
         end
         DECODE: begin
@@ -266,10 +255,59 @@ module rnc_host_bridge (
       endcase
 
       if (finish) begin
-        ack_toggle   <= ~ack_toggle;
-        result_ok    <= finish_ok;
-        result_rdata <= op_we ? 32'd0 : finish_rdata;
+        ack_toggle <= ~ack_toggle;
       end
+    end
+  end
+
+  // OPERATION REGISTER
+  logic operation_load;
+  logic operation_clk;
+
+  assign operation_load = (state == IDLE) && (request_sync != request_seen);
+
+  rnc_clock_gate u_operation_gate (
+    .clk     (clk),
+    .en      (operation_load),
+    .test_en (scan_en),
+    .gclk    (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      request_seen <= 1'b0;
+      op_we        <= 1'b0;
+      op_addr      <= '0;
+      op_wdata     <= '0;
+    end else if (operation_load) begin
+      // The hold register has been stable since before the first
+      // synchronizer flop took the toggle, so it is sampled directly.
+      request_seen <= request_sync;
+      op_we        <= hold_we;
+      op_addr      <= hold_addr;
+      op_wdata     <= hold_wdata;
+    end
+  end
+
+  // RESULT
+  // The acknowledge toggle stays on the free clock as the launch flop of
+  // its synchronizer.
+  logic result_clk;
+
+  rnc_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (finish),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      result_ok    <= 1'b0;
+      result_rdata <= '0;
+    end else if (finish) begin
+      result_ok    <= finish_ok;
+      result_rdata <= op_we ? 32'd0 : finish_rdata;
     end
   end
 

@@ -1,6 +1,7 @@
 // Saturating event counters of the host registers.
 module rnc_host_counters (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst_chip_n,
   input  logic [23:0]       event_in,
   input  logic [23:0]       clear,
@@ -19,18 +20,33 @@ module rnc_host_counters (
 
   // COUNT
   // A clear that meets an event leaves a count of one, so no event is lost.
-  always_ff @(posedge clk or negedge rst_chip_n) begin
-    if (!rst_chip_n) begin
-      count <= '0;
-    end else begin
-      for (int i = 0; i < 24; i++) begin
+  for (genvar i = 0; i < 24; i++) begin : g_counter
+    logic        count_load;
+    logic        count_clk;
+    logic [15:0] value;
+
+    assign count_load = clear[i] || (event_q[i] && value != 16'hFFFF);
+
+    rnc_clock_gate u_count_gate (
+      .clk     (clk),
+      .en      (count_load),
+      .test_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_chip_n) begin
+      if (!rst_chip_n) begin
+        value <= '0;
+      end else begin
         if (clear[i]) begin
-          count[i] <= {15'd0, event_q[i]};
-        end else if (event_q[i] && count[i] != 16'hFFFF) begin
-          count[i] <= count[i] + 16'd1;
+          value <= {15'd0, event_q[i]};
+        end else if (event_q[i] && value != 16'hFFFF) begin
+          value <= value + 16'd1;
         end
       end
     end
+
+    assign count[i] = value;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Host configuration, status and interrupt registers.
 module rnc_host_regs (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst_chip_n,
 
   input  logic              reg_we,
@@ -107,7 +108,35 @@ module rnc_host_regs (
   end
 
   // CONFIGURATION
-  always_ff @(posedge clk or negedge rst_chip_n) begin
+  logic control_clk;
+  logic node_addr_clk;
+  logic mac_load;
+  logic mac_clk;
+
+  assign mac_load = write_mac_lo || write_mac_hi;
+
+  rnc_clock_gate u_control_gate (
+    .clk     (clk),
+    .en      (write_ctrl),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  rnc_clock_gate u_node_addr_gate (
+    .clk     (clk),
+    .en      (write_node_addr),
+    .test_en (scan_en),
+    .gclk    (node_addr_clk)
+  );
+
+  rnc_clock_gate u_mac_gate (
+    .clk     (clk),
+    .en      (mac_load),
+    .test_en (scan_en),
+    .gclk    (mac_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       role           <= '0;
       dp_reset       <= 1'b0;
@@ -116,31 +145,46 @@ module rnc_host_regs (
       sleep          <= 1'b0;
       promisc        <= 1'b0;
       tx_dir         <= 1'b0;
-      node_addr      <= '0;
-      mac_addr       <= '0;
-      send_f         <= 1'b0;
-      send_r         <= 1'b0;
-      rx_release_f   <= 1'b0;
-      rx_release_r   <= 1'b0;
+    end else if (write_ctrl) begin
+      role           <= reg_wdata[1:0];
+      dp_reset       <= reg_wdata[2];
+      force_bypass_f <= reg_wdata[3];
+      force_bypass_r <= reg_wdata[4];
+      sleep          <= reg_wdata[5];
+      promisc        <= reg_wdata[8];
+      tx_dir         <= reg_wdata[9];
+    end
+  end
+
+  always_ff @(posedge node_addr_clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      node_addr <= '0;
+    end else if (write_node_addr) begin
+      node_addr <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge mac_clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      mac_addr <= '0;
     end else begin
-      if (write_ctrl) begin
-        role           <= reg_wdata[1:0];
-        dp_reset       <= reg_wdata[2];
-        force_bypass_f <= reg_wdata[3];
-        force_bypass_r <= reg_wdata[4];
-        sleep          <= reg_wdata[5];
-        promisc        <= reg_wdata[8];
-        tx_dir         <= reg_wdata[9];
-      end
-      if (write_node_addr) begin
-        node_addr <= reg_wdata[15:0];
-      end
       if (write_mac_lo) begin
         mac_addr[31:0] <= reg_wdata;
       end
       if (write_mac_hi) begin
         mac_addr[47:32] <= reg_wdata[15:0];
       end
+    end
+  end
+
+  // COMMAND STROBES
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      send_f       <= 1'b0;
+      send_r       <= 1'b0;
+      rx_release_f <= 1'b0;
+      rx_release_r <= 1'b0;
+    end else begin
       send_f       <= write_ctl_cmd && reg_wdata[0];
       send_r       <= write_ctl_cmd && reg_wdata[1];
       rx_release_f <= write_ctl_cmd && reg_wdata[2];
@@ -167,7 +211,6 @@ module rnc_host_regs (
   always_ff @(posedge clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       irq_status <= '0;
-      irq_mask   <= '0;
       irq_n      <= 1'b1;
     end else begin
       if (write_irq_status) begin
@@ -175,10 +218,24 @@ module rnc_host_regs (
       end else begin
         irq_status <= irq_status | irq_set;
       end
-      if (write_irq_mask) begin
-        irq_mask <= reg_wdata[7:0];
-      end
       irq_n <= !(|(irq_status & irq_mask));
+    end
+  end
+
+  logic irq_mask_clk;
+
+  rnc_clock_gate u_irq_mask_gate (
+    .clk     (clk),
+    .en      (write_irq_mask),
+    .test_en (scan_en),
+    .gclk    (irq_mask_clk)
+  );
+
+  always_ff @(posedge irq_mask_clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      irq_mask <= '0;
+    end else if (write_irq_mask) begin
+      irq_mask <= reg_wdata[7:0];
     end
   end
 
