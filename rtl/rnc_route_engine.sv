@@ -69,6 +69,7 @@ module rnc_route_engine #(
 
   rnc_route_init u_init (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_chip_n (rst_chip_n),
     .init_busy  (init_busy),
     .init_clear (init_clear),
@@ -124,6 +125,7 @@ module rnc_route_engine #(
   // ROUTING MEMORY PORT B
   rnc_route_rm_port u_rm_port (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_chip_n  (rst_chip_n),
     .init_busy   (init_busy),
     .init_addr   (init_addr),
@@ -159,6 +161,7 @@ module rnc_route_engine #(
 
   rnc_route_write_queue u_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_dp_n),
     .push       (wq_push),
     .push_addr  (word),
@@ -177,6 +180,7 @@ module rnc_route_engine #(
 
   rnc_route_sb_port u_sb_port (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_chip_n   (rst_chip_n),
     .rst_dp_n     (rst_dp_n),
     .init_clear   (init_clear),

@@ -1,6 +1,7 @@
 // Clear sequencer that zeroes the routing memory and stream buffer after chip reset.
 module rnc_route_init (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       rst_chip_n,
   output logic       init_busy,
   output logic       init_clear,   // stream buffer word init_addr[7:0] is written this clock
@@ -9,7 +10,16 @@ module rnc_route_init (
 );
 
   // SEQUENCER
-  always_ff @(posedge clk or negedge rst_chip_n) begin
+  logic sequence_clk;
+
+  rnc_clock_gate u_sequence_gate (
+    .clk     (clk),
+    .en      (init_busy),
+    .test_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       init_addr <= '0;
       init_done <= 1'b0;

@@ -1,6 +1,7 @@
 // Routing memory port B for the clear sequencer and host accesses.
 module rnc_route_rm_port (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_chip_n,
   input  logic        init_busy,
   input  logic [9:0]  init_addr,
@@ -54,7 +55,16 @@ module rnc_route_rm_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  rnc_clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (accept) begin
       req_we <= hr_we;
       req_addr <= hr_addr;
@@ -98,8 +108,20 @@ module rnc_route_rm_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight[2]) begin
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = flight[2];
+
+  rnc_clock_gate u_response_gate (
+    .clk     (clk),
+    .en      (response_load),
+    .test_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (response_load) begin
       hr_rdata <= rm_b_rdata;
     end
   end

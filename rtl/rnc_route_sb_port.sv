@@ -1,6 +1,7 @@
 // Stream buffer port arbiter for clear, replace read, write queue, mapper and host.
 module rnc_route_sb_port (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_chip_n,
   input  logic        rst_dp_n,
   input  logic        init_clear,
@@ -133,8 +134,20 @@ module rnc_route_sb_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_flight[2]) begin
+  logic replace_load;
+  logic replace_clk;
+
+  assign replace_load = read_flight[2];
+
+  rnc_clock_gate u_replace_gate (
+    .clk     (clk),
+    .en      (replace_load),
+    .test_en (scan_en),
+    .gclk    (replace_clk)
+  );
+
+  always_ff @(posedge replace_clk) begin
+    if (replace_load) begin
       replace_word <= sb_rdata;
     end
   end
@@ -155,7 +168,6 @@ module rnc_route_sb_port (
     if (!rst_chip_n) begin
       host_busy <= 1'b0;
       host_wait <= 1'b0;
-      host_count <= '0;
       host_flight <= '0;
       hs_ack <= 1'b0;
       hs_ok <= 1'b0;
@@ -170,19 +182,50 @@ module rnc_route_sb_port (
       end else if (grant_host || host_refuse) begin
         host_wait <= 1'b0;
       end
-      if (host_accept) begin
-        host_count <= '0;
-      end else if (host_wait) begin
-        host_count <= host_count + 12'd1;
-      end
       host_flight <= {host_flight[1:0], grant_host};
       hs_ack <= host_flight[2] || host_refuse;
       hs_ok <= host_flight[2];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_flight[2]) begin
+  // WAIT COUNTER
+  logic host_count_load;
+  logic host_count_clk;
+
+  assign host_count_load = host_accept || host_wait;
+
+  rnc_clock_gate u_host_count_gate (
+    .clk     (clk),
+    .en      (host_count_load),
+    .test_en (scan_en),
+    .gclk    (host_count_clk)
+  );
+
+  always_ff @(posedge host_count_clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      host_count <= '0;
+    end else if (host_accept) begin
+      host_count <= '0;
+    end else if (host_wait) begin
+      host_count <= host_count + 12'd1;
+    end
+  end
+
+  // HOST READ DATA
+  logic host_data_load;
+  logic host_data_clk;
+
+  assign host_data_load = host_flight[2];
+
+  rnc_clock_gate u_host_data_gate (
+    .clk     (clk),
+    .en      (host_data_load),
+    .test_en (scan_en),
+    .gclk    (host_data_clk)
+  );
+
+  always_ff @(posedge host_data_clk) begin
+    if (host_data_load) begin
       hs_rdata <= sb_rdata;
     end
   end

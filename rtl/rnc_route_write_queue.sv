@@ -1,6 +1,7 @@
 // Eight-word merging write queue for stream buffer drop bytes.
 module rnc_route_write_queue (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        push,
   input  logic [7:0]  push_addr,
@@ -49,9 +50,6 @@ module rnc_route_write_queue (
   assign lane_select = 4'b0001 << push_lane;
 
   // ENTRIES
-  // The byte is written through fixed lane slices. A variable part-select
-  // becomes a negative-offset select in the written netlist, which some
-  // simulators read as zero for every lane but 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
@@ -62,26 +60,68 @@ module rnc_route_write_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire) begin
-      for (int i = 0; i < DEPTH - 1; i++) begin
-        addr[i] <= addr[i + 1];
-        data[i] <= data[i + 1];
-        mask[i] <= mask[i + 1];
-      end
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if ((merge && hit[i]) || (append && free_slot[i])) begin
-          addr[i] <= push_addr;
-          for (int lane = 0; lane < 4; lane++) begin
-            if (lane_select[lane]) begin
-              data[i][8*lane +: 8] <= push_byte;
-            end
+  // Each entry takes its successor on a retire, and the last one holds.
+  logic [7:0]  shift_addr [DEPTH];
+  logic [31:0] shift_data [DEPTH];
+  logic [3:0]  shift_mask [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      shift_addr[i] = addr[i + 1];
+      shift_data[i] = data[i + 1];
+      shift_mask[i] = mask[i + 1];
+    end
+    shift_addr[DEPTH-1] = addr[DEPTH-1];
+    shift_data[DEPTH-1] = data[DEPTH-1];
+    shift_mask[DEPTH-1] = mask[DEPTH-1];
+  end
+
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_load;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_write[i] = (merge && hit[i]) || (append && free_slot[i]);
+    end
+  end
+
+  assign entry_load = {DEPTH{retire}} | entry_write;
+
+  // The byte is written through fixed lane slices. A variable part-select
+  // becomes a negative-offset select in the written netlist, which some
+  // simulators read as zero for every lane but 0.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [7:0]  entry_addr;
+    logic [31:0] entry_data;
+    logic [3:0]  entry_mask;
+
+    rnc_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_load[i]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (retire) begin
+        entry_addr <= shift_addr[i];
+        entry_data <= shift_data[i];
+        entry_mask <= shift_mask[i];
+      end else if (entry_write[i]) begin
+        entry_addr <= push_addr;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_select[lane]) begin
+            entry_data[8*lane +: 8] <= push_byte;
           end
-          mask[i] <= append ? lane_select : (mask[i] | lane_select);
         end
+        entry_mask <= append ? lane_select : (entry_mask | lane_select);
       end
     end
+
+    assign addr[i] = entry_addr;
+    assign data[i] = entry_data;
+    assign mask[i] = entry_mask;
   end
 
   // HEAD
