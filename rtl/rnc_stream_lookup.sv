@@ -1,6 +1,7 @@
 // Connection table scan that finds the winning entry per port and slot.
 module rnc_stream_lookup (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic [5:0]       phase,               // clock within the slot, 63 is the last
   input  logic [3:0]       target_slot,         // slot that this scan serves
@@ -59,8 +60,19 @@ module rnc_stream_lookup (
   logic [3:0][9:0] found_source;
   logic [3:0][9:0] found_sink;
   logic            scan_ok;
+  logic            result_load;
+  logic            result_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign result_load = scan_start || hit;
+
+  rnc_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (result_load),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       found_source <= '0;
       found_sink <= '0;
@@ -95,9 +107,18 @@ module rnc_stream_lookup (
     end
   end
 
+  logic slot_clk;
+
+  rnc_clock_gate u_slot_gate (
+    .clk     (clk),
+    .en      (slot_end),
+    .test_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
   // A word continues into the next slot only inside one frame and for the
   // same channel and direction.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_source <= '0;
       next_source <= '0;

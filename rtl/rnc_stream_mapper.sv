@@ -62,7 +62,16 @@ module rnc_stream_mapper #(
   // Sinks play the word of the frame before: the ring may still write index n until the TDM frame n starts.
   assign sink_fidx = next_slot_fidx - 2'd1;
 
-  always_ff @(posedge clk or negedge rst_dp_n) begin
+  logic frame_clk;
+
+  rnc_clock_gate u_frame_gate (
+    .clk     (clk),
+    .en      (bclk_fall),
+    .test_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       bit_index <= 7'd127;
       tdm_fidx <= 2'd0;
@@ -102,6 +111,7 @@ module rnc_stream_mapper #(
 
   rnc_stream_lookup u_lookup (
     .clk                   (clk),
+    .scan_en               (scan_en),
     .rst_n                 (rst_dp_n),
     .phase                 (phase),
     .target_slot           (slot + 4'd2),
@@ -115,8 +125,16 @@ module rnc_stream_mapper #(
 
   // TDM INPUT
   logic [3:0][7:0] input_shift;
+  logic            input_clk;
 
-  always_ff @(posedge clk or negedge rst_dp_n) begin
+  rnc_clock_gate u_input_gate (
+    .clk     (clk),
+    .en      (bclk_rise),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       input_shift <= '0;
     end else if (bclk_rise) begin
@@ -151,13 +169,48 @@ module rnc_stream_mapper #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_dp_n) begin
+  logic             assembly_clk;
+
+  rnc_clock_gate u_assembly_gate (
+    .clk     (clk),
+    .en      (capture),
+    .test_en (scan_en),
+    .gclk    (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       assembly_data <= '0;
       assembly_mask <= '0;
       assembly_addr <= '0;
       assembly_dir <= '0;
       assembly_open <= '0;
+    end else if (capture) begin
+      for (int p = 0; p < 4; p++) begin
+        if (cur_source[p][9]) begin
+          if (assembly_open[p]) begin
+            for (int lane = 0; lane < 4; lane++) begin
+              if (cur_source[p][7:6] == 2'(lane)) begin
+                assembly_data[p][8*lane +: 8] <= input_shift[p];
+              end
+            end
+            assembly_mask[p][cur_source[p][7:6]] <= 1'b1;
+          end else begin
+            assembly_data[p] <= 32'(input_shift[p]) << (8 * cur_source[p][7:6]);
+            assembly_mask[p] <= 4'b0001 << cur_source[p][7:6];
+            assembly_addr[p] <= {tdm_fidx, cur_source[p][5:0]};
+            assembly_dir[p] <= cur_source[p][8];
+          end
+          assembly_open[p] <= next_source_continues[p];
+        end else begin
+          assembly_open[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
       flush_due <= '0;
       write_pending <= '0;
     end else begin
@@ -169,23 +222,7 @@ module rnc_stream_mapper #(
         if (capture) begin
           write_pending[p] <= 1'b0;
           if (cur_source[p][9]) begin
-            if (assembly_open[p]) begin
-              for (int lane = 0; lane < 4; lane++) begin
-                if (cur_source[p][7:6] == 2'(lane)) begin
-                  assembly_data[p][8*lane +: 8] <= input_shift[p];
-                end
-              end
-              assembly_mask[p][cur_source[p][7:6]] <= 1'b1;
-            end else begin
-              assembly_data[p] <= 32'(input_shift[p]) << (8 * cur_source[p][7:6]);
-              assembly_mask[p] <= 4'b0001 << cur_source[p][7:6];
-              assembly_addr[p] <= {tdm_fidx, cur_source[p][5:0]};
-              assembly_dir[p] <= cur_source[p][8];
-            end
-            assembly_open[p] <= next_source_continues[p];
             flush_due[p] <= !next_source_continues[p];
-          end else begin
-            assembly_open[p] <= 1'b0;
           end
         end
 
@@ -218,6 +255,13 @@ module rnc_stream_mapper #(
   logic             return_tag_r;
   logic [3:0]       sink_miss;
   logic [3:0][7:0]  sink_byte;
+  logic [3:0]       sink_take_f;
+  logic [3:0]       sink_take_r;
+  logic [3:0]       sink_decide;
+  logic             sink_load;
+  logic             sink_clk;
+  logic             read_load;
+  logic             read_clk;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -230,15 +274,22 @@ module rnc_stream_mapper #(
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      sink_take_f[p] = return_valid_f && (return_port_f == 2'(p)) && (return_tag_f == read_tag[p])
+                       && read_wait[p] && !read_dir[p] && !slot_end;
+      sink_take_r[p] = return_valid_r && (return_port_r == 2'(p)) && (return_tag_r == read_tag[p])
+                       && read_wait[p] && read_dir[p] && !slot_end;
+      sink_decide[p] = slot_decide && !(next_sink_continues[p] && sink_word_ok[p]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
-      sink_word <= '0;
       sink_word_ok <= '0;
       read_pending <= '0;
       read_wait <= '0;
       read_tag <= '0;
-      read_addr <= '0;
-      read_dir <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (read_granted_f[p] || read_granted_r[p]) begin
@@ -246,15 +297,11 @@ module rnc_stream_mapper #(
           read_wait[p] <= 1'b1;
         end
 
-        if (return_valid_f && (return_port_f == 2'(p)) && (return_tag_f == read_tag[p])
-            && read_wait[p] && !read_dir[p] && !slot_end) begin
-          sink_word[p] <= map_rdata_f;
+        if (sink_take_f[p]) begin
           sink_word_ok[p] <= 1'b1;
           read_wait[p] <= 1'b0;
         end
-        if (return_valid_r && (return_port_r == 2'(p)) && (return_tag_r == read_tag[p])
-            && read_wait[p] && read_dir[p] && !slot_end) begin
-          sink_word[p] <= map_rdata_r;
+        if (sink_take_r[p]) begin
           sink_word_ok[p] <= 1'b1;
           read_wait[p] <= 1'b0;
         end
@@ -265,9 +312,54 @@ module rnc_stream_mapper #(
           read_tag[p] <= !read_tag[p];
         end
 
-        if (slot_decide && !(next_sink_continues[p] && sink_word_ok[p])) begin
+        if (sink_decide[p]) begin
           sink_word_ok[p] <= 1'b0;
           read_pending[p] <= next_sink[p][9];
+        end
+      end
+    end
+  end
+
+  assign sink_load = (sink_take_f != '0) || (sink_take_r != '0);
+
+  rnc_clock_gate u_sink_gate (
+    .clk     (clk),
+    .en      (sink_load),
+    .test_en (scan_en),
+    .gclk    (sink_clk)
+  );
+
+  always_ff @(posedge sink_clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      sink_word <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (sink_take_f[p]) begin
+          sink_word[p] <= map_rdata_f;
+        end
+        if (sink_take_r[p]) begin
+          sink_word[p] <= map_rdata_r;
+        end
+      end
+    end
+  end
+
+  assign read_load = (sink_decide != '0);
+
+  rnc_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_load),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      read_addr <= '0;
+      read_dir <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (sink_decide[p]) begin
           read_addr[p] <= {sink_fidx, next_sink[p][5:0]};
           read_dir[p] <= next_sink[p][8];
         end
@@ -335,6 +427,7 @@ module rnc_stream_mapper #(
   // BUFFER REQUESTS
   rnc_stream_request u_request_f (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_dp_n),
     .read_pending  (read_pending & ~read_dir),
     .read_addr     (read_addr),
@@ -359,6 +452,7 @@ module rnc_stream_mapper #(
 
   rnc_stream_request u_request_r (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_dp_n),
     .read_pending  (read_pending & read_dir),
     .read_addr     (read_addr),

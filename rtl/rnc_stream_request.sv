@@ -1,6 +1,7 @@
 // Mapper request port toward one route engine's stream buffer.
 module rnc_stream_request (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic [3:0]       read_pending,
   input  logic [3:0][7:0]  read_addr,
@@ -108,22 +109,32 @@ module rnc_stream_request (
   logic [2:0]      push_pointer;
   logic [2:0]      pop_pointer;
   logic            push;
+  logic            order_clk;
 
   assign push = taken && !request_index[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rnc_clock_gate u_order_gate (
+    .clk     (clk),
+    .en      (push),
+    .test_en (scan_en),
+    .gclk    (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       order <= '0;
       push_pointer <= '0;
+    end else if (push) begin
+      order[push_pointer] <= {read_tag[request_index[1:0]], request_index[1:0]};
+      push_pointer <= push_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pop_pointer <= '0;
-    end else begin
-      if (push) begin
-        order[push_pointer] <= {read_tag[request_index[1:0]], request_index[1:0]};
-        push_pointer <= push_pointer + 3'd1;
-      end
-      if (map_rvalid) begin
-        pop_pointer <= pop_pointer + 3'd1;
-      end
+    end else if (map_rvalid) begin
+      pop_pointer <= pop_pointer + 3'd1;
     end
   end
 
