@@ -19,7 +19,8 @@ parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--out", default="build/units/ctrl_direction")
 args = parser.parse_args()
 
-UNIT_FILES = ["rnc_ctrl_direction.sv", "rnc_ctrl_tx.sv", "rnc_ctrl_rx.sv", "rnc_ctrl_crc16.sv", "rnc_sram_1p_256x32.sv"]
+UNIT_FILES = ["rnc_ctrl_direction.sv", "rnc_ctrl_tx.sv", "rnc_ctrl_rx.sv", "rnc_ctrl_crc16.sv", "rnc_sram_1p_256x32.sv",
+              "rnc_clock_gate.sv"]
 HOSTS = {0: "free", 1: "held off"}
 
 # What the bench must say for each design and host mode. Mutant 92 reads
