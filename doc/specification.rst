@@ -1016,6 +1016,96 @@ workload is 1.6% at the peak workload itself. It is judged at the slow corner
 position replaced in both directions, packets flowing both ways and all TDM
 ports running. Supply current density stays under 70% of the kit's DC limit.
 
+Power at the workload
+---------------------
+
+Release 1.2 drew 79.175 mW at the peak workload (slow corner, the workload
+window of ``+test=workload``, run 028). The folded RTL drew 80.085 mW on its
+first layout (run 031), split as below. The pads' power is set by the board
+load and the data and stays. Logic switches little (0.93 mW), so holding the
+inputs of pipelines on invalid data has almost nothing to save. Almost all of
+a register's power is its clock pin: a flop whose clock runs draws 3.2 uW on
+average where its output seldom toggles, and one behind a shut gate draws
+0.006 uW.
+
+=====================  ===========  ========
+group                  instances    mW
+=====================  ===========  ========
+pads                   180          39.048
+registers              7,235        20.415
+clock tree buffers     1,533        9.495
+SRAMs                  10           9.290
+logic                  21,947       0.934
+repair buffers         5,353        0.648
+hold buffers           1,246        0.180
+clock gates            62           0.074
+=====================  ===========  ========
+
+Release 2.0 puts a clock gate in front of each register group whose load
+condition is false in most clocks of the workload. The gate's enable is the
+group's existing load condition, computed in the same clock, and the
+registers keep that condition in their own logic, so no register loads in a
+different clock than in 1.2 and the function does not depend on the gate.
+Every gate is the kit's latch-based gate with its test enable on
+``scan_en``, so it is transparent in shift and follows its enable in
+capture. The saving of each gate is estimated from the share of workload
+clocks in which its enable is high (``make gate-duty``), the 3.2 uW of a
+running flop less the 0.006 uW of a stopped one, the 0.9 uW share of leaf
+buffer power that each flop brings to the tree, and 3 uW for the gate.
+
+===========================  =====  =====  =========  ====================================
+measure                      gates  flops  saving mW  cause
+===========================  =====  =====  =========  ====================================
+route write queues           16     704    2.83       entries load only on a push or retire
+packet ring transmitters     20     420    1.64       FIFO words and frame state load per word or frame
+stream mapper                5      389    1.54       assembly, sink and slot words load per TDM slot
+host counters                24     384    1.50       each counter loads only on its event or clear
+control channel              12     672    2.72       message words and parser state load per control byte
+packet ring receivers        16     278    1.09       CRC, write and header registers load per packet byte
+SRAM read data registers     10     320    1.22       load only in the clock after a read
+stream lookup                2      209    0.81       result and slot registers load per slot
+routing memory ports         10     302    1.14       request, response and host registers load per access
+MII sender and receiver      15     289    1.05       load at the MII enable or per frame
+host registers and bridge    6      163    0.65       load on SPI writes and host transfers
+stream request orders        2      54     0.21       load on a push
+route initialisation         2      22     0.08       runs only until the table is cleared
+**total**                    140    4,206  **16.49**
+===========================  =====  =====  =========  ====================================
+
+The release's target is 1.2's figure less the sum of the estimates,
+79.175 - 16.49 = 62.7 mW at the workload. It is a goal of the project on
+``power_mw`` in the sign-off configuration. The locked limits stay as they
+are.
+
+Hazards of the gates:
+
+- A gate's enable must meet setup at the gate, whose clock arrives earlier
+  than at its flops. Before layout the worst enable has 4.5 ns of slack.
+- A gate adds insertion and skew at its flops. The tree is built below each
+  gate and balanced with the rest, within 3.5 ns of insertion and 0.7 ns of
+  skew.
+- Hold is thin (0.067 ns at the fast corner on run 031), so the tree and the
+  repair are judged at the fast corner.
+- Registers that are loaded in every clock keep a free clock, and so do the
+  synchronizers, the clock divider, the MII and TDM output flops with their
+  retiming flops, and the SPI registers, whose clock runs only during a
+  transfer.
+
+Causes that were examined and left:
+
+- SRAM enables. Each memory's enable is already high only in clocks with an
+  access. The routing memories' port A reads the routing entry of every
+  position, which is what their 7.3 mW pay for.
+- Pipelines on invalid data. All logic together draws 0.93 mW.
+- Repair and hold cells (0.83 mW together) are rebuilt by the new layout's
+  own repair and counted in its result, not in the estimate.
+- Clock tree depth and leaf sizing. The gates take 4,206 sinks off the free
+  tree. A smaller leaf buffer was not tried, because its slew and skew would
+  need a layout of their own.
+
+Savings that show only at idle are reported beside the workload figure and
+do not count toward the goal.
+
 Figures from the testbench
 ==========================
 

@@ -182,3 +182,10 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# GOALS
+# Release 2.0's power target at the workload: release 1.2's 79.175 mW (run 028)
+# less the 16.49 mW that the clock gates of the power plan are estimated to save
+[[goal]]
+figure = "power_mw"
+max = 62.7
