@@ -47,6 +47,7 @@ include tests/units.mk
 include tests/multicycle.mk
 include tests/bench.mk
 include tests/gate_duty.mk
+include scripts/power.mk
 
 .PHONY: all synth floorplan place route gds views signoff ci ci-flow early early-signoff equiv picture final-picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
 .SECONDEXPANSION:

@@ -27,4 +27,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027-metal-eco2,eco,0.78,0.00,0.08,n/a,0,753544,metal-only ECO 2 on the 1.1 database: eight spares of groups 113 33 79 and 80; mii_rx_clk from a flop one ring clock ahead of the outputs (hold +8.865 ns slow at its pin); MII and TDM clears retimed; 32 nets rerouted; masks Metal1 to Metal5 and Via1 to Via4 changed; SIGNOFF PASS (30) with --record
 028-clean-signoff-1.2,signoff,0.78,0.00,0.08,n/a,0,753544,make signoff from a clean sibling clone of 7578652 in 68 min: 1.0 SIGNOFF PASS (30) 1.1 SIGNOFF PASS (31) 1.2 SIGNOFF PASS (31) side by side; own checks fail only on listed items; the 1.1 and 1.2 DEFs equal runs 025 and 027; make views in 38 s
 029-release-1.2,release,0.78,0.00,0.08,n/a,0,753544,release 1.2 of 7578652 on run 028's build: SIGNOFF PASS (31) with --release in 25 min; mii_rx_clk one ring clock ahead of the MII outputs (hold +8.865 ns slow at its pin)
+030-power-1.2,power,n/a,n/a,n/a,n/a,n/a,n/a,release 1.2's power at the workload split by group from run 028's layout and sign-off activity: 79.151 mW against 79.175; clock network 27.5 mW; routing memories read every clock; 5396 flops change in under 1% of clocks
 031-fold-layout,signoff,1.27,0.00,0.07,n/a,0,755200,folded RTL of be9d07d before any power measure: make gds in 3 min 52 s; sign-off 29 checks passed and record failed on the 1.0 recording (multicycles 10 against 7); power 80.085 mW
