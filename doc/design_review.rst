@@ -419,3 +419,66 @@ fix each finding below.
      - ``+test=rolechange`` and the other runs of the locked testbench on the
        2.0 RTL and netlists; the equivalence proof of each measure against
        the RTL before it
+   * - R25
+     - serious
+     - The goal of 62.7 mW is release 1.2's 79.175 mW less the 16.49 mW
+       estimate, but the gates go onto the folded RTL, whose first layout
+       drew 80.085 mW (run 031). With every estimate met, the first gated
+       layout lands near 63.6 mW and fails its own ``power_mw`` goal by
+       0.9 mW.
+     - Subtract the estimate from the folded layout's 80.085 mW, which gives
+       a goal of 63.6 mW, or add a measure with its own estimate for the
+       0.91 mW that folding added. The goal in the sign-off configuration
+       and the figure in Power at the workload change together.
+     - ``power_mw`` goal of the first 2.0 sign-off, against run 031's
+       breakdown
+   * - R26
+     - minor
+     - ``make gate-duty`` credits each stopped flop with 0.9 uW of leaf
+       buffer power, about 3.7 mW of the 16.49 mW at the table's duties, and
+       charges each gate only its own 3 uW. The 140 gate clock pins stay on
+       the free tree, the tree built below each gate runs at its enable's
+       duty, and the delay that balances the gates' insertion against the
+       free sinks is new. None of these is counted, so the tree part of the
+       saving is an upper bound.
+     - Estimate the tree part from run 031's clock tree. A leaf buffer is
+       credited only where every sink it drives goes behind one gate, and
+       each gate is charged its clock pin on the free tree and a subtree
+       buffer at its duty. The register part (12.8 mW) and the tree part
+       are stated apart in the table.
+     - breakdown of the first gated layout in run 031's groups, compared
+       with the estimate group by group
+   * - R27
+     - minor
+     - Every gated register keeps its own load condition, so a gate stuck
+       open changes nothing in capture. The stuck-at-1 faults on each new
+       gate's GATE and SCE pins (280 for the 140 gates) are redundant and
+       cannot be detected by scan. The connection table's gates of 1.2 do
+       not have this, because their flops load on the gated clock alone.
+       Modes and scan lists only the 10 faults at the reset muxes as
+       untestable.
+     - The gates' redundant faults are counted on the final netlist and
+       listed with their reason beside the reset-mux faults in
+       ``signoff/pending``. The own load condition stays, since the
+       function must not depend on the gate.
+     - fault report on the final 2.0 netlist, counting the gates' faults
+       beside the reset-mux faults
+
+The clock-gate measures were reviewed in one round after their RTL was
+written. Every enable of the 140 gates was checked against its group's load
+conditions in the RTL before the gates (0fff53b). Each is combinational in
+the same clock, every register keeps its own condition, and no register
+misses a load or loads in a different clock than in 1.2. The one superset is
+the retire term at the write queues' last entry, which reloads its own value.
+No enable is taken from an SRAM output, since the read data gates use the
+registered read flag. Every gate is clocked by the ring clock, and the only
+enable that depends on its own group, the clear sequencer's, is opened again
+by the asynchronous chip reset. The gated flops keep their asynchronous
+resets, and every synchronous clear (frame release, counter clear, frame and
+message start) is part of its gate's enable. In shift every gate is open and
+the shift constraints time the chains that way. In capture the latch holds
+through the rise of ``scan_en`` inside the capture pulse, so the capture
+checks see no extra edge. The 3.2 uW per running flop holds, because the
+same 4,206 flops drew 13.73 mW (3.27 uW each) in run 031's sign-off power.
+The duty is taken over the workload window and idle savings are kept out of
+the goal. Every run of the locked testbench passes on the gated RTL.
