@@ -206,3 +206,11 @@ report-ports:
 .PHONY: report-reset-mux-faults
 report-reset-mux-faults:
 	@$(CHECK_PYTHON) scripts/reset_mux_faults.py $(BUILD)/final/$(TOP).v
+
+# The redundant stuck-at-1 faults of the power plan's clock gates, whose
+# registers keep their own load condition. The connection table's gates and
+# the forwarded clock gates are not counted; a report, listed in
+# signoff/pending.
+.PHONY: report-gate-faults
+report-gate-faults:
+	@$(CHECK_PYTHON) scripts/gate_faults.py $(BUILD)/final/$(TOP).v --free 'u_core.u_stream.u_table.*' 'u_core.u_clkrst.*'
