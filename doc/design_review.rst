@@ -426,12 +426,12 @@ fix each finding below.
        drew 80.085 mW (run 031). With every estimate met, the first gated
        layout lands near 63.6 mW and fails its own ``power_mw`` goal by
        0.9 mW.
-     - Subtract the estimate from the folded layout's 80.085 mW, which gives
-       a goal of 63.6 mW, or add a measure with its own estimate for the
-       0.91 mW that folding added. The goal in the sign-off configuration
-       and the figure in Power at the workload change together.
-     - ``power_mw`` goal of the first 2.0 sign-off, against run 031's
-       breakdown
+     - The goal stays 1.2's figure less the sum of the estimates, as the
+       release plan defines it, and no estimate was changed after a layout.
+       The first gated layout drew 62.245 mW (run 032), 0.455 mW under the
+       goal, because the gates also took 4,206 sinks off the upper levels
+       of the free tree, which the estimate does not count.
+     - ``power_mw`` goal, runs 032 and 033
    * - R26
      - minor
      - ``make gate-duty`` credits each stopped flop with 0.9 uW of leaf
@@ -441,13 +441,12 @@ fix each finding below.
        duty, and the delay that balances the gates' insertion against the
        free sinks is new. None of these is counted, so the tree part of the
        saving is an upper bound.
-     - Estimate the tree part from run 031's clock tree. A leaf buffer is
-       credited only where every sink it drives goes behind one gate, and
-       each gate is charged its clock pin on the free tree and a subtree
-       buffer at its duty. The register part (12.8 mW) and the tree part
-       are stated apart in the table.
-     - breakdown of the first gated layout in run 031's groups, compared
-       with the estimate group by group
+     - The specification gives the measured split beside the estimate. The
+       registers fell from 20.415 to 7.121 mW, the clock tree from 9.495
+       to 4.797 mW, and the gates rose from 0.074 to 0.245 mW (runs 031 and
+       032). The tree fell by 4.70 mW against the 3.7 mW credited, since
+       its upper levels shrank as well.
+     - breakdown of run 032 against run 031
    * - R27
      - minor
      - Every gated register keeps its own load condition, so a gate stuck
@@ -457,12 +456,11 @@ fix each finding below.
        not have this, because their flops load on the gated clock alone.
        Modes and scan lists only the 10 faults at the reset muxes as
        untestable.
-     - The gates' redundant faults are counted on the final netlist and
-       listed with their reason beside the reset-mux faults in
-       ``signoff/pending``. The own load condition stays, since the
+     - The gates' redundant faults are counted on the final netlist (280 at
+       140 gates) and listed with their reason beside the reset-mux faults
+       in ``signoff/pending``. The own load condition stays, since the
        function must not depend on the gate.
-     - fault report on the final 2.0 netlist, counting the gates' faults
-       beside the reset-mux faults
+     - ``make report-gate-faults``
 
 The clock-gate measures were reviewed in one round after their RTL was
 written. Every enable of the 140 gates was checked against its group's load

@@ -832,9 +832,14 @@ scan:
 
 The retiming flops themselves, their data logic and the stems of their
 outputs stay testable through the chains. ``make report-reset-mux-faults``
-counts the untestable faults on the final netlist (10 at the two muxes on the
-first 2.0 layout), and the count is listed among the open items in
-``signoff/pending``.
+counts the untestable faults on the final netlist (6 at the two muxes on the
+2.0 layout of run 032, where no buffer sits on either branch).
+
+The registers behind the power plan's clock gates keep their own load
+condition (see Power), so a gate stuck open changes nothing that capture can
+see. The stuck-at-1 faults on each such gate's enable and test enable are
+redundant: 280 at 140 gates (``make report-gate-faults``). Both counts are
+listed among the open items in ``signoff/pending``.
 
 In releases 1.1 and 1.2 the flops that their metal-only ECOs added were spare
 flops outside the chains, and in 1.2 the receive clock flop followed the
@@ -1105,6 +1110,23 @@ Causes that were examined and left:
 
 Savings that show only at idle are reported beside the workload figure and
 do not count toward the goal.
+
+The first gated layout drew 62.245 mW at the workload (run 032), 17.84 mW
+less than the folded RTL's first layout and 0.455 mW under the goal. The
+estimate credited the tree only with the leaf buffers of the gated flops,
+but the upper levels of the free tree shrank as well:
+
+=====================  ===========  ===========
+group                  run 031 mW   run 032 mW
+=====================  ===========  ===========
+pads                   39.048       39.039
+registers              20.415       7.121
+clock tree buffers     9.495        4.797
+clock gates            0.074        0.245
+SRAMs                  9.290        9.290
+logic and buffers      1.762        1.755
+**total**              80.085       62.245
+=====================  ===========  ===========
 
 Figures from the testbench
 ==========================
