@@ -48,6 +48,7 @@ include tests/multicycle.mk
 include tests/bench.mk
 include tests/gate_duty.mk
 include scripts/power.mk
+include released/released.mk
 
 .PHONY: all synth floorplan place route gds views signoff ci ci-flow early early-signoff equiv picture final-picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
 .SECONDEXPANSION:
