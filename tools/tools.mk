@@ -55,7 +55,7 @@ equiv-fold: $(NETLIST)
 	@rm -rf $(BUILD)/equiv_fold
 	@mkdir -p $(BUILD)/equiv_fold/release $(BUILD)/equiv_fold/in $(LOGS)
 	@echo "equivalence: the RTL of $(RELEASE_COMMIT) $(if $(FOLD_PATCHES),with $(FOLD_PATCHES) )against the synthesized netlist"
-	@git archive $(RELEASE_COMMIT) rtl $(if $(FOLD_PATCHES),eco) | tar -x -C $(BUILD)/equiv_fold/release
+	@git archive $(RELEASE_COMMIT) rtl $(sort $(dir $(FOLD_PATCHES))) | tar -x -C $(BUILD)/equiv_fold/release
 	@for patch in $(FOLD_PATCHES); do patch -p1 -s -d $(BUILD)/equiv_fold/release < $(BUILD)/equiv_fold/release/$$patch || exit 1; done
 	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/equiv_fold/in/ref.v \
 	  $(BUILD)/equiv_fold/release/rtl/*.sv tools/equiv_pads.v > $(LOGS)/equiv_fold_ref.log 2>&1 \
@@ -64,6 +64,7 @@ equiv-fold: $(NETLIST)
 	@cp tools/equiv_pads.v $(BUILD)/equiv_fold/in/pads.v
 	@cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv_fold/in/stages
 	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv_fold/job.yaml
+	@$(if $(FOLD_RESET),printf 'reset: {%s: 0}\nreset_cycles: 8\n' $(FOLD_RESET) >> $(BUILD)/equiv_fold/job.yaml)
 	@cd $(FOLD_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv_fold.log 2>&1 \
 	  || (tail -30 $(realpath $(LOGS))/equiv_fold.log; exit 1)
 	@tail -3 $(LOGS)/equiv_fold.log
@@ -74,3 +75,26 @@ equiv-fold-bad: $(NETLIST)
 	@if $(MAKE) --no-print-directory equiv-fold FOLD_PATCHES=eco/eco1_rtl.patch > $(LOGS)/equiv_fold_bad.log 2>&1; then \
 	  cat $(LOGS)/equiv_fold_bad.log; echo "equiv-fold-bad: release 1.1's RTL passed"; exit 1; fi
 	@grep "Verdict" $(LOGS)/equiv_fold_bad.log; echo "equiv-fold-bad: fails on release 1.1's RTL, as it must"
+
+# MUTANT EQUIVALENCE
+# Each listed mutant of the sign-off's mutant check, applied to the committed
+# RTL, against the synthesized netlist of the RTL with test_mode and scan_en
+# low and both designs started by chip reset, as the mutant check starts
+# them: a proof that it changes no output in functional mode. The mutant of
+# the TDM clear's mux select, which does change the outputs, must fail.
+MUTANT_PATCHES := $(sort $(wildcard tests/mutants/*.patch))
+MUTANT_BAD := tests/multicycle/cases/tdm_clear_mux_inverted.patch
+
+.PHONY: equiv-mutants
+equiv-mutants: $(NETLIST)
+	@test -n "$(MUTANT_PATCHES)" || { echo "equiv-mutants: no mutant in tests/mutants"; exit 1; }
+	@status=0; \
+	for patch in $(MUTANT_PATCHES); do \
+	  if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=HEAD FOLD_PATCHES=$$patch FOLD_RESET=rst_n > $(LOGS)/equiv_$$(basename $$patch .patch).log 2>&1; \
+	  then echo "equiv-mutants: $$patch EQUIVALENT"; \
+	  else tail -2 $(LOGS)/equiv_$$(basename $$patch .patch).log; echo "equiv-mutants: $$patch not proved"; status=1; fi; \
+	done; \
+	if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=HEAD FOLD_PATCHES=$(MUTANT_BAD) FOLD_RESET=rst_n > $(LOGS)/equiv_mutant_bad.log 2>&1; \
+	then echo "equiv-mutants: $(MUTANT_BAD) passed, it must fail"; status=1; \
+	else grep "Verdict" $(LOGS)/equiv_mutant_bad.log; echo "equiv-mutants: $(MUTANT_BAD) fails, as it must"; fi; \
+	exit $$status
