@@ -48,6 +48,15 @@ set core_side [expr {sqrt(($placed_area + $macro_area) / $utilization)}]
 set rows [expr {int(ceil($core_side / $row_height))}]
 set core_side [expr {$rows * $row_height}]
 set core_side [expr {ceil($core_side / $site_width) * $site_width}]
+
+# A kept outline overrides the sized one. The clock gates of 2.0 grew the
+# netlist by 0.7%, which would take the die past its 7.54 mm2 limit, while
+# the utilization stays inside 53 +-0.5%.
+if {[info exists outline_core_side]} {
+  puts [format "FLOORPLAN sized core %.2f, kept core %.2f, utilization %.2f%%" $core_side $outline_core_side \
+    [expr {100.0 * ($placed_area + $macro_area) / ($outline_core_side * $outline_core_side)}]]
+  set core_side $outline_core_side
+}
 set margin [expr {$core_to_pads + $pad_depth + $pad_ring_offset}]
 set die_side [expr {$core_side + 2.0 * $margin}]
 set core_x [expr {ceil($margin / $site_width) * $site_width}]
