@@ -461,6 +461,23 @@ fix each finding below.
        in ``signoff/pending``. The own load condition stays, since the
        function must not depend on the gate.
      - ``make report-gate-faults``
+   * - R28
+     - minor
+     - The clock gates rewrote the registers of the TDM frame counter and the
+       event counters, and the mutant check's draw moved onto two of them.
+       Mutant 4 holds ``bclk_fall`` at 1 inside the frame counter, which its
+       gate already clocks only at ``bclk_fall``. Mutant 19 changes counter
+       23's increment, whose event is tied low in ``rnc_core``, so the
+       counter loads only on a clear. Neither changes an output in
+       functional mode, but the check's proof left both undecided, and the
+       draw caught 25 of 30 against a bar of 26.
+     - Mutant 4 is proved equivalent from chip reset with ``scan_en`` low by
+       the equivalence checker, and mutant 19 is argued here. The design and
+       the draw stay as they are, and the check's miss is listed as a tool
+       item in ``signoff/pending``. Mutant 29, the TDM clear's mux select,
+       changes the outputs and is caught by the datapath reset probe, which
+       the locked testbench cannot run.
+     - ``make equiv-mutants``; ``make check-multicycle-bad``
 
 The clock-gate measures were reviewed in one round after their RTL was
 written. Every enable of the 140 gates was checked against its group's load
