@@ -303,10 +303,13 @@ of the views lists every group with its centre, cells, masters, tied pins and
 clock net, marks each cell free or in use, and shows the groups and their
 150 um reach over the floorplan.
 
-There are 133 groups. Every point of the standard-cell rows is within
-142.8 um of a group, and every point inside the 512x32 and 256x32 memories
-within 144.3 um (own check, run 019). The centres of the two 1024x32
-memories are out of reach, as listed under known misses.
+There are 133 groups. On release 2.0, whose groups were placed afresh on the
+same plan, every point of the standard-cell rows is within 142.1 um of a
+group, every point inside the 512x32 and 256x32 memories within 144.1 um,
+and the rest of the core within 132.5 um (own check, run 032). The centres
+of the two 1024x32 memories are out of reach, as listed under known misses.
+Releases 1.1 and 1.2 used flops of groups on the 1.0 layout, and their reach
+is given in their worked cases.
 
 .. image:: spare_map.png
    :width: 480
@@ -513,6 +516,35 @@ figures are run 026's. The released 1.1
 constraints time ``mii_rx_clk`` as an ideal clock, so run 026 shows no MII
 miss. The retimed clears are far from binding: recovery slack 7.83 ns and
 removal slack 0.43 ns or more at the output flops.
+
+Release 2.0
+===========
+
+Release 2.0 is a new mask set with the function, pinout, pad ring, outline
+and port timing of release 1.2. Nothing changes at the pins, and a board
+built for 1.2 takes 2.0 as it is. The two ECOs are ordinary RTL, every flop
+is in the eight scan chains, and 140 clock gates stop the clocks of register
+groups that do not load (*Easelo-RNC specification*, section Power at the
+workload).
+
+For the integrator the change is power:
+
+==============================  ==============  ==============
+figure, slow corner             1.2 (run 028)   2.0 (run 033)
+==============================  ==============  ==============
+power at the workload           79.175 mW       62.602 mW
+pads                            39.04 mW        39.04 mW
+core and SRAMs                  40.13 mW        23.56 mW
+static IR drop VDD, workload    0.271%          0.150%
+static IR drop VSS, workload    0.232%          0.165%
+==============================  ==============  ==============
+
+The pads' power is set by the board loads and the data and does not change.
+A supply budget sized for 1.2 covers 2.0. Idle power was not measured.
+
+The 2.0 layout has its own spare map, with all 133 groups free. A metal-only
+fix on 2.0 starts from that map and the 2.0 final database, as described
+above. The 1.2 spare map and its used groups apply to 1.2 alone.
 
 What is estimated
 =================
