@@ -37,6 +37,12 @@ The plan's estimate of a 2.5 mm die left out the bond pads and the seal ring
 margin. The outline is recomputed from the netlist at every run, and the
 placed utilization is checked against 53% within 1.5 points.
 
+Release 2.0 keeps release 1.2's core of 1984.80 um and its 2744.8 um die
+(``outline_core_side`` in the floorplan settings). Its clock gates grew the
+synthesized cells to 552,977 um2, and the sized core of 1988.64 um would
+take the die to 7.555 mm2, past the 7.54 mm2 limit. On the kept core the
+projected utilization is 53.05% (run 033).
+
 Pinout
 ------
 
