@@ -546,6 +546,12 @@ The 2.0 layout has its own spare map, with all 133 groups free. A metal-only
 fix on 2.0 starts from that map and the 2.0 final database, as described
 above. The 1.2 spare map and its used groups apply to 1.2 alone.
 
+.. image:: spare_map_2.0.png
+   :width: 480
+
+The picture is the 2.0 spare map that ``make views`` drew from the run 033
+layout.
+
 What is estimated
 =================
 
