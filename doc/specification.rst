@@ -1128,6 +1128,10 @@ logic and buffers      1.762        1.755
 **total**              80.085       62.245
 =====================  ===========  ===========
 
+On release 1.2's outline, which release 2.0 keeps (run 033), the layout
+draws 62.602 mW, 0.098 mW under the goal. The smaller core costs most of
+the difference in the clock tree (5.106 mW).
+
 Figures from the testbench
 ==========================
 
