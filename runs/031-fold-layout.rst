@@ -33,6 +33,14 @@ the flow times the slow and fast corners in one session and mixes their
 latencies on the generated TDM clock; sign-off, one corner at a time,
 gives +1.27 ns on every path.
 
+Before this layout, at commit be9d07d, ``make equiv-fold`` proved release
+1.2's RTL (7578652 with both ECO patches) equal to the synthesized netlist
+of the folded RTL with ``test_mode`` and ``scan_en`` low (EQUIVALENT, exit
+0), and ``make equiv-fold-bad`` found release 1.1's RTL not equivalent, as
+it must be. The locked testbench passed its eleven runs in the team
+simulator (``make bench``) and in sign-off's bench check (15 items), and the
+mutant check caught 27 of 30 in its all draw, with survivors 6, 28 and 30.
+
 Power by group
 --------------
 
