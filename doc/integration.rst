@@ -304,9 +304,9 @@ clock net, marks each cell free or in use, and shows the groups and their
 150 um reach over the floorplan.
 
 There are 133 groups. On release 2.0, whose groups were placed afresh on the
-same plan, every point of the standard-cell rows is within 142.1 um of a
-group, every point inside the 512x32 and 256x32 memories within 144.1 um,
-and the rest of the core within 132.5 um (own check, run 032). The centres
+same plan, every point of the standard-cell rows is within 142.3 um of a
+group, every point inside the 512x32 and 256x32 memories within 145.9 um,
+and the rest of the core within 130.6 um (own check, run 035). The centres
 of the two 1024x32 memories are out of reach, as listed under known misses.
 Releases 1.1 and 1.2 used flops of groups on the 1.0 layout, and their reach
 is given in their worked cases.

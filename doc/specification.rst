@@ -832,8 +832,8 @@ scan:
 
 The retiming flops themselves, their data logic and the stems of their
 outputs stay testable through the chains. ``make report-reset-mux-faults``
-counts the untestable faults on the final netlist (6 at the two muxes on the
-2.0 layout of run 032, where no buffer sits on either branch).
+counts the untestable faults on the final netlist (10 at the two muxes on the
+2.0 layout of run 035, where a repair buffer sits on the TDM clear's branch).
 
 The registers behind the power plan's clock gates keep their own load
 condition (see Power), so a gate stuck open changes nothing that capture can
