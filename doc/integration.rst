@@ -540,7 +540,9 @@ static IR drop VSS, workload    0.232%          0.165%
 ==============================  ==============  ==============
 
 The pads' power is set by the board loads and the data and does not change.
-A supply budget sized for 1.2 covers 2.0. Idle power was not measured.
+A supply budget sized for 1.2 covers 2.0. With the ring relaying and no
+packet, message or TDM traffic, 2.0 draws 60.8 mW (run 036), most of it in
+the pads and the clock.
 
 The 2.0 layout has its own spare map, with all 133 groups free. A metal-only
 fix on 2.0 starts from that map and the 2.0 final database, as described

@@ -44,4 +44,4 @@ clock slew                             skipped: no clock-path limit of our own
 
 ``make report-reset-mux-faults`` counts 10 faults on this layout (a repair
 buffer sits on the TDM clear's branch), and ``make report-gate-faults`` 280.
-The 1.2 figures of the released builds are in run 036.
+The released builds rebuilt beside this run are recorded in run 038.
