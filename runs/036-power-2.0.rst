@@ -20,7 +20,7 @@ other logic            1.763       1.746       -0.017
 =====================  ==========  ==========  ==========
 
 The saving is all in the clock network, as the plan expected. The gated
-flops' clock pins fell by 13.16 mW against the plan's 13.4 mW for the
+flops' clock pins fell by 13.16 mW against the plan's 13.19 mW for the
 register part (4,206 flops at 3.2 uW less their duty), and the tree by
 3.57 mW. The gates add 0.17 mW. The routing memories' port A still reads in
 every clock (7.32 mW together).
