@@ -35,3 +35,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035-clean-signoff-2.0,signoff,1.30,0.00,0.08,n/a,0,763287,make signoff from a clean clone of cbd4ae8 (stages built at ef422a0): SIGNOFF OPEN (29 passed; open: mutants as a tool item); record matched; power 62.602 mW against the goal of 62.7; own checks all pass; exit 0
 036-power-2.0,power,n/a,n/a,n/a,n/a,n/a,n/a,release 2.0 power by group: 62.576 mW against the sign-off's 62.602; clock pins 18.748 to 5.586 mW and tree 8.671 to 5.106 mW against release 1.2; 60.788 mW over a window of the configuration phase with no traffic
 037-release-2.0,release,1.30,0.00,0.08,n/a,0,763287,release run of 2.0 on run 035's build: SIGNOFF FAIL (29 passed; mutants open as a tool item, which a release may not carry); release 1.2 stays the released design
+038-released-builds-2.0,signoff,0.78,0.00,0.08,n/a,0,753544,make released-builds in run 035's clean clone: first run judged a failure after the 1.2 sign-off was killed for want of memory; second run RELEASED PASS (three SIGNOFF PASS, sums and digests equal to run 028, own-check failures all listed) in 68 min
