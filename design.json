@@ -85,7 +85,8 @@
       "+test=spi",
       "+test=resets",
       "+test=workload",
-      "+test=rolechange"
+      "+test=rolechange",
+      "+test=dpreset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1386,6 +1386,156 @@
     check_counter(13, 0, 0);
   endtask
 
+  // DATAPATH RESET UNDER TRAFFIC
+  // Every TDM output carries data and a long frame leaves on MII when the datapath reset is
+  // written. Sinks on ports 0 and 1 play complementary words, so some output pin is high at
+  // every ring clock and any clear away from its launch edge shows on the pins. The write
+  // starts at each of the eight ring clocks after a falling tdm_bclk edge, and the SPI edges
+  // keep a fixed offset to ring_clk, so the reset lands once at each ring clock of a TDM bit
+  // and twice at each of an MII period. The checked frames are over 256 bytes, so that both
+  // ring packet receivers load a length high byte.
+  localparam int DP_RESET_PACKET_FIRST = 8;
+  localparam int DP_RESET_PACKET_SLOTS = 128;
+  localparam int DP_RESET_CHECKED_LEN = 260;    // length high byte 1
+  localparam int DP_RESET_CUT_LEN = 300;
+
+  function automatic logic [31:0] dp_reset_word(int port, int k);
+    logic [31:0] w;
+    w = 32'h0F1E_2D3C + 32'h3355_77AA * k;
+    return (port % 2) ? ~w : w;
+  endfunction
+
+  task automatic wait_mii_frames(int n, string what);
+    int guard;
+    guard = 0;
+    while (mii_frames < n && guard < 12000) begin
+      clocks(1);
+      guard++;
+    end
+    if (mii_frames < n) fail($sformatf("%s: %0d frames on MII, expected %0d", what, mii_frames, n));
+  endtask
+
+  task automatic wait_mii_busy(string what);
+    int guard;
+    guard = 0;
+    while (mii_rx_dv !== 1'b1 && guard < 12000) begin
+      clocks(1);
+      guard++;
+    end
+    if (mii_rx_dv !== 1'b1) fail($sformatf("%s: no frame started on MII", what));
+  endtask
+
+  task automatic wait_service(int limit);
+    for (int f = 0; f < limit; f++) begin
+      if (m.rx_state[0] == m.LOCKED && m.rx_state[1] == m.LOCKED && !m.bypass[0] && !m.bypass[1]) break;
+      frames(1);
+    end
+  endtask
+
+  task automatic test_dpreset();
+    logic [31:0] tbl [$];
+    logic [31:0] routes [$];
+    logic [31:0] words [$];
+    int frames_expected;
+    int checked_before;
+    int seed;
+    bring_up();
+    spi_write(REG_MAC_LO, OUR_MAC[31:0]);
+    spi_write(REG_MAC_HI, {16'h0, OUR_MAC[47:32]});
+
+    // Sixteen sinks cover every slot of the four ports, forward buffer first
+    for (int d = 0; d < 2; d++)
+      for (int p = d; p < 4; p += 2)
+        for (int k = 0; k < 4; k++) tbl.push_back(connection(1, d, p, 4 * k, 4, 16 * p + k));
+    for (int i = DP_RESET_PACKET_FIRST; i < DP_RESET_PACKET_FIRST + DP_RESET_PACKET_SLOTS; i++) begin
+      routes.push_back(route(2, 1));
+      up_kind[0][i] = 2'd1;
+      up_kind[1][i] = 2'd1;
+    end
+    spi_write_at(REG_CTRL, 32'h18);
+    spi_burst(TABLE_BASE, tbl);
+    for (int d = 0; d < 2; d++)
+      for (int f = 0; f < 4; f++) begin
+        words.delete();
+        for (int p = d; p < 4; p += 2)
+          for (int k = 0; k < 4; k++) words.push_back(dp_reset_word(p, k));
+        spi_burst(SBUF_BASE[d] + 16'((f << 6) | (8 * d)), words);
+      end
+    spi_burst(RMEM_BASE[0] + 16'(DP_RESET_PACKET_FIRST), routes);
+    spi_burst(RMEM_BASE[1] + 16'(DP_RESET_PACKET_FIRST), routes);
+    spi_write_at(REG_CTRL, 32'h0);
+    txmon_on = '{1, 1};
+    tdm_check_from = tdm_frame + 3;
+    frames(4);
+    if (tdm_bytes_checked == 0) fail("no TDM output byte was checked before the resets");
+    expect_locked(0);
+    expect_locked(1);
+
+    frames_expected = 0;
+    for (int k = 0; k < 8; k++) begin
+      logic [9:0] outputs;
+      longint start;
+      int nonzero;
+      seed = 70 + 2 * k;
+
+      // A checked frame over 256 bytes, then one that the reset cuts, from each direction in turn
+      mii_monitor_on = 1;
+      queue_upstream(k % 2, 1, ring_packet(make_eth(OUR_MAC, OTHER_MAC, DP_RESET_CHECKED_LEN, seed, 0)));
+      queue_upstream(k % 2, 1, ring_packet(make_eth(BROADCAST, OTHER_MAC, DP_RESET_CUT_LEN, seed + 1, 0)));
+      frames_expected++;
+      wait_mii_frames(frames_expected, $sformatf("reset %0d", k));
+      wait_mii_busy($sformatf("reset %0d", k));
+      mii_monitor_on = 0;
+      tdm_check_from = 1 << 30;
+
+      // Write start k + 1 ring clocks after a falling tdm_bclk edge early in a TDM frame
+      while (tdm_fsync !== 1'b1) clocks(1);
+      @(negedge tdm_bclk);
+      repeat (k + 1) @(posedge ring_clk);
+      #3;
+      start = cyc;
+      outputs = {tdm_dout, tdm_fsync, mii_rxd, mii_rx_dv};
+      spi_write(REG_CTRL, ctrl_value(0, 1));
+      if (outputs[0] !== 1'b1)
+        fail($sformatf("reset %0d: the MII frame was not in flight at the write", k));
+
+      // Outputs low while the reset is held
+      clocks(24);
+      nonzero = 0;
+      for (int i = 0; i < 64; i++) begin
+        if ({tdm_dout, tdm_fsync, mii_rxd, mii_rx_dv, mii_rx_er} !== 11'b0) nonzero++;
+        clocks(1);
+      end
+      if (nonzero > 0)
+        fail($sformatf("reset %0d: outputs not low in %0d of 64 ring clocks with the datapath reset held", k, nonzero));
+      note($sformatf("reset %0d: write started %0d ring clocks after a falling tdm_bclk edge at cycle %0d, outputs %b at the start, low while held",
+                     k, k + 1, start, outputs));
+
+      // Release, then service, streaming and packets again
+      spi_write(REG_CTRL, ctrl_value(0, 0));
+      mii_monitor_on = 1;
+      wait_service(8);
+      expect_locked(0);
+      expect_locked(1);
+      checked_before = tdm_bytes_checked;
+      tdm_check_from = tdm_frame + 1;
+      frames(2);
+      if (tdm_bytes_checked - checked_before < 64)
+        fail($sformatf("reset %0d: only %0d TDM bytes checked after the release", k, tdm_bytes_checked - checked_before));
+    end
+
+    // Packets from both directions after the last release
+    queue_upstream(0, 1, ring_packet(make_eth(OUR_MAC, OTHER_MAC, DP_RESET_CHECKED_LEN + 200, 90, 0)));
+    queue_upstream(1, 1, ring_packet(make_eth(OUR_MAC, OTHER_MAC, DP_RESET_CHECKED_LEN + 100, 91, 0)));
+    frames_expected += 2;
+    wait_mii_frames(frames_expected, "after the last reset");
+    clocks(400);
+    if (mii_frames != frames_expected) fail($sformatf("%0d frames on MII, expected %0d", mii_frames, frames_expected));
+    expect_locked(0);
+    expect_locked(1);
+    if (txmon_breaks[0] + txmon_breaks[1] != 0) fail("transmit frames broke across the datapath resets");
+  endtask
+
   // RUN SELECTION
   initial begin
     real p;
@@ -1491,7 +1641,15 @@
   end
 
   initial begin
-    string names [11] = '{"relay", "lastnode", "rolechange", "master", "lock", "stream", "packet", "ctrl", "spi", "resets", "workload"};
+    #1;
+    if (test_name == "dpreset") begin
+      test_dpreset();
+      end_run();
+    end
+  end
+
+  initial begin
+    string names [12] = '{"relay", "lastnode", "rolechange", "master", "lock", "stream", "packet", "ctrl", "spi", "resets", "workload", "dpreset"};
     bit known;
     #1;
     known = 0;

@@ -17,3 +17,27 @@ bench:
 	  $(BENCH) --source . --test $$run --out $(BENCH_OUT)/$$run || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi
+
+# DATAPATH RESET UNDER TRAFFIC
+# The dpreset run must fail with the TDM clear's mux select inverted, and with
+# the TDM and MII output flops cleared by the datapath reset directly. The
+# phase check binds a monitor into the RTL and asks that the run's resets land
+# at all eight ring clocks of a TDM bit; the resets run, which has one, fails it.
+BENCH_DP_RESET_BAD := tests/multicycle/cases/tdm_clear_mux_inverted.patch tests/cases/bench/output_clear_direct.patch
+DP_RESET_PHASES = $(BENCH) --test $(1) --extra tests/bench/dp_reset_phases.sv --out $(BENCH_OUT)/phases_$(1) > /dev/null; \
+  python3 scripts/check_dp_reset_phases.py --log $(BENCH_OUT)/phases_$(1)/simulation.log
+
+.PHONY: bench-dpreset-bad check-dpreset-phases check-dpreset-phases-bad
+
+bench-dpreset-bad:
+	@status=0; \
+	for patch in $(BENCH_DP_RESET_BAD); do \
+	  $(BENCH) --source . --test dpreset --patch $$patch --expect-fail --out $(BENCH_OUT)/bad_$$(basename $$patch .patch) || status=1; \
+	done; \
+	exit $$status
+
+check-dpreset-phases:
+	@$(call DP_RESET_PHASES,dpreset)
+
+check-dpreset-phases-bad:
+	$(call expect_fail,$@,$(call DP_RESET_PHASES,resets))
