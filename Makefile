@@ -46,6 +46,7 @@ include tests/capture.mk
 include tests/units.mk
 include tests/multicycle.mk
 include tests/bench.mk
+include tests/tb_tests.mk
 include tests/gate_duty.mk
 include scripts/power.mk
 include released/released.mk
@@ -220,7 +221,7 @@ early: $(BUILD)/scan_stitch.odb
 early-signoff: early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch.def --out $(BUILD)/signoff-early
 
-ci: ci-flow equiv early-signoff
+ci: ci-flow equiv early-signoff check-tb-tests check-tb-tests-bad
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 # PICTURE
