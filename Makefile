@@ -221,7 +221,7 @@ early: $(BUILD)/scan_stitch.odb
 early-signoff: early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch.def --out $(BUILD)/signoff-early
 
-ci: ci-flow equiv early-signoff check-tb-tests check-tb-tests-bad
+ci: ci-flow equiv early-signoff check-tb-tests check-tb-tests-bad bench-dpreset-bad check-dpreset-phases check-dpreset-phases-bad
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 # PICTURE

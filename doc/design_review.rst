@@ -473,11 +473,28 @@ fix each finding below.
        draw caught 25 of 30 against a bar of 26.
      - Mutant 4 is proved equivalent from chip reset with ``scan_en`` low by
        the equivalence checker, and mutant 19 is argued here. The design and
-       the draw stay as they are, and the check's miss is listed as a tool
-       item in ``signoff/pending``. Mutant 29, the TDM clear's mux select,
-       changes the outputs and is caught by the datapath reset probe, which
-       the locked testbench cannot run.
+       the draw stay as they are. The shortfall of one was first listed as a
+       tool item, which did not hold: the fifth survivor, mutant 29, changes
+       the outputs, and the testbench had no run that could catch it (R29).
      - ``make equiv-mutants``; ``make check-multicycle-bad``
+   * - R29
+     - major
+     - No testbench run applied a datapath reset while the TDM and MII
+       receive outputs carried data, so the clear at the launch edges that
+       2.0 folded into the RTL was checked only by the probe, which forces
+       the reset bit. With the TDM clear's mux select inverted (mutant 29),
+       the outputs clear at the ring clock of the reset, away from the
+       falling ``tdm_bclk`` edge, and all eleven runs pass. The probe also
+       reached only four of the eight ring clocks of a TDM bit.
+     - The ``dpreset`` run writes the datapath reset over SPI at each of the
+       eight ring clocks after a falling ``tdm_bclk`` edge, while every TDM
+       output carries data and a ring frame leaves on MII, and lets the
+       bench's clock-phase assertions judge each clear. It fails with
+       mutant 29 and with the output flops cleared directly. Its checked
+       frames are over 256 bytes, which also catches control mutant 98 (the
+       ring packet receiver's length high byte).
+     - ``+test=dpreset``; ``make bench-dpreset-bad``;
+       ``make check-dpreset-phases``
 
 The clock-gate measures were reviewed in one round after their RTL was
 written. Every enable of the 140 gates was checked against its group's load
@@ -497,3 +514,7 @@ checks see no extra edge. The 3.2 uW per running flop holds, because the
 same 4,206 flops drew 13.73 mW (3.27 uW each) in run 031's sign-off power.
 The duty is taken over the workload window and idle savings are kept out of
 the goal. Every run of the locked testbench passes on the gated RTL.
+
+R29 came later, from the survivors of the mutant check on the laid-out
+release 2.0 (runs 033 and 035), and its run was added after the power
+measures landed.
