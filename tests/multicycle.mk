@@ -3,7 +3,7 @@ include tools/bench_tools.mk
 MULTICYCLE_OUT ?= $(CHECKS_OUT)/multicycle
 MULTICYCLE_NETLIST ?= $(BUILD)/final/$(TOP).v
 MULTICYCLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-MULTICYCLE_RTL_TESTS := relay lastnode master lock stream packet ctrl spi resets workload rolechange
+MULTICYCLE_RTL_TESTS := relay lastnode master lock stream packet ctrl spi resets workload rolechange dpreset
 MULTICYCLE_NETLIST_TESTS := packet stream
 MULTICYCLE_PROBE_TESTS := packet stream
 MULTICYCLE_PROBE_PHASES := 0 1 2 3
