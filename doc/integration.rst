@@ -552,7 +552,10 @@ above. The 1.2 spare map and its used groups apply to 1.2 alone.
    :width: 480
 
 The picture is the 2.0 spare map that ``make views`` drew from the run 033
-layout.
+layout. The release 2.0 views were written again by ``make views`` from the
+clean-clone build of run 040 (commit 25d3e41), which signed off with the
+figures of run 033; their spare map and pinout page are identical to those
+in ``doc/``.
 
 What is estimated
 =================

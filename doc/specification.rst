@@ -781,6 +781,10 @@ The testbench applies each reset at its minimum length, alone and together, in
 mid-traffic and from a random start state, in each cycle of a request crossing
 between the clocks, and makes an access in the first cycle after each reset
 ends.
+A datapath reset is also written at each of the eight ring clocks of a TDM
+bit while every TDM output carries data and a frame leaves on MII, so that
+the bench's clock-phase assertions see each output clear at its launch edge
+(``+test=dpreset``).
 
 Modes and scan
 ==============

@@ -53,5 +53,10 @@ clears and reads back every counter was tried and passed with mutant 19 in
 place, as it must for an equivalent mutant, so it was not kept. The check
 stays open as a tool item in ``signoff/pending``.
 
+Correction (run 039): the tool item did not hold. Mutant 29 changes the TDM
+outputs, and the bench had no run that wrote a datapath reset while the
+outputs carried data, so the shortfall of one was a missing test. The
+``dpreset`` run catches it, and the draw reaches 26 of 30.
+
 Not checked here: the project's own checks, which run in ``make signoff``
 (run 034).

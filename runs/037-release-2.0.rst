@@ -14,3 +14,9 @@ carry: the draw catches 25 of 30 against a bar of 26, with the two
 equivalent survivors that the check's proof leaves undecided (run 033, and
 *Easelo-RNC design review*, R28). Release 2.0 is therefore not released,
 and release 1.2 stays the released design.
+
+Correction (run 039): the shortfall came from mutant 29, which changes the
+TDM outputs and which no bench run could catch, not from the two undecided
+survivors alone, so listing it as a tool item did not hold. The
+``dpreset`` run catches mutant 29, and the release run was repeated on
+release 2.0 with that run in the bench (run 041).
