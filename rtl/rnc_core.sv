@@ -99,7 +99,7 @@ module rnc_core #(
   logic        tx_busy_r;
   logic [3:0]  rx_count_f;
   logic [3:0]  rx_count_r;
-  logic [23:0] ev;
+  logic [19:0] ev;
 
   assign init_done = init_done_f & init_done_r;
 
@@ -529,7 +529,6 @@ module rnc_core #(
     .clk          (clk),
     .rst_chip_n   (rst_chip_n),
     .rst_dp_n     (rst_dp_n),
-    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .div_cnt      (div_cnt),
     .tdm_din      (tdm_din),
@@ -691,7 +690,6 @@ module rnc_core #(
     .scan_en        (scan_en),
     .rst_dp_n       (rst_dp_n),
     .rst_chip_n     (rst_chip_n),
-    .test_mode      (test_mode),
     .div_cnt        (div_cnt),
     .mii_txd        (mii_txd),
     .mii_tx_en      (mii_tx_en),
@@ -901,10 +899,6 @@ module rnc_core #(
   assign ev[17] = ev_ctl_bad;
   assign ev[18] = ev_ctl_tx_done_f;
   assign ev[19] = ev_ctl_tx_done_r;
-  assign ev[20] = 1'b0;
-  assign ev[21] = 1'b0;
-  assign ev[22] = 1'b0;
-  assign ev[23] = 1'b0;
 
   // HOST INTERFACE
   rnc_host u_host (

@@ -229,7 +229,7 @@ module rnc_ctrl_rx (
       assembly <= '0;
       crc <= 16'hFFFF;
       write_slot <= '0;
-    end else if (parser_load) begin
+    end else begin
       crc <= crc_next;
       case (state)
         HUNT: begin

@@ -170,7 +170,7 @@ module rnc_ctrl_tx (
       destination <= '0;
       length <= '0;
       word_count <= '0;
-    end else if (header_load) begin
+    end else begin
       destination <= read_data[31:16];
       length <= header_length;
       word_count <= 4'((7'(header_length) + 7'd3) >> 2);
@@ -195,20 +195,17 @@ module rnc_ctrl_tx (
       byte_index <= '0;
       payload_lane <= '0;
       crc <= 16'hFFFF;
+    end else if (message_start && active) begin
+      byte_index <= '0;
+      payload_lane <= '0;
+      crc <= 16'hFFFF;
     end else begin
-      if (byte_step) begin
-        byte_index <= byte_index + 7'd1;
-        if (in_payload) begin
-          payload_lane <= payload_lane + 2'd1;
-        end
-        if (crc_byte) begin
-          crc <= crc_next;
-        end
+      byte_index <= byte_index + 7'd1;
+      if (in_payload) begin
+        payload_lane <= payload_lane + 2'd1;
       end
-      if (message_start && active) begin
-        byte_index <= '0;
-        payload_lane <= '0;
-        crc <= 16'hFFFF;
+      if (crc_byte) begin
+        crc <= crc_next;
       end
     end
   end
@@ -226,16 +223,15 @@ module rnc_ctrl_tx (
   always_ff @(posedge tx_byte_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_byte <= 8'h00;
-    end else if (tx_req) begin
+    end else begin
       tx_byte <= sending ? current_byte : 8'h00;
     end
   end
 
   // WORD QUEUE
-  logic words_load;
-  logic words_clk;
+  logic [1:0] push_index;
 
-  assign words_load = busy && (word_pop || word_push);
+  assign push_index = word_pop ? word_fill - 2'd1 : word_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,25 +243,41 @@ module rnc_ctrl_tx (
     end
   end
 
-  rnc_clock_gate u_words_gate (
-    .clk     (clk),
-    .en      (words_load),
-    .test_en (scan_en),
-    .gclk    (words_clk)
-  );
+  // One gate per entry: an entry loads on a push to its own index, or on a
+  // pop from the entry behind it.
+  for (genvar i = 0; i < 3; i++) begin : g_word
+    logic        word_put;
+    logic        word_load;
+    logic        word_clk;
+    logic [31:0] entry;
+    logic [31:0] behind;
 
-  always_ff @(posedge words_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      words <= '0;
-    end else if (busy) begin
-      if (word_pop) begin
-        words[0] <= words[1];
-        words[1] <= words[2];
-      end
-      if (word_push) begin
-        words[word_pop ? word_fill - 2'd1 : word_fill] <= read_data;
+    assign word_put = word_push && (push_index == 2'(i));
+
+    if (i < 2) begin : g_shift
+      assign behind = words[i + 1];
+      assign word_load = busy && (word_put || word_pop);
+    end else begin : g_last
+      assign behind = '0;
+      assign word_load = word_put;
+    end
+
+    rnc_clock_gate u_word_gate (
+      .clk     (clk),
+      .en      (word_load),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= word_put ? read_data : behind;
       end
     end
+
+    assign words[i] = entry;
   end
 
 endmodule

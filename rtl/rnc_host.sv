@@ -24,7 +24,7 @@ module rnc_host (
   input  logic [3:0]  rx_count_f,
   input  logic [3:0]  rx_count_r,
   input  logic        dp_in_reset,
-  input  logic [23:0] ev,
+  input  logic [19:0] ev,
 
   output logic        dp_reset,
   output logic [1:0]  role,
@@ -110,15 +110,15 @@ module rnc_host (
 
   // EVENTS AND STATUS
   logic              refused_event;
-  logic [23:0]       event_in;
-  logic [23:0]       event_q;
-  logic [23:0]       count_clear;
-  logic [23:0][15:0] count;
+  logic [20:0]       event_in;
+  logic [20:0]       event_q;
+  logic [20:0]       count_clear;
+  logic [20:0][15:0] count;
   logic              init_done_q;
   logic              dp_in_reset_q;
 
   // The host's own refusals are added to event 20.
-  assign event_in = ev | (24'(refused_event) << 20);
+  assign event_in = {refused_event, ev};
 
   rnc_host_spi u_spi (
     .spi_clk        (spi_clk),

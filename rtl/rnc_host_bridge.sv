@@ -279,7 +279,7 @@ module rnc_host_bridge (
       op_we        <= 1'b0;
       op_addr      <= '0;
       op_wdata     <= '0;
-    end else if (operation_load) begin
+    end else begin
       // The hold register has been stable since before the first
       // synchronizer flop took the toggle, so it is sampled directly.
       request_seen <= request_sync;
@@ -305,7 +305,7 @@ module rnc_host_bridge (
     if (!rst_chip_n) begin
       result_ok    <= 1'b0;
       result_rdata <= '0;
-    end else if (finish) begin
+    end else begin
       result_ok    <= finish_ok;
       result_rdata <= op_we ? 32'd0 : finish_rdata;
     end

@@ -1,12 +1,14 @@
 // Saturating event counters of the host registers.
-module rnc_host_counters (
-  input  logic              clk,
-  input  logic              scan_en,
-  input  logic              rst_chip_n,
-  input  logic [23:0]       event_in,
-  input  logic [23:0]       clear,
-  output logic [23:0]       event_q,
-  output logic [23:0][15:0] count
+module rnc_host_counters #(
+  parameter int COUNTERS = 21   // counters 21 to 23 are reserved and not built
+) (
+  input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic                      rst_chip_n,
+  input  logic [COUNTERS-1:0]       event_in,
+  input  logic [COUNTERS-1:0]       clear,
+  output logic [COUNTERS-1:0]       event_q,
+  output logic [COUNTERS-1:0][15:0] count
 );
 
   // EVENT CAPTURE
@@ -20,7 +22,7 @@ module rnc_host_counters (
 
   // COUNT
   // A clear that meets an event leaves a count of one, so no event is lost.
-  for (genvar i = 0; i < 24; i++) begin : g_counter
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        count_load;
     logic        count_clk;
     logic [15:0] value;
@@ -37,12 +39,10 @@ module rnc_host_counters (
     always_ff @(posedge count_clk or negedge rst_chip_n) begin
       if (!rst_chip_n) begin
         value <= '0;
+      end else if (clear[i]) begin
+        value <= {15'd0, event_q[i]};
       end else begin
-        if (clear[i]) begin
-          value <= {15'd0, event_q[i]};
-        end else if (event_q[i] && value != 16'hFFFF) begin
-          value <= value + 16'd1;
-        end
+        value <= value + 16'd1;
       end
     end
 

@@ -24,9 +24,9 @@ module rnc_host_regs (
   input  logic [3:0]        rx_count_r,
   input  logic              dp_in_reset,
 
-  input  logic [23:0]       event_q,
-  input  logic [23:0][15:0] count,
-  output logic [23:0]       count_clear,
+  input  logic [20:0]       event_q,
+  input  logic [20:0][15:0] count,
+  output logic [20:0]       count_clear,
 
   output logic              dp_reset,
   output logic [1:0]        role,
@@ -102,7 +102,7 @@ module rnc_host_regs (
   assign write_ctl_cmd    = reg_we && reg_addr == ADDR_CTL_CMD;
 
   always_comb begin
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 21; i++) begin
       count_clear[i] = reg_we && reg_addr == ADDR_COUNT + 8'(i);
     end
   end
@@ -110,10 +110,10 @@ module rnc_host_regs (
   // CONFIGURATION
   logic control_clk;
   logic node_addr_clk;
-  logic mac_load;
-  logic mac_clk;
-
-  assign mac_load = write_mac_lo || write_mac_hi;
+  logic mac_lo_clk;
+  logic mac_hi_clk;
+  logic [31:0] mac_lo;
+  logic [15:0] mac_hi;
 
   rnc_clock_gate u_control_gate (
     .clk     (clk),
@@ -129,11 +129,19 @@ module rnc_host_regs (
     .gclk    (node_addr_clk)
   );
 
-  rnc_clock_gate u_mac_gate (
+  // One gate for each half, so that neither half needs a hold path.
+  rnc_clock_gate u_mac_lo_gate (
     .clk     (clk),
-    .en      (mac_load),
+    .en      (write_mac_lo),
     .test_en (scan_en),
-    .gclk    (mac_clk)
+    .gclk    (mac_lo_clk)
+  );
+
+  rnc_clock_gate u_mac_hi_gate (
+    .clk     (clk),
+    .en      (write_mac_hi),
+    .test_en (scan_en),
+    .gclk    (mac_hi_clk)
   );
 
   always_ff @(posedge control_clk or negedge rst_chip_n) begin
@@ -145,7 +153,7 @@ module rnc_host_regs (
       sleep          <= 1'b0;
       promisc        <= 1'b0;
       tx_dir         <= 1'b0;
-    end else if (write_ctrl) begin
+    end else begin
       role           <= reg_wdata[1:0];
       dp_reset       <= reg_wdata[2];
       force_bypass_f <= reg_wdata[3];
@@ -159,23 +167,28 @@ module rnc_host_regs (
   always_ff @(posedge node_addr_clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       node_addr <= '0;
-    end else if (write_node_addr) begin
+    end else begin
       node_addr <= reg_wdata[15:0];
     end
   end
 
-  always_ff @(posedge mac_clk or negedge rst_chip_n) begin
+  always_ff @(posedge mac_lo_clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
-      mac_addr <= '0;
+      mac_lo <= '0;
     end else begin
-      if (write_mac_lo) begin
-        mac_addr[31:0] <= reg_wdata;
-      end
-      if (write_mac_hi) begin
-        mac_addr[47:32] <= reg_wdata[15:0];
-      end
+      mac_lo <= reg_wdata;
     end
   end
+
+  always_ff @(posedge mac_hi_clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      mac_hi <= '0;
+    end else begin
+      mac_hi <= reg_wdata[15:0];
+    end
+  end
+
+  assign mac_addr = {mac_hi, mac_lo};
 
   // COMMAND STROBES
   always_ff @(posedge clk or negedge rst_chip_n) begin
@@ -205,7 +218,7 @@ module rnc_host_regs (
   assign irq_set[5] = event_q[19];
   assign irq_set[6] = init_done_q && !init_done_prev;
   // Error events only: frame and packet events arrive every frame.
-  assign irq_set[7] = |(event_q & 24'h12_79FC);
+  assign irq_set[7] = |(event_q & 21'h12_79FC);
 
   // An event in the clock of a write-one-to-clear keeps its bit set.
   always_ff @(posedge clk or negedge rst_chip_n) begin
@@ -234,7 +247,7 @@ module rnc_host_regs (
   always_ff @(posedge irq_mask_clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       irq_mask <= '0;
-    end else if (write_irq_mask) begin
+    end else begin
       irq_mask <= reg_wdata[7:0];
     end
   end
@@ -254,7 +267,7 @@ module rnc_host_regs (
       ADDR_MAC_LO:     reg_rdata = mac_addr[31:0];
       ADDR_MAC_HI:     reg_rdata = {16'd0, mac_addr[47:32]};
       default: begin
-        for (int i = 0; i < 24; i++) begin
+        for (int i = 0; i < 21; i++) begin
           if (reg_addr == ADDR_COUNT + 8'(i)) begin
             reg_rdata = {16'd0, count[i]};
           end

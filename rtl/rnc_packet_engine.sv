@@ -4,7 +4,6 @@ module rnc_packet_engine (
   input  logic        scan_en,
   input  logic        rst_dp_n,
   input  logic        rst_chip_n,
-  input  logic        test_mode,
   input  logic [2:0]  div_cnt,
   // MII
   input  logic [3:0]  mii_txd,
@@ -173,7 +172,6 @@ module rnc_packet_engine (
     .scan_en      (scan_en),
     .rst_n        (rst_dp_n),
     .rst_chip_n   (rst_chip_n),
-    .test_mode    (test_mode),
     .mii_rise     (mii_rise),
     .wr_commit_f  (rx_commit_f),
     .wr_commit_r  (rx_commit_r),

@@ -218,7 +218,7 @@ module rnc_packet_mii_rx (
       crc <= '1;
     end else if (frame_start) begin
       crc <= '1;
-    end else if (nibble) begin
+    end else begin
       crc <= crc_next;
     end
   end
@@ -238,7 +238,7 @@ module rnc_packet_mii_rx (
     end else if (frame_start) begin
       byte_count <= '0;
       lane       <= '0;
-    end else if (byte_done) begin
+    end else begin
       byte_count <= byte_count + 11'd1;
       lane       <= lane + 2'd1;
     end
@@ -257,7 +257,7 @@ module rnc_packet_mii_rx (
       word_ptr <= '0;
     end else if (frame_start) begin
       word_ptr <= commit_ptr + 10'd1;
-    end else if (byte_done && (lane == 2'd3)) begin
+    end else begin
       word_ptr <= word_ptr + 10'd1;
     end
   end
@@ -273,7 +273,7 @@ module rnc_packet_mii_rx (
   always_ff @(posedge end_clk or negedge rst_n) begin
     if (!rst_n) begin
       end_ptr <= '0;
-    end else if (end_load) begin
+    end else begin
       end_ptr <= (lane == 2'd0) ? word_ptr : word_ptr + 10'd1;
     end
   end
@@ -295,7 +295,7 @@ module rnc_packet_mii_rx (
       buf_addr  <= commit_ptr[8:0];
       buf_wdata <= {21'd0, byte_count};
       buf_lanes <= 4'b1111;
-    end else if (data_write) begin
+    end else begin
       buf_addr  <= word_ptr[8:0];
       buf_wdata <= {4{txd_q, low_nibble}};
       buf_lanes <= 4'b0001 << lane;
@@ -314,7 +314,7 @@ module rnc_packet_mii_rx (
   always_ff @(posedge commit_f_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_commit_f <= '0;
-    end else if (commit_f_load) begin
+    end else begin
       wr_commit_f <= end_ptr;
     end
   end
@@ -329,7 +329,7 @@ module rnc_packet_mii_rx (
   always_ff @(posedge commit_r_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_commit_r <= '0;
-    end else if (commit_r_load) begin
+    end else begin
       wr_commit_r <= end_ptr;
     end
   end

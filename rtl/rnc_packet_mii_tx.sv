@@ -4,7 +4,6 @@ module rnc_packet_mii_tx (
   input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_chip_n,
-  input  logic        test_mode,
   input  logic        mii_rise,
   input  logic [9:0]  wr_commit_f,
   input  logic [9:0]  wr_commit_r,
@@ -171,7 +170,7 @@ module rnc_packet_mii_tx (
     end else if (start_load) begin
       buf_addr  <= pick_r ? rd_release_r[8:0] : rd_release_f[8:0];
       fetch_ptr <= (pick_r ? rd_release_r : rd_release_f) + 10'd1;
-    end else if (fetch_word) begin
+    end else begin
       buf_addr  <= fetch_ptr[8:0];
       fetch_ptr <= fetch_ptr + 10'd1;
     end
@@ -188,7 +187,7 @@ module rnc_packet_mii_tx (
   always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= '0;
-    end else if (length_load) begin
+    end else begin
       length <= rdata[10:0];
     end
   end
@@ -206,7 +205,7 @@ module rnc_packet_mii_tx (
       words_left <= '0;
     end else if (length_load) begin
       words_left <= rdata_words;
-    end else if (fetch_word) begin
+    end else begin
       words_left <= words_left - 9'd1;
     end
   end
@@ -223,7 +222,7 @@ module rnc_packet_mii_tx (
     if (!rst_n) begin
       end_ptr     <= '0;
       last_nibble <= '0;
-    end else if (size_load) begin
+    end else begin
       end_ptr     <= fetch_ptr + {1'b0, words_left};
       last_nibble <= {length, 1'b0} - 12'd1;
     end
@@ -240,7 +239,7 @@ module rnc_packet_mii_tx (
   always_ff @(posedge next_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_word <= '0;
-    end else if (next_word_load) begin
+    end else begin
       next_word <= rdata;
     end
   end
@@ -256,7 +255,7 @@ module rnc_packet_mii_tx (
   always_ff @(posedge release_f_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_release_f <= '0;
-    end else if (release_f_load) begin
+    end else begin
       rd_release_f <= end_ptr;
     end
   end
@@ -271,7 +270,7 @@ module rnc_packet_mii_tx (
   always_ff @(posedge release_r_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_release_r <= '0;
-    end else if (release_r_load) begin
+    end else begin
       rd_release_r <= end_ptr;
     end
   end
@@ -302,7 +301,7 @@ module rnc_packet_mii_tx (
       out_state  <= OUT_IDLE;
       count      <= '0;
       shift_word <= '0;
-    end else if (mii_rise) begin
+    end else begin
       case (out_state)
         OUT_IDLE: begin
           if ((load_state == LOAD_DONE) && next_valid) begin
@@ -345,14 +344,13 @@ module rnc_packet_mii_tx (
   end
 
   // OUTPUT CLEAR
-  // A datapath reset clears the output flops only at the MII rising-edge
-  // enable: out_rst_q loads rst_n there and nowhere else, and drives their
-  // reset pins, so the pins change only one ring clock after the rising
-  // mii_rx_clk edge. Chip reset clears it at once. In test mode the reset
-  // pins take rst_n directly, because an asynchronous reset must be held from a
-  // pin during shift.
+  // A datapath reset clears the output flops in their data, at the MII
+  // rising-edge enable only, so the pins change only one ring clock after the
+  // rising mii_rx_clk edge. out_rst_q holds rst_n from the last such edge, and
+  // the outputs load zero while either is low, which keeps them low up to the
+  // first edge after the release. Only chip reset reaches their reset pins.
   logic out_rst_q;
-  logic out_rst_n;
+  logic out_clear;
 
   always_ff @(posedge clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
@@ -362,15 +360,13 @@ module rnc_packet_mii_tx (
     end
   end
 
-  rnc_clock_mux u_out_rst_mux (
-    .clk0    (out_rst_q),
-    .clk1    (rst_n),
-    .sel     (test_mode),
-    .clk_out (out_rst_n)
-  );
+  assign out_clear = !rst_n || !out_rst_q;
 
-  always_ff @(posedge clk or negedge out_rst_n) begin
-    if (!out_rst_n) begin
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      mii_rxd    <= '0;
+      mii_rx_dv  <= 1'b0;
+    end else if (mii_rise && out_clear) begin
       mii_rxd    <= '0;
       mii_rx_dv  <= 1'b0;
     end else if (mii_rise) begin

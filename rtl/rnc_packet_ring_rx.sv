@@ -226,7 +226,7 @@ module rnc_packet_ring_rx (
       crc <= '1;
     end else if (frame_start) begin
       crc <= '1;
-    end else if (data_byte) begin
+    end else begin
       crc <= crc_next;
     end
   end
@@ -242,7 +242,7 @@ module rnc_packet_ring_rx (
   always_ff @(posedge length_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       len_high <= '0;
-    end else if (length_high_load) begin
+    end else begin
       len_high <= in_byte;
     end
   end
@@ -257,7 +257,7 @@ module rnc_packet_ring_rx (
   always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= '0;
-    end else if (length_load) begin
+    end else begin
       length <= rx_length[10:0];
     end
   end
@@ -277,7 +277,7 @@ module rnc_packet_ring_rx (
     end else if (length_load) begin
       bytes_left <= rx_length[10:0];
       lane       <= '0;
-    end else if (data_byte) begin
+    end else begin
       bytes_left <= bytes_left - 11'd1;
       lane       <= lane + 2'd1;
     end
@@ -296,7 +296,7 @@ module rnc_packet_ring_rx (
       word_ptr <= '0;
     end else if (length_load) begin
       word_ptr <= hdr_ptr + 10'd1;
-    end else if (data_byte && (lane == 2'd3)) begin
+    end else begin
       word_ptr <= word_ptr + 10'd1;
     end
   end
@@ -312,7 +312,7 @@ module rnc_packet_ring_rx (
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       hdr_ptr <= '0;
-    end else if (header_load) begin
+    end else begin
       hdr_ptr <= (lane == 2'd0) ? word_ptr : word_ptr + 10'd1;
     end
   end
@@ -334,7 +334,7 @@ module rnc_packet_ring_rx (
       buf_addr  <= hdr_ptr[8:0];
       buf_wdata <= {21'd0, length};
       buf_lanes <= 4'b1111;
-    end else if (data_write) begin
+    end else begin
       buf_addr  <= word_ptr[8:0];
       buf_wdata <= {4{in_byte}};
       buf_lanes <= 4'b0001 << lane;
@@ -353,7 +353,7 @@ module rnc_packet_ring_rx (
   always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_commit <= '0;
-    end else if (commit_pending) begin
+    end else begin
       wr_commit <= hdr_ptr;
     end
   end

@@ -148,7 +148,7 @@ module rnc_packet_ring_tx (
     end else if (issue_head) begin
       buf_addr  <= rd_release[8:0];
       fetch_ptr <= rd_release + 10'd1;
-    end else if (issue_data) begin
+    end else begin
       buf_addr  <= fetch_ptr[8:0];
       fetch_ptr <= fetch_ptr + 10'd1;
     end
@@ -165,7 +165,7 @@ module rnc_packet_ring_tx (
   always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= '0;
-    end else if (length_load) begin
+    end else begin
       length <= buf_rdata[10:0];
     end
   end
@@ -185,7 +185,7 @@ module rnc_packet_ring_tx (
       words_left <= '0;
     end else if (length_load) begin
       words_left <= rdata_words;
-    end else if (issue_data) begin
+    end else begin
       words_left <= words_left - 9'd1;
     end
   end
@@ -201,7 +201,7 @@ module rnc_packet_ring_tx (
   always_ff @(posedge end_clk or negedge rst_n) begin
     if (!rst_n) begin
       end_ptr <= '0;
-    end else if (end_load) begin
+    end else begin
       end_ptr <= fetch_ptr + {1'b0, words_left};
     end
   end
@@ -217,7 +217,7 @@ module rnc_packet_ring_tx (
   always_ff @(posedge release_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_release <= '0;
-    end else if (release_frame) begin
+    end else begin
       rd_release <= end_ptr;
     end
   end
@@ -241,7 +241,7 @@ module rnc_packet_ring_tx (
     always_ff @(posedge fifo_clk or negedge rst_n) begin
       if (!rst_n) begin
         word <= '0;
-      end else if (fifo_load) begin
+      end else begin
         word <= buf_rdata;
       end
     end
@@ -291,7 +291,7 @@ module rnc_packet_ring_tx (
       if (tx_req) begin
         tx_byte <= 8'h00;
       end
-    end else if (tx_req) begin
+    end else begin
       case (send_state)
         SEND_IDLE: begin
           if (ready) begin

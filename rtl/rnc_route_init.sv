@@ -23,7 +23,7 @@ module rnc_route_init (
     if (!rst_chip_n) begin
       init_addr <= '0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
+    end else begin
       init_addr <= init_addr + 10'd1;
       init_done <= (init_addr == 10'd1023);
     end

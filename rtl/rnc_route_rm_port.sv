@@ -65,11 +65,9 @@ module rnc_route_rm_port (
   );
 
   always_ff @(posedge request_clk) begin
-    if (accept) begin
-      req_we <= hr_we;
-      req_addr <= hr_addr;
-      req_wdata <= hr_wdata;
-    end
+    req_we <= hr_we;
+    req_addr <= hr_addr;
+    req_wdata <= hr_wdata;
   end
 
   // COLLISION WITH PORT A
@@ -121,9 +119,7 @@ module rnc_route_rm_port (
   );
 
   always_ff @(posedge response_clk) begin
-    if (response_load) begin
-      hr_rdata <= rm_b_rdata;
-    end
+    hr_rdata <= rm_b_rdata;
   end
 
 endmodule

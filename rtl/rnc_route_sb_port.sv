@@ -147,9 +147,7 @@ module rnc_route_sb_port (
   );
 
   always_ff @(posedge replace_clk) begin
-    if (replace_load) begin
-      replace_word <= sb_rdata;
-    end
+    replace_word <= sb_rdata;
   end
 
   assign map_rdata = sb_rdata;
@@ -206,7 +204,7 @@ module rnc_route_sb_port (
       host_count <= '0;
     end else if (host_accept) begin
       host_count <= '0;
-    end else if (host_wait) begin
+    end else begin
       host_count <= host_count + 12'd1;
     end
   end
@@ -225,9 +223,7 @@ module rnc_route_sb_port (
   );
 
   always_ff @(posedge host_data_clk) begin
-    if (host_data_load) begin
-      hs_rdata <= sb_rdata;
-    end
+    hs_rdata <= sb_rdata;
   end
 
 endmodule

@@ -108,7 +108,7 @@ module rnc_route_write_queue (
         entry_addr <= shift_addr[i];
         entry_data <= shift_data[i];
         entry_mask <= shift_mask[i];
-      end else if (entry_write[i]) begin
+      end else begin
         entry_addr <= push_addr;
         for (int lane = 0; lane < 4; lane++) begin
           if (lane_select[lane]) begin

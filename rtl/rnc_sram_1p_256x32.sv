@@ -36,9 +36,9 @@ module rnc_sram_1p_256x32 (
   );
 
   // READ DATA REGISTER
-  // Keep these flops at the macro pins with nothing but the load enable ahead of
-  // them, because the SRAM read leaves little of the cycle. They are clocked
-  // only in the clock after a read.
+  // Keep these flops at the macro pins with nothing ahead of them, because
+  // the SRAM read leaves little of the cycle. They are clocked only in the
+  // clock after a read.
   always_ff @(posedge clk) begin
     read_q <= en & ~we;
   end
@@ -51,9 +51,7 @@ module rnc_sram_1p_256x32 (
   );
 
   always_ff @(posedge read_clk) begin
-    if (read_q) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
 endmodule

@@ -61,8 +61,8 @@ module rnc_sram_2p_1024x32 (
   );
 
   // READ DATA REGISTERS
-  // Keep these flops at the macro pins with nothing but the load enable ahead of
-  // them, because the 7.4 ns read leaves about 1.5 ns of the cycle. Port A reads
+  // Keep these flops at the macro pins with nothing ahead of them, because
+  // the 7.4 ns read leaves about 1.5 ns of the cycle. Port A reads
   // the routing entry of every position, so only port B's register is gated.
   always_ff @(posedge clk) begin
     a_read_q <= a_en & ~a_we;
@@ -83,9 +83,7 @@ module rnc_sram_2p_1024x32 (
   );
 
   always_ff @(posedge b_read_clk) begin
-    if (b_read_q) begin
-      b_rdata <= b_dout;
-    end
+    b_rdata <= b_dout;
   end
 
 endmodule

@@ -61,8 +61,8 @@ module rnc_sram_2p_512x32 (
   );
 
   // READ DATA REGISTERS
-  // Keep these flops at the macro pins with nothing but the load enable ahead of
-  // them, because the 7.4 ns read leaves about 1.5 ns of the cycle. Port B's
+  // Keep these flops at the macro pins with nothing ahead of them, because
+  // the 7.4 ns read leaves about 1.5 ns of the cycle. Port B's
   // register is clocked only in the clock after a read. Every packet buffer
   // writes on port A and reads on port B.
   always_ff @(posedge clk) begin
@@ -84,9 +84,7 @@ module rnc_sram_2p_512x32 (
   );
 
   always_ff @(posedge b_read_clk) begin
-    if (b_read_q) begin
-      b_rdata <= b_dout;
-    end
+    b_rdata <= b_dout;
   end
 
 endmodule

@@ -81,7 +81,7 @@ module rnc_stream_lookup (
       found_source <= '0;
       found_sink <= '0;
       scan_ok <= 1'b1;
-    end else if (hit) begin
+    end else begin
       for (int p = 0; p < 4; p++) begin
         if (entry_port == 2'(p)) begin
           if (entry_sink && !found_sink[p][9]) begin
@@ -125,7 +125,7 @@ module rnc_stream_lookup (
       next_sink <= '0;
       next_source_continues <= '0;
       next_sink_continues <= '0;
-    end else if (slot_end) begin
+    end else begin
       cur_source <= next_source;
       next_source <= scanned_source;
       next_sink <= scanned_sink;

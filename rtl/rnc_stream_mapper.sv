@@ -5,7 +5,6 @@ module rnc_stream_mapper #(
   input  logic        clk,
   input  logic        rst_chip_n,
   input  logic        rst_dp_n,
-  input  logic        test_mode,
   input  logic        scan_en,
   input  logic [2:0]  div_cnt,
   input  logic [3:0]  tdm_din,
@@ -75,7 +74,7 @@ module rnc_stream_mapper #(
     if (!rst_dp_n) begin
       bit_index <= 7'd127;
       tdm_fidx <= 2'd0;
-    end else if (bclk_fall) begin
+    end else begin
       bit_index <= bit_index + 7'd1;
       if (bit_index == 7'd127) begin
         tdm_fidx <= tdm_fidx + 2'd1;
@@ -137,7 +136,7 @@ module rnc_stream_mapper #(
   always_ff @(posedge input_clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       input_shift <= '0;
-    end else if (bclk_rise) begin
+    end else begin
       for (int p = 0; p < 4; p++) begin
         input_shift[p] <= {input_shift[p][6:0], tdm_din[p]};
       end
@@ -185,7 +184,7 @@ module rnc_stream_mapper #(
       assembly_addr <= '0;
       assembly_dir <= '0;
       assembly_open <= '0;
-    end else if (capture) begin
+    end else begin
       for (int p = 0; p < 4; p++) begin
         if (cur_source[p][9]) begin
           if (assembly_open[p]) begin
@@ -258,10 +257,6 @@ module rnc_stream_mapper #(
   logic [3:0]       sink_take_f;
   logic [3:0]       sink_take_r;
   logic [3:0]       sink_decide;
-  logic             sink_load;
-  logic             sink_clk;
-  logic             read_load;
-  logic             read_clk;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -320,51 +315,52 @@ module rnc_stream_mapper #(
     end
   end
 
-  assign sink_load = (sink_take_f != '0) || (sink_take_r != '0);
+  // One sink word and one read request gate for each port.
+  for (genvar p = 0; p < 4; p++) begin : g_sink
+    logic        sink_load;
+    logic        sink_clk;
+    logic [31:0] word;
+    logic        read_clk;
+    logic [7:0]  addr;
+    logic        dir;
 
-  rnc_clock_gate u_sink_gate (
-    .clk     (clk),
-    .en      (sink_load),
-    .test_en (scan_en),
-    .gclk    (sink_clk)
-  );
+    assign sink_load = sink_take_f[p] || sink_take_r[p];
 
-  always_ff @(posedge sink_clk or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
-      sink_word <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (sink_take_f[p]) begin
-          sink_word[p] <= map_rdata_f;
-        end
-        if (sink_take_r[p]) begin
-          sink_word[p] <= map_rdata_r;
-        end
+    rnc_clock_gate u_sink_gate (
+      .clk     (clk),
+      .en      (sink_load),
+      .test_en (scan_en),
+      .gclk    (sink_clk)
+    );
+
+    always_ff @(posedge sink_clk or negedge rst_dp_n) begin
+      if (!rst_dp_n) begin
+        word <= '0;
+      end else begin
+        word <= sink_take_r[p] ? map_rdata_r : map_rdata_f;
       end
     end
-  end
 
-  assign read_load = (sink_decide != '0);
+    rnc_clock_gate u_read_gate (
+      .clk     (clk),
+      .en      (sink_decide[p]),
+      .test_en (scan_en),
+      .gclk    (read_clk)
+    );
 
-  rnc_clock_gate u_read_gate (
-    .clk     (clk),
-    .en      (read_load),
-    .test_en (scan_en),
-    .gclk    (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
-      read_addr <= '0;
-      read_dir <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (sink_decide[p]) begin
-          read_addr[p] <= {sink_fidx, next_sink[p][5:0]};
-          read_dir[p] <= next_sink[p][8];
-        end
+    always_ff @(posedge read_clk or negedge rst_dp_n) begin
+      if (!rst_dp_n) begin
+        addr <= '0;
+        dir <= '0;
+      end else begin
+        addr <= {sink_fidx, next_sink[p][5:0]};
+        dir <= next_sink[p][8];
       end
     end
+
+    assign sink_word[p] = word;
+    assign read_addr[p] = addr;
+    assign read_dir[p] = dir;
   end
 
   // TDM OUTPUT
@@ -385,13 +381,13 @@ module rnc_stream_mapper #(
   end
 
   // OUTPUT CLEAR
-  // A datapath reset clears the output flops only at the edge where tdm_bclk
-  // falls: out_rst_q loads rst_dp_n there and nowhere else, and drives their
-  // reset pins. Chip reset clears it at once. In test mode the reset pins
-  // take rst_dp_n directly, because an asynchronous reset must be held from a
-  // pin during shift.
+  // A datapath reset clears the output flops in their data, only at the edge
+  // where tdm_bclk falls. out_rst_q holds rst_dp_n from the last such edge,
+  // and the outputs load zero while either is low, which keeps them low up to
+  // the first edge after the release. Only chip reset reaches their reset
+  // pins.
   logic out_rst_q;
-  logic out_rst_n;
+  logic out_clear;
 
   always_ff @(posedge clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
@@ -401,15 +397,13 @@ module rnc_stream_mapper #(
     end
   end
 
-  rnc_clock_mux u_out_rst_mux (
-    .clk0    (out_rst_q),
-    .clk1    (rst_dp_n),
-    .sel     (test_mode),
-    .clk_out (out_rst_n)
-  );
+  assign out_clear = !rst_dp_n || !out_rst_q;
 
-  always_ff @(posedge clk or negedge out_rst_n) begin
-    if (!out_rst_n) begin
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      tdm_dout <= '0;
+      tdm_fsync <= 1'b0;
+    end else if (bclk_fall && out_clear) begin
       tdm_dout <= '0;
       tdm_fsync <= 1'b0;
     end else if (bclk_fall) begin

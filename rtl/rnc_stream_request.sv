@@ -124,7 +124,7 @@ module rnc_stream_request (
     if (!rst_n) begin
       order <= '0;
       push_pointer <= '0;
-    end else if (push) begin
+    end else begin
       order[push_pointer] <= {read_tag[request_index[1:0]], request_index[1:0]};
       push_pointer <= push_pointer + 3'd1;
     end
