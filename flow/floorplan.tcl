@@ -49,13 +49,19 @@ set rows [expr {int(ceil($core_side / $row_height))}]
 set core_side [expr {$rows * $row_height}]
 set core_side [expr {ceil($core_side / $site_width) * $site_width}]
 
-# A kept outline overrides the sized one. The clock gates of 2.0 grew the
-# netlist by 0.7%, which would take the die past its 7.54 mm2 limit, while
-# the utilization stays inside 53 +-0.5%.
-if {[info exists outline_core_side]} {
-  puts [format "FLOORPLAN sized core %.2f, kept core %.2f, utilization %.2f%%" $core_side $outline_core_side \
-    [expr {100.0 * ($placed_area + $macro_area) / ($outline_core_side * $outline_core_side)}]]
-  set core_side $outline_core_side
+# PAD FLOOR
+# The longest edge's pads must fit between the corners, along the core side
+# and the room to the pads on both ends.
+set pad_width [expr {[[[ord::get_db] findMaster sg13g2_IOPadIn] getWidth] / double($dbu)}]
+set edge_pads 0
+foreach edge [array names pads] {
+  set edge_pads [expr {max($edge_pads, [llength $pads($edge)])}]
+}
+set pad_floor [expr {$edge_pads * $pad_width - 2.0 * $core_to_pads}]
+puts [format "FLOORPLAN sized core %.2f, pad floor %.2f (%d pads of %.1f um)" $core_side $pad_floor $edge_pads $pad_width]
+if {$core_side < $pad_floor} {
+  set core_side [expr {ceil($pad_floor / $row_height) * $row_height}]
+  set core_side [expr {ceil($core_side / $site_width) * $site_width}]
 }
 set margin [expr {$core_to_pads + $pad_depth + $pad_ring_offset}]
 set die_side [expr {$core_side + 2.0 * $margin}]

@@ -1,6 +1,5 @@
 # OUTLINE
 set utilization 0.53            ;# cells and macros over the core, without fill and decap
-set outline_core_side 1984.80   ;# release 1.2's core, which 2.0 keeps
 set repair_share 0.19           ;# ties, spares, the clock tree and repair and hold buffers over the netlist, as routed
 set core_to_pads 60.0           ;# room for the core ring and its pad connections
 set pad_depth 180.0
