@@ -214,3 +214,22 @@ report-reset-mux-faults:
 .PHONY: report-gate-faults
 report-gate-faults:
 	@$(CHECK_PYTHON) scripts/gate_faults.py $(BUILD)/final/$(TOP).v --free 'u_core.u_stream.u_table.*' 'u_core.u_clkrst.*'
+
+# CLOCK GATE ENABLES
+# Setup and hold of every clock gate's enable in func, at the slow and the
+# fast corner, on the routed DEF with the sign-off run's parasitics.
+GATE_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+.PHONY: report-gate-timing
+report-gate-timing:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for corner in $(GATE_TIMING_CORNERS); do \
+	  case $$corner in \
+	    slow*) libs="$(clock_libs_slow_1p08V_125C)";; \
+	    *) libs="$(clock_libs_fast_1p32V_m40C)";; \
+	  esac; \
+	  GATE_SDC=$(CHECK_SDC_DIR)/func.sdc GATE_CORNER=$$corner GATE_LIBS="$$libs" GATE_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+	    GATE_DEF=$(CLOCK_DEF) GATE_LEFS="$(CHECK_LEFS)" openroad -exit -no_splash -threads 4 scripts/report_gate_timing.tcl \
+	    > $(CHECKS_OUT)/gate_timing_$$corner.log 2>&1 || status=1; \
+	  grep "^GATE_TIMING" $(CHECKS_OUT)/gate_timing_$$corner.log || \
+	    { echo "GATE_TIMING $$corner FAIL: cannot run, see $(CHECKS_OUT)/gate_timing_$$corner.log"; status=1; }; \
+	done; exit $$status

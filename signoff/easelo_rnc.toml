@@ -184,8 +184,16 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # GOALS
-# Release 2.0's power target at the workload: release 1.2's 79.175 mW (run 028)
-# less the 16.49 mW that the clock gates of the power plan are estimated to save
+# Power at the workload keeps release 2.0's target: release 1.2's 79.175 mW
+# (run 028) less the 16.49 mW that the power plan's clock gates were estimated
+# to save. 2.0 measured 62.602 mW, and two 2.0 layouts a few microns apart
+# moved it by 0.36 mW, so a target at the 2.0 figure would leave no margin.
 [[goal]]
 figure = "power_mw"
 max = 62.7
+
+# The die of the first 3.0 placement: the core sized at 53% from the 3.0
+# netlist is 1962.24 um square, and the pad ring adds 380 um on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 7410591
