@@ -16,7 +16,7 @@ RELEASED_LAYOUTS := easelo_rnc:flow/final easelo_rnc_eco1:eco1/flow/final easelo
 released_files = $(foreach layout,$(RELEASED_LAYOUTS),--layout $(word 1,$(subst :, ,$(layout))) \
   $(1)/$(word 2,$(subst :, ,$(layout)))/easelo_rnc.def $(1)/$(word 2,$(subst :, ,$(layout)))/easelo_rnc.gds)
 LAYER_DIGEST = $(DIGEST_PYTHON) scripts/gds_layer_digest.py
-RELEASED_JUDGE = python3 scripts/judge_released.py --folder $(RELEASED_DIR) --recorded $(RELEASED_SUMS)
+RELEASED_JUDGE = python3 scripts/judge_released.py --commit $(RELEASED_COMMIT) --folder $(RELEASED_DIR) --recorded $(RELEASED_SUMS)
 
 # The commit's make gets only what came from the caller's environment. This
 # Makefile's exported variables, its command line and MAKEFLAGS would

@@ -4,8 +4,6 @@ import re
 import sys
 from pathlib import Path
 
-CONFIGURATIONS = ("easelo_rnc", "easelo_rnc_eco1", "easelo_rnc_eco2")
-
 # KNOWN MISSES OF 7578652
 # The own checks that fail in that commit's make signoff, by configuration
 # and make target, each with the rows of its signoff/pending that explain
@@ -34,15 +32,29 @@ SPARES = {
     "parts": [r"^SPARES (PASS|FAIL)\b"],
     "causes": [(rf"^SPARES FAIL: {SPARE_REACH}(; {SPARE_REACH})*; \d+ groups, \d+ spare cells used; ", "spare_reach")],
 }
-KNOWN_MISSES = {
-    ("easelo_rnc", "check-multicycle"): MULTICYCLE,
-    ("easelo_rnc_eco1", "check-spares"): SPARES,
-    ("easelo_rnc_eco2", "check-spares"): SPARES,
-}
 
-# Sub-makes that run a configuration's own checks; their failures name the
-# checks one level down.
-CHECK_GROUPS = {"eco1-own-checks": "easelo_rnc_eco1", "eco2-own-checks": "easelo_rnc_eco2"}
+# RELEASE COMMITS
+# Each commit's configurations in the order its make signoff runs them, its
+# known misses, and the sub-makes that run a configuration's own checks,
+# whose failures name the checks one level down. Release 2.0 failed no own
+# check in run 040, so any failure of its rebuild is unlisted.
+RELEASES = {
+    "7578652": {
+        "configurations": ("easelo_rnc", "easelo_rnc_eco1", "easelo_rnc_eco2"),
+        "misses": {
+            ("easelo_rnc", "check-multicycle"): MULTICYCLE,
+            ("easelo_rnc_eco1", "check-spares"): SPARES,
+            ("easelo_rnc_eco2", "check-spares"): SPARES,
+        },
+        "groups": {"eco1-own-checks": "easelo_rnc_eco1", "eco2-own-checks": "easelo_rnc_eco2"},
+    },
+    "25d3e41": {
+        "configurations": ("easelo_rnc",),
+        "misses": {},
+        "groups": {},
+    },
+}
+COUNTS = {1: "one", 2: "two", 3: "three"}
 
 HEADER = re.compile(r"^signoff \S+: (\S+) \(")
 VERDICT = re.compile(r"^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR) ([\w.-]+)(.*)$")
@@ -66,12 +78,12 @@ def report(text):
 
 
 # SIGN-OFF VERDICTS
-# The three sign-off logs come first, in this order, each from its header to
-# its verdict. The lock lies nowhere beside the rebuilt folder, so its check
-# must be reported as not applicable.
-def judge_verdicts(lines):
+# The sign-off logs come first, in the commit's order, each from its header
+# to its verdict. The lock lies nowhere beside the rebuilt folder, so its
+# check must be reported as not applicable.
+def judge_verdicts(lines, configurations):
     position = 0
-    for name in CONFIGURATIONS:
+    for name in configurations:
         header = next((index for index in range(position, len(lines))
                        if (match := HEADER.match(lines[index])) and match.group(1) == name), None)
         if header is None:
@@ -97,8 +109,8 @@ def judge_verdicts(lines):
 
     passes = [VERDICT.match(line).group(2).rstrip(":") for line in lines
               if VERDICT.match(line) and VERDICT.match(line).group(1) == "PASS"]
-    if sorted(passes) != sorted(CONFIGURATIONS):
-        fail(f"{len(passes)} SIGNOFF PASS lines ({' '.join(passes)}), not one for each of {' '.join(CONFIGURATIONS)}")
+    if sorted(passes) != sorted(configurations):
+        fail(f"{len(passes)} SIGNOFF PASS lines ({' '.join(passes)}), not one for each of {' '.join(configurations)}")
     for line in lines:
         if line.startswith("SIGNOFF") and not VERDICT.match(line):
             fail(f"unparsed verdict line: {line[:120]}")
@@ -137,7 +149,8 @@ def judge_block(lines, end, known, rows):
     return sorted(found.items()), unexplained
 
 
-def judge_own_checks(lines, start, rows):
+def judge_own_checks(lines, start, rows, release):
+    configurations, misses, groups = release["configurations"], release["misses"], release["groups"]
     failures = []
     nested = []
     final = None
@@ -159,10 +172,10 @@ def judge_own_checks(lines, start, rows):
             final = index
         elif level > 1:
             nested.append((index, makefile, target))
-        elif target in CHECK_GROUPS:
+        elif target in groups:
             if not nested:
                 fail(f"{target} failed with no check named below it, line {index + 1}")
-            failures += [(CHECK_GROUPS[target], *item) for item in nested]
+            failures += [(groups[target], *item) for item in nested]
             nested = []
         else:
             if nested:
@@ -170,6 +183,8 @@ def judge_own_checks(lines, start, rows):
                 nested = []
             group = ("easelo_rnc_eco1" if target.startswith("eco1-") else
                      "easelo_rnc_eco2" if target.startswith("eco2-") or "multicycle-eco2" in target else "easelo_rnc")
+            if group not in configurations:
+                group = configurations[0]
             failures.append((group, index, makefile, target))
     if nested:
         fail("sub-make failures at the end of the log belong to no configuration's own checks")
@@ -177,7 +192,7 @@ def judge_own_checks(lines, start, rows):
         fail("own checks failed, but make signoff reports no error")
 
     for group, index, makefile, target in failures:
-        known = KNOWN_MISSES.get((group, target))
+        known = misses.get((group, target))
         if not known:
             fail(f"own check {group} {target} failed and is no listed miss of the release commit (line {index + 1})")
             continue
@@ -210,10 +225,10 @@ def read_sums(path):
     return entries
 
 
-def judge_sums(recorded_path, rebuilt_path):
+def judge_sums(recorded_path, rebuilt_path, configurations):
     recorded = read_sums(recorded_path)
     rebuilt = read_sums(rebuilt_path)
-    for name in CONFIGURATIONS:
+    for name in configurations:
         key = ("def", name, "")
         if key not in recorded or key not in rebuilt:
             fail(f"def {name} has no {'recorded' if key not in recorded else 'rebuilt'} sum")
@@ -242,6 +257,7 @@ def judge_sums(recorded_path, rebuilt_path):
 
 def main():
     parser = argparse.ArgumentParser(description="Judge a rebuild of the released layouts")
+    parser.add_argument("--commit", required=True, choices=sorted(RELEASES), help="the release commit")
     parser.add_argument("--folder", required=True, help="the folder that the release commit was rebuilt in")
     parser.add_argument("--recorded", required=True)
     parser.add_argument("--log", help="default: FOLDER/released.log")
@@ -252,6 +268,10 @@ def main():
     log = Path(args.log or folder / "released.log")
     rebuilt = Path(args.rebuilt or folder / "released.sums")
     pending = Path(args.pending or folder / "signoff" / "pending")
+    release = RELEASES[args.commit]
+    configurations = release["configurations"]
+    count = COUNTS[len(configurations)]
+    report(f"commit {args.commit} in {folder}: {' '.join(configurations)}")
 
     for path in (log, rebuilt, pending, Path(args.recorded)):
         if not path.is_file():
@@ -267,18 +287,19 @@ def main():
     else:
         report(f"make signoff exited {ends[0].group(1)} after {int(ends[0].group(2)) // 60} min")
 
-    start = judge_verdicts(lines)
+    start = judge_verdicts(lines, configurations)
     if start is None:
-        fail("own checks not judged, since the three sign-off logs were not found in order")
-    elif judge_own_checks(lines, start, rows) is None and ends and int(ends[0].group(1)) != 0:
+        missing = f"the {count} sign-off logs were not found in order" if len(configurations) > 1 else "the sign-off log was not found"
+        fail(f"own checks not judged, since {missing}")
+    elif judge_own_checks(lines, start, rows, release) is None and ends and int(ends[0].group(1)) != 0:
         fail("make signoff exited non-zero, but the log names no failing target")
-    judge_sums(args.recorded, rebuilt)
+    judge_sums(args.recorded, rebuilt, configurations)
 
     if problems:
         print(f"RELEASED FAIL: {len(problems)} problems")
         return 1
-    print("RELEASED PASS: three SIGNOFF PASS lines, DEF sums and GDS digests as recorded, "
-          "every own-check failure a row of signoff/pending")
+    print(f"RELEASED PASS: {count} SIGNOFF PASS line{'s' if len(configurations) > 1 else ''}, "
+          "DEF sums and GDS digests as recorded, every own-check failure a row of signoff/pending")
     return 0
 
 
