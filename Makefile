@@ -41,6 +41,7 @@ export LAYOUT_SDC := constraints/layout.sdc
 OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
 
 include tools/tools.mk
+include tools/gate_trial.mk
 include scripts/checks.mk
 include tests/capture.mk
 include tests/units.mk
