@@ -63,11 +63,11 @@ gate-trial-equiv: gate-trial-synth
 	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(GATE_TRIAL)/equiv/in/ref.v \
 	  $(GATE_TRIAL_FILES) tools/equiv_pads.v > $(GATE_TRIAL_LOGS)/equiv_ref.log 2>&1 \
 	  || { tail -20 $(GATE_TRIAL_LOGS)/equiv_ref.log; exit 1; }
-	@perl -0pe '$(SUPPLY_PADS)' $(GATE_TRIAL_SYNTH)/$(TOP).v > $(GATE_TRIAL)/equiv/in/net.v
+	@perl -0pe 's/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \([^;]*\);\n//mg' $(GATE_TRIAL_SYNTH)/$(TOP).v > $(GATE_TRIAL)/equiv/in/net.v
 	@cp tools/equiv_pads.v $(GATE_TRIAL)/equiv/in/pads.v
 	@cp -r $(GATE_TRIAL_SYNTH)/hints $(GATE_TRIAL)/equiv/in/stages
 	@for stage in $(GATE_TRIAL)/equiv/in/stages/*.v; do \
-	  perl -0pi -e '$(SUPPLY_PADS)' $$stage && cat tools/equiv_pads.v >> $$stage || exit 1; \
+	  sed -i -E '/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \(\);$$/d' $$stage && cat tools/equiv_pads.v >> $$stage || exit 1; \
 	done
 	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|^threads: .*|threads: $(THREADS)|' \
 	  tools/equiv.yaml > $(GATE_TRIAL)/equiv/job.yaml
@@ -78,5 +78,3 @@ gate-trial-equiv: gate-trial-synth
 	test ! -f eqcheck_report.json || python3 -c 'import json; print("gate trial: hints:", json.load(open("eqcheck_report.json"))["hints"][:200])'; \
 	grep -h "Verdict" ../logs/equiv.log || tail -5 ../logs/equiv.log; \
 	exit $$status
-
-SUPPLY_PADS := s/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \([^;]*\);\n//mg
