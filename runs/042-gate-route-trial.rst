@@ -51,7 +51,7 @@ design        cells      area (um2)  flops  gates     gated flops    hold   free
 ============  =========  ==========  =====  ========  =============  =====  =====
 2.0 baseline  29,442     552,781     7,102  140 + 62  4,206 + 1,140  4,206  0
 route B       28,594     544,584     7,102  76 + 62   344 + 1,140    0      3,886
-route A       see below
+route A       24,207     506,561     7,051  148 + 62  5,298 in all   230    0
 ============  =========  ==========  =====  ========  =============  =====  =====
 
 Cells include the 90 pads and ten SRAMs, and the area leaves them out.
@@ -94,4 +94,21 @@ and the 14 flops whose enables synthesis found late or untimed.
 Route A
 -------
 
-Route A's figures go here once its RTL has been synthesized.
+Route A is the committed 3.0 RTL (7626bd1). Where a register's load
+condition is its gate's enable, the register loads at every edge of its
+gated clock, and where it is narrower, the register keeps only what the
+enable does not give. The MAC address halves, the control transmitter's
+three words and the TDM sink and read registers of each port get a gate
+for each condition, so the power plan has 148 gates. The same figures
+script on ``make synth`` gives 24,207 cells, 506,561 um2 and 7,051 flops
+(51 fewer, counters 21 to 23 and their event flops), and 230 of the 5,298
+gated flops keep a hold path. These are the registers with narrower
+conditions: queue entries that load on a push to their own index, the
+lookup's per-port results, the send state's output byte while the ring is
+inactive, and the write queue's lanes.
+
+We take route A. It removes 3,976 of the 4,206 hold paths and 46,220 um2,
+keeps every gate's test enable on ``scan_en`` so that the chains shift,
+and is proved against the RTL by the ordinary ``make equiv``. Route B would
+need the reset constraints changed before synthesis gates the groups, and
+a scan fix after it.
