@@ -32,13 +32,22 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	  || (tail -20 $(LOGS)/equiv_ref.log; exit 1)
 	@grep -v -E '^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \(\);$$' $(EQUIV_NETLIST) > $(BUILD)/equiv/in/net.v
 	@cp tools/equiv_pads.v $(BUILD)/equiv/in/pads.v
-	@cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv/in/stages
+	@$(call equiv_stages,$(BUILD)/equiv/in/stages)
 	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
 	@cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv.log 2>&1 \
 	  || (tail -30 $(realpath $(LOGS))/equiv.log; exit 1)
 	@tail -3 $(LOGS)/equiv.log
 
 comma := ,
+
+# The synthesis stages name the pads, so each copy gets the pads' wire models
+# and loses the supply pads, as the netlist does; the checker otherwise
+# leaves the stages out.
+define equiv_stages
+cp -r $(SYNTH_DIR)/stages $(1) && for stage in $(1)/*.v; do \
+  sed -i -E '/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \(\);$$/d' $$stage && cat tools/equiv_pads.v >> $$stage || exit 1; \
+done
+endef
 
 # FOLD EQUIVALENCE
 # Release 1.2's RTL (release commit 7578652 with both ECO patches) against
@@ -55,16 +64,20 @@ equiv-fold: $(NETLIST)
 	@rm -rf $(BUILD)/equiv_fold
 	@mkdir -p $(BUILD)/equiv_fold/release $(BUILD)/equiv_fold/in $(LOGS)
 	@echo "equivalence: the RTL of $(RELEASE_COMMIT) $(if $(FOLD_PATCHES),with $(FOLD_PATCHES) )against the synthesized netlist"
-	@git archive $(RELEASE_COMMIT) rtl $(sort $(dir $(FOLD_PATCHES))) | tar -x -C $(BUILD)/equiv_fold/release
-	@for patch in $(FOLD_PATCHES); do patch -p1 -s -d $(BUILD)/equiv_fold/release < $(BUILD)/equiv_fold/release/$$patch || exit 1; done
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(BUILD)/equiv_fold/release
+	@for patch in $(FOLD_PATCHES); do \
+	  if git cat-file -e $(RELEASE_COMMIT):$$patch 2>/dev/null; then git show $(RELEASE_COMMIT):$$patch; else cat $$patch; fi \
+	    | patch -p1 -s -d $(BUILD)/equiv_fold/release || exit 1; \
+	done
 	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/equiv_fold/in/ref.v \
 	  $(BUILD)/equiv_fold/release/rtl/*.sv tools/equiv_pads.v > $(LOGS)/equiv_fold_ref.log 2>&1 \
 	  || (tail -20 $(LOGS)/equiv_fold_ref.log; exit 1)
 	@perl -0pe 's/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \([^;]*\);\n//mg' $(NETLIST) > $(BUILD)/equiv_fold/in/net.v
 	@cp tools/equiv_pads.v $(BUILD)/equiv_fold/in/pads.v
-	@cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv_fold/in/stages
+	@$(call equiv_stages,$(BUILD)/equiv_fold/in/stages)
 	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv_fold/job.yaml
 	@$(if $(FOLD_RESET),printf 'reset: {%s: 0}\nreset_cycles: 8\n' $(FOLD_RESET) >> $(BUILD)/equiv_fold/job.yaml)
+	@$(if $(FOLD_KEYS),printf '%s\n' $(FOLD_KEYS) >> $(BUILD)/equiv_fold/job.yaml)
 	@cd $(FOLD_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv_fold.log 2>&1 \
 	  || (tail -30 $(realpath $(LOGS))/equiv_fold.log; exit 1)
 	@tail -3 $(LOGS)/equiv_fold.log
@@ -98,3 +111,31 @@ equiv-mutants: $(NETLIST)
 	then echo "equiv-mutants: $(MUTANT_BAD) passed, it must fail"; status=1; \
 	else grep "Verdict" $(LOGS)/equiv_mutant_bad.log; echo "equiv-mutants: $(MUTANT_BAD) fails, as it must"; fi; \
 	exit $$status
+
+# RELEASE 2.0
+# The synthesized netlist against release 2.0's RTL (25d3e41) with test_mode
+# and scan_en low, from chip reset held for eight clocks. Reset is needed,
+# because 2.0's output clears act at once from any power-up state and 3.0's
+# at the next launch edge, and because the gate latches decide what a gated
+# register holds. A gate cell stands for the enable of its registers, whose
+# setup and hold make report-gate-timing reports; a clear that ends at a
+# clock edge does not count at that edge, as the sign-off's recovery check
+# times it; and registers without a reset power up alike in both designs.
+EQUIV_RELEASE_COMMIT := 25d3e41
+EQUIV_RELEASE_KEYS := 'race: hold' 'clock_gates: as_enables' 'unset_registers: chosen_after_reset'
+
+.PHONY: equiv-release equiv-release-bad
+equiv-release: $(NETLIST)
+	@$(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=$(EQUIV_RELEASE_COMMIT) FOLD_PATCHES= FOLD_RESET=rst_n \
+	  FOLD_KEYS="$(EQUIV_RELEASE_KEYS)"
+
+# The same proof against 2.0's RTL with one gate's enable changed must fail.
+EQUIV_RELEASE_BAD := tests/cases/equiv/gate_enable_changed.patch
+
+equiv-release-bad: $(NETLIST)
+	@if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=$(EQUIV_RELEASE_COMMIT) FOLD_PATCHES=$(EQUIV_RELEASE_BAD) \
+	  FOLD_RESET=rst_n FOLD_KEYS="$(EQUIV_RELEASE_KEYS)" > $(LOGS)/equiv_release_bad.log 2>&1; then \
+	  cat $(LOGS)/equiv_release_bad.log; echo "equiv-release-bad: the changed gate enable passed"; exit 1; fi
+	@grep "Verdict: NOT-EQUIVALENT" $(LOGS)/equiv_release_bad.log || \
+	  { tail -5 $(LOGS)/equiv_release_bad.log; echo "equiv-release-bad: no difference found, the proof did not decide"; exit 1; }
+	@echo "equiv-release-bad: fails on a changed gate enable, as it must"
