@@ -19,12 +19,12 @@ bench:
 	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi
 
 # DATAPATH RESET UNDER TRAFFIC
-# The dpreset run must fail with the TDM output clear at every ring clock
-# instead of at the falling tdm_bclk edge, and with the datapath reset on the
-# reset pins of the TDM and MII output flops. The phase check binds a monitor
+# The dpreset run must fail with the TDM outputs cleared by the raw datapath
+# reset at any ring clock, with no retiming flop, and with the datapath reset
+# on the reset pins of the TDM and MII output flops. The phase check binds a monitor
 # into the RTL and asks that the run's resets land at all eight ring clocks of
 # a TDM bit; the resets run, which has one, fails it.
-BENCH_DP_RESET_BAD := tests/multicycle/cases/tdm_clear_every_edge.patch tests/cases/bench/output_clear_direct.patch
+BENCH_DP_RESET_BAD := tests/multicycle/cases/tdm_clear_raw_reset.patch tests/cases/bench/output_clear_direct.patch
 DP_RESET_PHASES = $(BENCH) --test $(1) --extra tests/bench/dp_reset_phases.sv --out $(BENCH_OUT)/phases_$(1) > /dev/null; \
   python3 scripts/check_dp_reset_phases.py --log $(BENCH_OUT)/phases_$(1)/simulation.log
 

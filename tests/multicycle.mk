@@ -106,13 +106,13 @@ check-multicycle:
 	exit $$status
 
 # Bad inputs: the RTL with each sampler or output enable one clock late, the
-# TDM output clear at every ring clock instead of at the falling tdm_bclk
-# edge, the netlist with an MII sampler past its enable, the constraints with
-# the MII input setup at five clocks, the MII outputs timed over 40 ns from
-# the launch, and the synchronizer exception on the data pins of both stages;
-# each must fail. The clear case runs the probe at phase 1, because at phase 0
-# the reset reaches the clear one ring clock before a falling tdm_bclk edge,
-# where a clear at every ring clock still lands on the edge.
+# TDM outputs cleared by the raw datapath reset at any ring clock, the netlist
+# with an MII sampler past its enable, the constraints with the MII input
+# setup at five clocks, the MII outputs timed over 40 ns from the launch, and
+# the synchronizer exception on the data pins of both stages; each must fail.
+# The clear case runs the probe at phase 1, because at phase 0 the reset
+# reaches the clear one ring clock before a falling tdm_bclk edge, where a
+# clear at any ring clock still lands on the edge.
 MULTICYCLE_PATCH = $(MULTICYCLE_RTL) --label $(1) --tests $(2) --patch tests/multicycle/cases/$(1).patch
 
 check-multicycle-bad:
@@ -120,8 +120,8 @@ check-multicycle-bad:
 	$(call expect_fail,$@-mii-output,$(call MULTICYCLE_PATCH,mii_output_late,packet))
 	$(call expect_fail,$@-tdm-sample,$(call MULTICYCLE_PATCH,tdm_sample_late,stream))
 	$(call expect_fail,$@-tdm-output,$(call MULTICYCLE_PATCH,tdm_output_late,stream))
-	$(call expect_fail,$@-tdm-clear,$(MULTICYCLE_RTL) --label tdm_clear_every_edge --tests stream \
-	  --probe tests/multicycle/dp_reset_probe.sv --probe-phase 1 --patch tests/multicycle/cases/tdm_clear_every_edge.patch)
+	$(call expect_fail,$@-tdm-clear,$(MULTICYCLE_RTL) --label tdm_clear_raw_reset --tests stream \
+	  --probe tests/multicycle/dp_reset_probe.sv --probe-phase 1 --patch tests/multicycle/cases/tdm_clear_raw_reset.patch)
 	@grep -q "misses in tdm_outputs" $(CHECKS_OUT)/$@-tdm-clear.log || \
 	  { echo "$@-tdm-clear: failed without a TDM output miss"; exit 1; }
 	$(call expect_fail,$@-routed,$(MULTICYCLE_ROUTED) --label routed_every_edge --tests packet \
