@@ -33,7 +33,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	@grep -v -E '^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \(\);$$' $(EQUIV_NETLIST) > $(BUILD)/equiv/in/net.v
 	@cp tools/equiv_pads.v $(BUILD)/equiv/in/pads.v
 	@cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv/in/stages
-	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
 	@cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv.log 2>&1 \
 	  || (tail -30 $(realpath $(LOGS))/equiv.log; exit 1)
 	@tail -3 $(LOGS)/equiv.log
@@ -63,7 +63,7 @@ equiv-fold: $(NETLIST)
 	@perl -0pe 's/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \([^;]*\);\n//mg' $(NETLIST) > $(BUILD)/equiv_fold/in/net.v
 	@cp tools/equiv_pads.v $(BUILD)/equiv_fold/in/pads.v
 	@cp -r $(SYNTH_DIR)/stages $(BUILD)/equiv_fold/in/stages
-	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv_fold/job.yaml
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(BUILD)/equiv_fold/job.yaml
 	@$(if $(FOLD_RESET),printf 'reset: {%s: 0}\nreset_cycles: 8\n' $(FOLD_RESET) >> $(BUILD)/equiv_fold/job.yaml)
 	@cd $(FOLD_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv_fold.log 2>&1 \
 	  || (tail -30 $(realpath $(LOGS))/equiv_fold.log; exit 1)
