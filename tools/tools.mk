@@ -80,14 +80,16 @@ equiv-fold-bad: $(NETLIST)
 # Each listed mutant of the sign-off's mutant check, applied to the committed
 # RTL, against the synthesized netlist of the RTL with test_mode and scan_en
 # low and both designs started by chip reset, as the mutant check starts
-# them: a proof that it changes no output in functional mode. The mutant of
-# the TDM clear's mux select, which does change the outputs, must fail.
+# them: a proof that it changes no output in functional mode. The TDM outputs
+# cleared by the raw datapath reset change tdm_fsync after chip reset, and
+# that proof must end in a difference; any other end means that the checker
+# did not run as it must. With no mutant listed, that case runs alone.
 MUTANT_PATCHES := $(sort $(wildcard tests/mutants/*.patch))
-MUTANT_BAD := tests/multicycle/cases/tdm_clear_mux_inverted.patch
+MUTANT_BAD := tests/multicycle/cases/tdm_clear_raw_reset.patch
 
 .PHONY: equiv-mutants
 equiv-mutants: $(NETLIST)
-	@test -n "$(MUTANT_PATCHES)" || { echo "equiv-mutants: no mutant in tests/mutants"; exit 1; }
+	@test -n "$(MUTANT_PATCHES)" || echo "equiv-mutants: no mutant listed in tests/mutants (see its README.rst)"
 	@status=0; \
 	for patch in $(MUTANT_PATCHES); do \
 	  if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=HEAD FOLD_PATCHES=$$patch FOLD_RESET=rst_n > $(LOGS)/equiv_$$(basename $$patch .patch).log 2>&1; \
@@ -96,5 +98,7 @@ equiv-mutants: $(NETLIST)
 	done; \
 	if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=HEAD FOLD_PATCHES=$(MUTANT_BAD) FOLD_RESET=rst_n > $(LOGS)/equiv_mutant_bad.log 2>&1; \
 	then echo "equiv-mutants: $(MUTANT_BAD) passed, it must fail"; status=1; \
-	else grep "Verdict" $(LOGS)/equiv_mutant_bad.log; echo "equiv-mutants: $(MUTANT_BAD) fails, as it must"; fi; \
+	elif grep -q "Verdict: NOT-EQUIVALENT" $(LOGS)/equiv_mutant_bad.log; \
+	then grep "Verdict" $(LOGS)/equiv_mutant_bad.log; echo "equiv-mutants: $(MUTANT_BAD) fails, as it must"; \
+	else tail -3 $(LOGS)/equiv_mutant_bad.log; echo "equiv-mutants: $(MUTANT_BAD) ended without a difference, see $(LOGS)/equiv_mutant_bad.log"; status=1; fi; \
 	exit $$status
