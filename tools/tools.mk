@@ -33,7 +33,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	@grep -v -E '^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \(\);$$' $(EQUIV_NETLIST) > $(BUILD)/equiv/in/net.v
 	@cp tools/equiv_pads.v $(BUILD)/equiv/in/pads.v
 	@$(call equiv_stages,$(BUILD)/equiv/in/stages)
-	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
 	@cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv.log 2>&1 \
 	  || (tail -30 $(realpath $(LOGS))/equiv.log; exit 1)
 	@tail -3 $(LOGS)/equiv.log
@@ -75,7 +75,7 @@ equiv-fold: $(NETLIST)
 	@perl -0pe 's/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \([^;]*\);\n//mg' $(NETLIST) > $(BUILD)/equiv_fold/in/net.v
 	@cp tools/equiv_pads.v $(BUILD)/equiv_fold/in/pads.v
 	@$(call equiv_stages,$(BUILD)/equiv_fold/in/stages)
-	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(BUILD)/equiv_fold/job.yaml
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(BUILD)/equiv_fold/job.yaml
 	@$(if $(FOLD_RESET),printf 'reset: {%s: 0}\nreset_cycles: 8\n' $(FOLD_RESET) >> $(BUILD)/equiv_fold/job.yaml)
 	@$(if $(FOLD_KEYS),printf '%s\n' $(FOLD_KEYS) >> $(BUILD)/equiv_fold/job.yaml)
 	@cd $(FOLD_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv_fold.log 2>&1 \
@@ -93,14 +93,16 @@ equiv-fold-bad: $(NETLIST)
 # Each listed mutant of the sign-off's mutant check, applied to the committed
 # RTL, against the synthesized netlist of the RTL with test_mode and scan_en
 # low and both designs started by chip reset, as the mutant check starts
-# them: a proof that it changes no output in functional mode. The mutant of
-# the TDM clear's mux select, which does change the outputs, must fail.
+# them: a proof that it changes no output in functional mode. The TDM outputs
+# cleared by the raw datapath reset change tdm_fsync after chip reset, and
+# that proof must end in a difference; any other end means that the checker
+# did not run as it must. With no mutant listed, that case runs alone.
 MUTANT_PATCHES := $(sort $(wildcard tests/mutants/*.patch))
-MUTANT_BAD := tests/multicycle/cases/tdm_clear_mux_inverted.patch
+MUTANT_BAD := tests/multicycle/cases/tdm_clear_raw_reset.patch
 
 .PHONY: equiv-mutants
 equiv-mutants: $(NETLIST)
-	@test -n "$(MUTANT_PATCHES)" || { echo "equiv-mutants: no mutant in tests/mutants"; exit 1; }
+	@test -n "$(MUTANT_PATCHES)" || echo "equiv-mutants: no mutant listed in tests/mutants (see its README.rst)"
 	@status=0; \
 	for patch in $(MUTANT_PATCHES); do \
 	  if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=HEAD FOLD_PATCHES=$$patch FOLD_RESET=rst_n > $(LOGS)/equiv_$$(basename $$patch .patch).log 2>&1; \
@@ -109,7 +111,9 @@ equiv-mutants: $(NETLIST)
 	done; \
 	if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=HEAD FOLD_PATCHES=$(MUTANT_BAD) FOLD_RESET=rst_n > $(LOGS)/equiv_mutant_bad.log 2>&1; \
 	then echo "equiv-mutants: $(MUTANT_BAD) passed, it must fail"; status=1; \
-	else grep "Verdict" $(LOGS)/equiv_mutant_bad.log; echo "equiv-mutants: $(MUTANT_BAD) fails, as it must"; fi; \
+	elif grep -q "Verdict: NOT-EQUIVALENT" $(LOGS)/equiv_mutant_bad.log; \
+	then grep "Verdict" $(LOGS)/equiv_mutant_bad.log; echo "equiv-mutants: $(MUTANT_BAD) fails, as it must"; \
+	else tail -3 $(LOGS)/equiv_mutant_bad.log; echo "equiv-mutants: $(MUTANT_BAD) ended without a difference, see $(LOGS)/equiv_mutant_bad.log"; status=1; fi; \
 	exit $$status
 
 # RELEASE 2.0
