@@ -14,34 +14,47 @@ Outline
 
 The core is square and sized for 53% utilization of the finished layout,
 counting standard cells and macros but no fill or decap. The floorplan stage
-measures the netlist and adds what later stages will place:
+measures the netlist and adds what later stages will place. On the 3.0
+netlist its log gives:
 
 =========================================  ==============
 Item                                       Area (um2)
 =========================================  ==============
-synthesized standard cells                 549,012
-scan twins of 7,098 flops (+14.5 each)     103,029
-ties, repair, spares, clock tree (11%)     60,391
-standard cells at the end, projected       712,432
+synthesized standard cells                 506,688
+scan twins of 7,051 flops (+14.5 each)     102,347
+ties, repair, spares, clock tree (19%)     96,270
+standard cells at the end, projected       705,305
 ten SRAMs (1024x32, 512x32 and 256x32)     1,328,889
-core at 53%                                3,863,583
+core at 53%                                3,838,103
 =========================================  ==============
 
-The core side is rounded up to whole rows of 3.78 um, which gives 1965.6 um.
-Around it we keep 60 um for the core ring and its pad connections, the 180 um
-pad cells, and 140 um for the 70 um bond pads and the 70 um seal ring margin.
-The die is therefore 2725.6 um square. A pad row is 2085.6 um long and holds
-the west edge's 25 pads of 80 um with 85.6 um of pad fill.
+The 19% is ``repair_share`` in the floorplan settings, the share that the
+routed layout adds to the synthesized cells. The square root of the core area
+is 1959.11 um. The side is rounded up to whole rows of 3.78 um, 519 rows or
+1961.82 um, and then to whole sites of 0.48 um, which gives 1962.24 um.
 
-The plan's estimate of a 2.5 mm die left out the bond pads and the seal ring
-margin. The outline is recomputed from the netlist at every run, and the
-placed utilization is checked against 53% within 1.5 points.
+The pad ring puts a floor under the core. The longest edge, the west, holds
+25 pads of 80 um, and a pad row is the core side plus the 60 um of room to
+the pads at each end, so the core must be at least 25 x 80 - 2 x 60 =
+1880 um. The sized core is above it and stands.
 
-Release 2.0 keeps release 1.2's core of 1984.80 um and its 2744.8 um die
-(``outline_core_side`` in the floorplan settings). Its clock gates grew the
-synthesized cells to 552,977 um2, and the sized core of 1988.64 um would
-take the die to 7.555 mm2, past the 7.54 mm2 limit. On the kept core the
-projected utilization is 53.05% (run 033).
+Around the core we keep 60 um for the core ring and its pad connections, the
+180 um pad cells, and 140 um for the 70 um bond pads and the 70 um seal ring
+margin, 380 um on each side. The die is therefore 2722.24 um square, or 7.4106
+mm2 against the limit of 7.54 mm2. A pad row is 2082.24 um long and holds the
+west edge's 2,000 um of pads with 82.24 um of pad fill. The projected
+utilization on this core is 52.83%, and the routed layout of run 043 reaches
+@UTIL@%. The die of the first 3.0 placement, 7,410,591 um2, is the release's
+goal on ``die_area_um2`` in the sign-off configuration.
+
+The outline is recomputed from the netlist at every run, and the placed
+utilization is checked against 53% within 1.5 points. The plan's estimate of
+a 2.5 mm die left out the bond pads and the seal ring margin. Release 2.0 kept
+release 1.2's core of 1984.80 um (a 2744.8 um die, 7.534 mm2), because its
+clock gates had grown the synthesized cells to 552,977 um2 and the sized core
+would have taken the die past 7.54 mm2. Release 3.0 sizes the core again.
+Its synthesized cells measure 46,289 um2 less than 2.0's, and on the kept
+core its projected utilization would be 51.6%.
 
 Pinout
 ------
@@ -78,21 +91,22 @@ Macros
 ------
 
 All SRAM pins lie on one long edge, so the orientation sets which way they
-face: R0 faces them south and MX north. The placement follows the data flow.
+face: R0 faces them south and MX north. The placement follows the data flow,
+and the places below are those of the 3.0 core.
 
 =====================  ======  =========================  =====================
 Instance               Orient  Place (um from core LL)    Faces
 =====================  ======  =========================  =====================
-``u_strm_fwd``         R0      (40.0, 1806.8)             mapper below
-``u_strm_ret``         R0      (496.6, 1806.8)            mapper below
-``u_ctl_fwd``          R0      (953.3, 1806.8)            control, host below
-``u_ctl_ret``          R0      (1409.9, 1806.8)           control, host below
-``u_rmem_fwd``         R0      (40.0, 1381.5)             forward engine below
-``u_rmem_ret``         MX      (514.6, 40.0)              return engine above
-``u_pkt_rx_ret``       MX      (1240.1, 40.0)             shared channel above
-``u_pkt_tx_ret``       R0      (1240.1, 339.8)            shared channel below
-``u_pkt_rx_fwd``       MX      (1240.1, 639.5)            shared channel above
-``u_pkt_tx_fwd``       R0      (1240.1, 939.3)            shared channel below
+``u_strm_fwd``         R0      (40.0, 1803.0)             mapper below
+``u_strm_ret``         R0      (496.6, 1803.0)            mapper below
+``u_ctl_fwd``          R0      (953.3, 1803.0)            control, host below
+``u_ctl_ret``          R0      (1409.9, 1803.0)           control, host below
+``u_rmem_fwd``         R0      (40.0, 1377.7)             forward engine below
+``u_rmem_ret``         MX      (511.3, 40.0)              return engine above
+``u_pkt_rx_ret``       MX      (1236.8, 40.0)             shared channel above
+``u_pkt_tx_ret``       R0      (1236.8, 339.8)            shared channel below
+``u_pkt_rx_fwd``       MX      (1236.8, 639.5)            shared channel above
+``u_pkt_tx_fwd``       R0      (1236.8, 939.3)            shared channel below
 =====================  ======  =========================  =====================
 
 - The stream and control buffers form a row along the north edge beside the
@@ -123,7 +137,7 @@ Scan
 After the floorplan every flop becomes its scan twin (``sg13g2_dfrbpq_1`` to
 ``sg13g2_sdfrbpq_1``) with SCE on the core side of ``scan_en``. After global
 placement the flops are ordered along a serpentine over 120 um strips of the
-core and cut into eight chains of equal length (887 or 888 flops). Chain i
+core and cut into eight chains of equal length (881 or 882 flops). Chain i
 enters on the core side of ``us_rxd[i]`` and leaves through the test input of
 the mux ahead of ``ds_txd[i]``, which replaces the RTL's tie. No chain ends on
 a synchronizer's first stage. ``scan_chains.txt`` in the build folder lists

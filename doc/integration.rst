@@ -187,11 +187,12 @@ corner cells. Each transmit byte sits beside its forwarded clock and an IO
 supply pair, so the board should route each byte and its clock as one group of
 equal length.
 
-The pad ring sets the die's minimum size, because the west edge's 25 pads need
-2.36 mm between corners. Every pad with its side, order, cell, direction, drive
-and centre, the die size and the supply pairs are given in *Easelo-RNC pinout
-and pad ring*, which is generated from the final layout. ``make check-pinout``
-fails where the released layout and that page differ.
+The core sets the die's size. A pad row is the core side plus 120 um, and the
+west edge's 25 pads take 2,000 um of it, so the pad ring would set the size
+only below a core of 1880 um. Every pad with its side, order, cell, direction,
+drive and centre, the die size and the supply pairs are given in *Easelo-RNC
+pinout and pad ring*, which is generated from the final layout. ``make
+check-pinout`` fails where the released layout and that page differ.
 
 Supplies
 ========
@@ -234,7 +235,7 @@ Clocks
 - ``spi_sck`` is mode 0, up to 25 MHz, asynchronous to ``ring_clk``. It must be
   low whenever ``spi_cs_n`` or ``rst_n`` changes.
 - ``mii_tx_clk``, ``mii_rx_clk`` (25 MHz) and ``tdm_bclk`` (12.5 MHz) are
-  outputs, divided from ``ring_clk``. They stop low during chip reset. In
+  outputs, divided from ``ring_clk``. They stop low during chip reset. From
   release 1.2 ``mii_rx_clk`` rises one ring clock (10 ns) before
   ``mii_tx_clk``, and the host must time each MII direction from its own
   clock (see the worked case of release 1.2). In releases 1.0 and 1.1 both
@@ -556,6 +557,51 @@ layout. The release 2.0 views were written again by ``make views`` from the
 clean-clone build of run 040 (commit 25d3e41), which signed off with the
 figures of run 033; their spare map and pinout page are identical to those
 in ``doc/``.
+
+Changes in release 3.0
+======================
+
+Release 3.0 is a new mask set with the function, pinout, pad order and port
+timing of release 2.0. Nothing changes in what the pins do or when they do
+it, so the host, the codec and the transceiver see a 3.0 part as they see a
+2.0 or 1.2 part. The changes are inside the core. The registers behind the
+clock gates rely on their gates, the MII and TDM output clears act in the
+output flops' data, and counters 21 to 23 are not built (*Easelo-RNC
+specification*, sections Power and Resets).
+
+For the board and the package the die changes. The core is sized again from
+the 3.0 netlist, and the die shrinks from 2744.8 um to 2722.24 um square.
+Every pad keeps its edge and its place in the order, but the pad pitch and
+every pad and bond pad centre move. The new coordinates are in *Easelo-RNC
+pinout and pad ring* (``doc/pinout.rst``), and a bond diagram or package
+made for 2.0 must be checked against them.
+
+===================================  ======================  ======================
+figure                               2.0                     3.0
+===================================  ======================  ======================
+die                                  2744.8 um square,       2722.24 um square,
+                                     7.534 mm2               7.411 mm2
+pad pitch, west, south, north, east  84, 87, 99, 104 um      83, 86, 98, 102 um
+power at the workload, slow corner   62.602 mW (run 033)     @POWER@ mW (run 043)
+static IR drop VDD, workload         0.150%                  @IR_VDD@%
+static IR drop VSS, workload         0.165%                  @IR_VSS@%
+===================================  ======================  ======================
+
+Sign-off holds 3.0 to the same power goal as 2.0, 62.7 mW at the workload.
+
+Software sees no change. ``COUNT[21]`` to ``COUNT[23]`` read 0 and ignore
+writes as they did in 2.0, where they were built without an event. In 3.0
+they are reserved and not built (*Easelo-RNC interface*, section Registers).
+
+For test, the eight scan chains hold 881 or 882 flops, against 887 or 888 in
+2.0, so scan patterns must be generated again for 3.0. The clock gates'
+enable faults, redundant in 2.0, can now be tested, and the output clear
+muxes of 2.0, whose 10 faults scan could not test, are gone (*Easelo-RNC
+specification*, section Modes and scan).
+
+The 3.0 layout places its spare groups afresh, so a metal-only fix on 3.0
+starts from the 3.0 spare map and final database. The 2.0 spare map applies to
+2.0 alone.
 
 What is estimated
 =================

@@ -9,9 +9,9 @@ host configures the chip and reaches its memories over SPI. This note gives what
 is seen at the ports and registers. The frame format, ring roles, clocking and
 resets are in *Easelo-RNC specification*.
 
-This note describes release 2.0, whose ports, timing and function are exactly
-those of release 1.2. Releases 1.0 and 1.1 stay supported, and a short note
-marks each place where they differ.
+This note describes release 3.0, whose ports, timing and function are those
+of releases 1.2 and 2.0. Releases 1.0 and 1.1 stay supported, and a short
+note marks each place where they differ.
 
 Ports
 =====
@@ -476,11 +476,16 @@ value given, and the datapath reset leaves them as they are.
      - 0
      - write 1 to pulse [0] send_f, [1] send_r, [2] rx_release_f,
        [3] rx_release_r
-   * - ``10`` to ``27``
-     - COUNT[0] to COUNT[23]
+   * - ``10`` to ``24``
+     - COUNT[0] to COUNT[20]
      - RO, a write clears
      - 0
      - [15:0] saturating count of event i
+   * - ``25`` to ``27``
+     - COUNT[21] to COUNT[23]
+     - reserved, reads 0
+     - 0
+     - not built, writes ignored
 
 .. list-table:: CTRL fields
    :header-rows: 1
@@ -593,7 +598,7 @@ register, so it follows one clock after the bits.
    * - 12
      - ring packet filtered by address
      - 21 to 23
-     - reserved, read 0
+     - reserved, not built
 
 Routing entry
 =============
@@ -928,7 +933,9 @@ windows of section Port timing. The MII receive outputs keep their last value
 until the first ring clock edge in the reset where ``mii_tx_clk`` rises, one
 ring clock after a rising ``mii_rx_clk`` edge, and are 0 from there. The TDM
 outputs keep theirs until the first falling edge of ``tdm_bclk`` in the reset
-and are 0 from there. In releases 1.0 and 1.1 a datapath reset clears both
+and are 0 from there. Release 3.0 makes this clear in the output flops' data
+instead of at their reset pins, and the pins change in the same ring clocks
+as in 1.2 and 2.0. In releases 1.0 and 1.1 a datapath reset clears both
 groups at the first ring clock edge after the register write, whatever the
 phase of their clocks, so they can change within a bit time.
 

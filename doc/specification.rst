@@ -14,10 +14,14 @@ core ``rnc_core`` are built and signed off together. All core flops run on
 the rising edge of ``ring_clk`` except the SPI shift logic. The ports,
 registers and message formats are specified in *Easelo-RNC interface*.
 
-This note describes release 2.0, an all-layer respin whose pins, interface
-timing and function are those of release 1.2. Releases 1.0, 1.1 and 1.2 stay
-supported, and a short note marks each place where they behave differently
-or where 1.2 was built differently.
+This note describes release 3.0, an all-layer respin whose pins, pad order,
+interface timing and function are those of release 2.0, and so of release
+1.2. Release 3.0 changes how the design is built. The registers behind the
+power plan's clock gates load at every edge of their gated clock (see Power),
+the MII and TDM output clears act in the output flops' data (see Resets),
+counters 21 to 23 are not built, and the core is sized again from the 3.0
+netlist (see Floorplan). Releases 1.0 to 2.0 stay supported, and a short note
+marks each place where they behave differently or were built differently.
 
 Directions and frames
 =====================
@@ -532,6 +536,12 @@ accepted from 32 to 60, and the number of streaming connections is
 spans about 29,800 to 34,000. After the first synthesis we set ``CHANNELS`` to
 the value that comes nearest 32,000 cells.
 
+The host counts events in 21 counters, ``COUNT[0]`` to ``COUNT[20]``.
+Counters 21 to 23 are reserved and are not built, because no event was ever
+defined for them. Their addresses read 0 and ignore writes. Release 2.0 built
+them with their events tied low, so software sees no difference
+(*Easelo-RNC interface*, section Registers).
+
 SRAMs, clock gates, clock muxes and synchronizers are reached only through
 ``rnc_sram_*``, ``rnc_clock_gate`` (sg13g2_slgcp_1, test enable on
 ``scan_en``), ``rnc_clock_mux``, ``rnc_test_mux`` and ``rnc_sync``.
@@ -682,26 +692,31 @@ asynchronously and released while ``spi_sck`` is idle low, so it needs no
 synchronizer and loses no bit of the first transfer. The SDC times that release
 as recovery against ``spi_sck``.
 
-The datapath reset reaches the MII receive output flops (``mii_rxd[3:0]``,
-``mii_rx_dv``) and the TDM output flops (``tdm_dout[3:0]``, ``tdm_fsync``)
-through a retiming flop per interface (``out_rst_q`` in
-``rnc_packet_mii_tx`` and in ``rnc_stream_mapper``). The flop loads the
-datapath reset only at the edge where its outputs launch (where
-``mii_tx_clk`` rises, or where ``tdm_bclk`` falls) and drives their reset
-pins, so a clear lands where a new value would. Chip reset clears the
-retiming flops, and with them the outputs, at once.
+The MII receive output flops (``mii_rxd[3:0]``, ``mii_rx_dv`` in
+``rnc_packet_mii_tx``) and the TDM output flops (``tdm_dout[3:0]``,
+``tdm_fsync`` in ``rnc_stream_mapper``) take the datapath reset in their data.
+Each group loads only at its launch edge, the ring clock edge where
+``mii_tx_clk`` rises (the MII rising-edge enable) or where ``tdm_bclk``
+falls, and there it loads zero while the datapath reset or the interface's
+retiming flop ``out_rst_q`` is low. The retiming flop loads the datapath
+reset at the launch edge only, so it holds the outputs at zero through the
+first launch edge after the release. A clear therefore lands where a new
+value would, and the pins are low in exactly the ring clocks in which they
+are low in releases 1.2 and 2.0.
 
-In test mode a mux on ``test_mode`` (``u_out_rst_mux``) gives the output
-flops' reset pins the datapath reset directly, because an asynchronous reset
-must be held from a pin during shift and capture. The retiming flop is in a
-scan chain, and if it drove the reset pins in test mode, the data shifting
-through it would clear the output flops in the middle of a shift and break the
-chains that pass through them. The faults that the mux leaves untestable are
-given under Modes and scan.
+Only the chip reset reaches the output flops' reset pins, through the
+test-mode mux of the chip reset (``u_chip_rst_mux``) like every other flop
+that it clears. Chip reset clears the outputs and the retiming flops at once.
+The data that shifts through a retiming flop reaches the output flops only
+through their data pins, which shift does not use, so the chains through them
+are not disturbed.
 
-In releases 1.0 and 1.1 the output flops take the datapath reset directly,
-so it clears them at the first ring clock edge after the register write.
-Release 1.2 retimes the clears as described here.
+Releases 1.2 and 2.0 drive the output flops' reset pins from ``out_rst_q``.
+In test mode a mux on ``test_mode`` (``u_out_rst_mux``) gives those pins the
+datapath reset directly, because an asynchronous reset must be held from a
+pin during shift. In releases 1.0 and 1.1 the output flops take the datapath
+reset directly, so it clears them at the first ring clock edge after the
+register write.
 
 What each reset does alone
 --------------------------
@@ -744,8 +759,10 @@ Minimum lengths
 ---------------
 
 A reset shorter than these does not clear what it must. Every flop that a reset
-clears is cleared asynchronously, so the figures cover the synchronizers and
-pipelines that must see the release, with margin.
+clears is cleared asynchronously, except the MII and TDM output flops, which
+the datapath reset clears at their launch edge. The figures cover the
+synchronizers and pipelines that must see the release and that launch edge,
+with margin.
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -824,26 +841,18 @@ outside the chains, and their DOUT flops are in them. In shift the MII and TDM
 clock flops carry scan data, so ``mii_tx_clk``, ``mii_rx_clk`` and
 ``tdm_bclk`` toggle with it.
 
-In test mode the output flops' reset pins take the datapath reset through the
-mux on ``test_mode`` (see Resets), so the branch from each retiming flop's
-output to its mux is never observed. These stuck-at faults are untestable by
-scan:
+The output clears need no mux of their own in test mode (see Resets), so
+capture observes the retiming flops and their clear terms like any other
+logic. The 10 faults that release 2.0's clear muxes left untestable are gone
+with the muxes.
 
-- the mux's A0 input stuck at 0 and at 1,
-- both faults at each pin of a buffer between the retiming flop and A0,
-- the mux's select stuck at 1, since ``test_mode`` is held high through shift
-  and capture.
-
-The retiming flops themselves, their data logic and the stems of their
-outputs stay testable through the chains. ``make report-reset-mux-faults``
-counts the untestable faults on the final netlist (10 at the two muxes on the
-2.0 layout of run 035, where a repair buffer sits on the TDM clear's branch).
-
-The registers behind the power plan's clock gates keep their own load
-condition (see Power), so a gate stuck open changes nothing that capture can
-see. The stuck-at-1 faults on each such gate's enable and test enable are
-redundant: 280 at 140 gates (``make report-gate-faults``). Both counts are
-listed among the open items in ``signoff/pending``.
+The power plan's clock gates are transparent in shift, with their test enable
+on ``scan_en``, and follow their enable in capture. Since release 3.0 a gated
+register no longer keeps its own load condition (see Power), so a gate stuck
+open loads its registers in a capture clock where they should hold. The
+stuck-at-1 faults on the gates' enables, and on their test enables, which hold
+a gate open in the same way, can therefore be tested. In release 2.0 these
+were 280 redundant faults at 140 gates (``make report-gate-faults``).
 
 In releases 1.1 and 1.2 the flops that their metal-only ECOs added were spare
 flops outside the chains, and in 1.2 the receive clock flop followed the
@@ -910,25 +919,36 @@ Floorplan
    * - macros
      -
      - 1.329 mm2
-   * - standard cells at 32,000 cells, with clock tree, repair buffers and spares
+   * - standard cells of the 3.0 netlist with scan flops, ties, repair
+       buffers, spares and clock tree
      -
-     - about 0.74 mm2
+     - 0.705 mm2
    * - decap, 8% of standard-cell area
      -
-     - 0.06 mm2
-   * - core at 53% utilization, (1.329 + 0.74) / 0.53
-     - 1.976 mm square
-     - 3.90 mm2
+     - 0.056 mm2
+   * - core at 53% utilization, (1.329 + 0.705) / 0.53
+     - 1.962 mm square
+     - 3.85 mm2
 
 Utilization is standard cells and macros over the core, without fill and decap,
-as the sign-off figure counts it. With decap the rows are 54.5% full.
+as the sign-off figure counts it. With decap the rows are 54.3% full.
 
-The die is about 2.5 mm square. The core with 180 um pads on both sides needs
-2.34 mm, and the west edge's 25 pads of 80 um between two 180 um corners need
-2.36 mm, so the pad ring sets the minimum. At 2.5 mm the west edge has 140 um to
-spare and 82 um remain on each side between the core and the pads for the core
-ring and pad connections. The outline is fixed from measured areas at RTL
-freeze.
+The floorplan stage sizes the core from the synthesized netlist at every run
+(``doc/floorplan.rst``, section Outline). The side is rounded up to whole
+rows and sites, 1962.24 um. Around it the pad ring takes 380 um on each side
+(60 um for the core ring and pad connections, 180 um pads, and 140 um for the
+bond pads and the seal ring margin), so the die is 2722.24 um square, or
+7.411 mm2 against a limit of 7.54 mm2. The west edge's 25 pads of 80 um fit
+along any core side of 1880 um or more, so the core, not the pad ring, sets
+the die.
+
+The plan estimated 32,000 cells, about 0.74 mm2, and a die of about 2.5 mm,
+which left out the bond pads and the seal ring margin. Release 2.0 kept
+release 1.2's core of 1984.80 um (a 2744.8 um die, 7.534 mm2), because a core
+sized from its netlist, which the clock gates had grown, would have taken the
+die past the limit. Release 3.0 sizes the core again. Its netlist is
+46,220 um2 smaller than 2.0's, and on the kept core its projected utilization
+would be 51.6%, below the 52.5% that the routed layout must reach.
 
 ::
 
@@ -962,13 +982,13 @@ the north edge beside the TDM and SPI pads.
      - 1,119 um
    * - north row width
      - 4 x 416.64 um + 3 channels of 40 um
-     - 1,787 um of 1,976 um
+     - 1,787 um of 1,962 um
    * - east side, north row and packet column
      - 118.78 + 40 + 1,119 um
-     - 1,278 um of 1,976 um
+     - 1,278 um of 1,962 um
    * - width left between a routing memory and the packet column
-     - 1,976 - 2 x 685.49 um
-     - 605 um
+     - 1,962 - 2 x 685.49 um
+     - 591 um
 
 The packet column has 80 um channels, since a facing pair brings up to 237 nets
 into its common channel. Other macros keep at least 40 um channels, with soft
@@ -1052,15 +1072,16 @@ clock gates            62           0.074
 
 Release 2.0 puts a clock gate in front of each register group whose load
 condition is false in most clocks of the workload. The gate's enable is the
-group's existing load condition, computed in the same clock, and the
-registers keep that condition in their own logic, so no register loads in a
-different clock than in 1.2 and the function does not depend on the gate.
-Every gate is the kit's latch-based gate with its test enable on
-``scan_en``, so it is transparent in shift and follows its enable in
-capture. The saving of each gate is estimated from the share of workload
-clocks in which its enable is high (``make gate-duty``), the 3.2 uW of a
-running flop less the 0.006 uW of a stopped one, the 0.9 uW share of leaf
-buffer power that each flop brings to the tree, and 3 uW for the gate.
+group's existing load condition, computed in the same clock, so no register
+loads in a different clock than in 1.2. In 2.0 the registers also keep that
+condition in their own logic, so the function does not depend on the gate
+(release 3.0 no longer does, see below). Every gate is the kit's latch-based
+gate with its test enable on ``scan_en``, so it is transparent in shift and
+follows its enable in capture. The saving of each gate is estimated from the
+share of workload clocks in which its enable is high (``make gate-duty``),
+the 3.2 uW of a running flop less the 0.006 uW of a stopped one, the 0.9 uW
+share of leaf buffer power that each flop brings to the tree, and 3 uW for
+the gate.
 
 ===========================  =====  =====  =========  ====================================
 measure                      gates  flops  saving mW  cause
@@ -1092,9 +1113,9 @@ Hazards of the gates:
   than at its flops. Before layout the worst enable has 4.5 ns of slack.
 - A gate adds insertion and skew at its flops. The tree is built below each
   gate and balanced with the rest, within 3.5 ns of insertion and 0.7 ns of
-  skew.
-- Hold is thin (0.067 ns at the fast corner on run 031), so the tree and the
-  repair are judged at the fast corner.
+  skew (@INSERTION@ ns and @SKEW@ ns at the slow corner on run 043).
+- Hold is thin (0.067 ns at the fast corner on run 031, @HOLD@ ns on run
+  043), so the tree and the repair are judged at the fast corner.
 - Registers that are loaded in every clock keep a free clock, and so do the
   synchronizers, the clock divider, the MII and TDM output flops with their
   retiming flops, and the SPI registers, whose clock runs only during a
@@ -1132,9 +1153,65 @@ logic and buffers      1.762        1.755
 **total**              80.085       62.245
 =====================  ===========  ===========
 
-On release 1.2's outline, which release 2.0 keeps (run 033), the layout
-draws 62.602 mW, 0.098 mW under the goal. The smaller core costs most of
-the difference in the clock tree (5.106 mW).
+Release 2.0 kept release 1.2's outline (run 033), and there the layout drew
+62.602 mW, 0.098 mW under the goal. The smaller core cost most of the
+difference in the clock tree (5.106 mW).
+
+Gated registers in release 3.0
+------------------------------
+
+In release 2.0 each gated register still held its value through its own load
+condition, a path from its output back to its input that the gate made
+redundant. Release 3.0 takes these hold paths out. Where a register's load
+condition is its gate's enable, the register loads at every edge of its gated
+clock. Where the condition is narrower, as for a queue entry that loads on a
+push to its own index, the register keeps only the part that the enable does
+not give. The enable is still the existing load condition, computed in the
+same clock, so no register loads in a different clock than in 2.0.
+
+Groups whose registers had different load conditions behind one gate now have
+a gate for each condition, so that none of their registers needs a hold path.
+
+=========================  ==========  ==========  ===============================================
+measure                    2.0 gates   3.0 gates   change
+=========================  ==========  ==========  ===============================================
+host registers and bridge  6           7           one gate for each half of the MAC address
+control channel            12          16          one gate for each of a transmitter's three
+                                                   message words
+stream mapper              5           11          one gate for the sink word and one for the
+                                                   read request of each TDM port
+host counters              24          21          counters 21 to 23 are not built
+**total**                  140         148
+=========================  ==========  ==========  ===============================================
+
+The other measures keep their gates. The 148 gates of the power plan clock
+4,158 flops, beside the connection table's 60 gates and the two forwarded
+clock gates. Of the gated flops 230 keep a narrower hold path: queue entries
+that load on a push to their own index, the stream lookup's per-port
+results, the send state's output byte while the ring is inactive, and the
+write queues' lanes. Synthesis gives 24,207 cells, 506,561 um2 of cells
+without pads and memories and 7,051 flops, against 29,442 cells, 552,781 um2
+and 7,102 flops for 2.0 (run 042).
+
+The gates are placed in the RTL through ``rnc_clock_gate``, as in 2.0. Gates
+inferred by synthesis from enable registers were tried instead (run 042).
+Synthesis gated only the SRAM read data registers, 344 flops behind 76 gates,
+and it cannot join the test enable of a gate that it infers to ``scan_en``.
+
+The function now rests on the gates:
+
+- A gate's enable must meet setup at the gate, whose clock arrives earlier
+  than at its flops, at the slow corner, and hold at the fast corner.
+  ``make report-gate-timing`` reports both for every gate on the routed
+  layout with the sign-off run's parasitics. In run 043 the worst enable has
+  @GATE_SETUP@ ns of setup slack and @GATE_HOLD@ ns of hold slack.
+- In shift every gate is transparent, and in capture it follows its enable,
+  so scan tests the enables (see Modes and scan).
+
+The goal stays at 62.7 mW. Runs 032 and 033, two 2.0 layouts whose core
+sides differ by 3.84 um, drew 0.36 mW apart, so a goal at 2.0's 62.602 mW
+would leave no margin. On the 3.0 outline the layout draws @POWER@ mW at the
+workload (run 043).
 
 Figures from the testbench
 ==========================
