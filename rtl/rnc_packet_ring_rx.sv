@@ -86,12 +86,20 @@ module rnc_packet_ring_rx (
     end
   end
 
+  // FRAME BYTE
+  // The length, CRC and buffer registers see the ring's bytes only while a
+  // frame is parsed, so that the ring's other positions leave their data pins
+  // still; the gates alone decide when they load.
+  logic [7:0] frame_byte;
+
+  assign frame_byte = (byte_valid && (state != HUNT)) ? in_byte : 8'h00;
+
   // CRC AND FILTER TERMS
   rnc_packet_crc32 #(
     .WIDTH (8)
   ) u_crc (
     .crc_in  (crc),
-    .data    (in_byte),
+    .data    (frame_byte),
     .crc_out (crc_next)
   );
 
@@ -106,7 +114,7 @@ module rnc_packet_ring_rx (
     endcase
   end
 
-  assign rx_length  = {len_high, in_byte};
+  assign rx_length  = {len_high, frame_byte};
   assign space_ok   = ((word_ptr - rd_release) < 10'd512);
   assign addr_ok    = mac_match | bcast_match | promisc;
 
@@ -243,7 +251,7 @@ module rnc_packet_ring_rx (
     if (!rst_n) begin
       len_high <= '0;
     end else begin
-      len_high <= in_byte;
+      len_high <= frame_byte;
     end
   end
 
@@ -336,7 +344,7 @@ module rnc_packet_ring_rx (
       buf_lanes <= 4'b1111;
     end else begin
       buf_addr  <= word_ptr[8:0];
-      buf_wdata <= {4{in_byte}};
+      buf_wdata <= {4{frame_byte}};
       buf_lanes <= 4'b0001 << lane;
     end
   end

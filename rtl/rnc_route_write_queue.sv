@@ -90,11 +90,23 @@ module rnc_route_write_queue (
   // The byte is written through fixed lane slices. A variable part-select
   // becomes a negative-offset select in the written netlist, which some
   // simulators read as zero for every lane but 0.
+  // The push fields reach an entry's data pins only with its own write, so a
+  // push to one entry leaves the others' data pins still. The gate alone
+  // decides when an entry loads.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;
     logic [7:0]  entry_addr;
     logic [31:0] entry_data;
     logic [3:0]  entry_mask;
+    logic [7:0]  write_addr;
+    logic [7:0]  write_byte;
+    logic [3:0]  write_lanes;
+    logic        write_append;
+
+    assign write_addr = push_addr & {8{entry_write[i]}};
+    assign write_byte = push_byte & {8{entry_write[i]}};
+    assign write_lanes = lane_select & {4{entry_write[i]}};
+    assign write_append = append && entry_write[i];
 
     rnc_clock_gate u_entry_gate (
       .clk     (clk),
@@ -109,13 +121,13 @@ module rnc_route_write_queue (
         entry_data <= shift_data[i];
         entry_mask <= shift_mask[i];
       end else begin
-        entry_addr <= push_addr;
+        entry_addr <= write_addr;
         for (int lane = 0; lane < 4; lane++) begin
-          if (lane_select[lane]) begin
-            entry_data[8*lane +: 8] <= push_byte;
+          if (write_lanes[lane]) begin
+            entry_data[8*lane +: 8] <= write_byte;
           end
         end
-        entry_mask <= append ? lane_select : (entry_mask | lane_select);
+        entry_mask <= write_append ? write_lanes : (entry_mask | write_lanes);
       end
     end
 
