@@ -9,7 +9,7 @@ set spare_clock_pin CLK
 set spare_reach 150.0           ;# from every point of the rows to the nearest group
 set spare_legal_margin 10.0     ;# planned inside the reach, for legalization
 set spare_sample 10.0           ;# step of the coverage check over the core
-set spare_interior_margin 8.0   ;# groups at a macro edge move little in legalization
+set spare_interior_margin 10.0  ;# groups at a macro edge move up to 8.4 um in legalization
 set spare_marginal_depth 120.0  ;# from the rows, past which a group must pay for itself
 set spare_least_gain 4000.0     ;# um2 that such a group must bring within reach
 
