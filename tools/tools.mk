@@ -21,6 +21,7 @@ CHECK_LAYOUT = CHECK_HOOK=$(CHECK_HOOK) laypnr --run-record $(BUILD)/checks/$(1)
 # are plain wires in both designs, so that the test pins' constants reach the
 # core. The supply pads have no pins and go from the netlist's copy.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_BUDGET ?= 1800
 EQUIV_NETLIST := $(BUILD)/scan_stitch.v
 EQUIV_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
 
@@ -33,7 +34,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	@grep -v -E '^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \(\);$$' $(EQUIV_NETLIST) > $(BUILD)/equiv/in/net.v
 	@cp tools/equiv_pads.v $(BUILD)/equiv/in/pads.v
 	@$(call equiv_stages,$(BUILD)/equiv/in/stages)
-	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml > $(BUILD)/equiv/job.yaml
 	@cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv.log 2>&1 \
 	  || (tail -30 $(realpath $(LOGS))/equiv.log; exit 1)
 	@tail -3 $(LOGS)/equiv.log
@@ -56,31 +57,32 @@ endef
 # the folded ECOs keep 1.2's function. With RELEASE_COMMIT at a later commit
 # and no patches, the same proof holds a power measure to the RTL before it.
 RELEASE_COMMIT ?= 7578652
-FOLD_DIR = $(realpath $(BUILD))/equiv_fold
+FOLD_NAME ?= equiv_fold
+FOLD_DIR = $(realpath $(BUILD))/$(FOLD_NAME)
 FOLD_PATCHES ?= eco/eco1_rtl.patch eco/eco2_rtl.patch
 
 .PHONY: equiv-fold
 equiv-fold: $(NETLIST)
-	@rm -rf $(BUILD)/equiv_fold
-	@mkdir -p $(BUILD)/equiv_fold/release $(BUILD)/equiv_fold/in $(LOGS)
+	@rm -rf $(BUILD)/$(FOLD_NAME)
+	@mkdir -p $(BUILD)/$(FOLD_NAME)/release $(BUILD)/$(FOLD_NAME)/in $(LOGS)
 	@echo "equivalence: the RTL of $(RELEASE_COMMIT) $(if $(FOLD_PATCHES),with $(FOLD_PATCHES) )against the synthesized netlist"
-	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(BUILD)/equiv_fold/release
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(BUILD)/$(FOLD_NAME)/release
 	@for patch in $(FOLD_PATCHES); do \
 	  if git cat-file -e $(RELEASE_COMMIT):$$patch 2>/dev/null; then git show $(RELEASE_COMMIT):$$patch; else cat $$patch; fi \
-	    | patch -p1 -s -d $(BUILD)/equiv_fold/release || exit 1; \
+	    | patch -p1 -s -d $(BUILD)/$(FOLD_NAME)/release || exit 1; \
 	done
-	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/equiv_fold/in/ref.v \
-	  $(BUILD)/equiv_fold/release/rtl/*.sv tools/equiv_pads.v > $(LOGS)/equiv_fold_ref.log 2>&1 \
-	  || (tail -20 $(LOGS)/equiv_fold_ref.log; exit 1)
-	@perl -0pe 's/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \([^;]*\);\n//mg' $(NETLIST) > $(BUILD)/equiv_fold/in/net.v
-	@cp tools/equiv_pads.v $(BUILD)/equiv_fold/in/pads.v
-	@$(call equiv_stages,$(BUILD)/equiv_fold/in/stages)
-	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(BUILD)/equiv_fold/job.yaml
-	@$(if $(FOLD_RESET),printf 'reset: {%s: 0}\nreset_cycles: 8\n' $(FOLD_RESET) >> $(BUILD)/equiv_fold/job.yaml)
-	@$(if $(FOLD_KEYS),printf '%s\n' $(FOLD_KEYS) >> $(BUILD)/equiv_fold/job.yaml)
-	@cd $(FOLD_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/equiv_fold.log 2>&1 \
-	  || (tail -30 $(realpath $(LOGS))/equiv_fold.log; exit 1)
-	@tail -3 $(LOGS)/equiv_fold.log
+	@gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(BUILD)/$(FOLD_NAME)/in/ref.v \
+	  $(BUILD)/$(FOLD_NAME)/release/rtl/*.sv tools/equiv_pads.v > $(LOGS)/$(FOLD_NAME)_ref.log 2>&1 \
+	  || (tail -20 $(LOGS)/$(FOLD_NAME)_ref.log; exit 1)
+	@perl -0pe 's/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \([^;]*\);\n//mg' $(NETLIST) > $(BUILD)/$(FOLD_NAME)/in/net.v
+	@cp tools/equiv_pads.v $(BUILD)/$(FOLD_NAME)/in/pads.v
+	@$(call equiv_stages,$(BUILD)/$(FOLD_NAME)/in/stages)
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml > $(BUILD)/$(FOLD_NAME)/job.yaml
+	@$(if $(FOLD_RESET),printf 'reset: {%s: 0}\nreset_cycles: 8\n' $(FOLD_RESET) >> $(BUILD)/$(FOLD_NAME)/job.yaml)
+	@$(if $(FOLD_KEYS),printf '%s\n' $(FOLD_KEYS) >> $(BUILD)/$(FOLD_NAME)/job.yaml)
+	@cd $(FOLD_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/$(FOLD_NAME).log 2>&1 \
+	  || (tail -30 $(realpath $(LOGS))/$(FOLD_NAME).log; exit 1)
+	@tail -3 $(LOGS)/$(FOLD_NAME).log
 
 # The same proof against release 1.1's RTL, which lacks ECO 2, must fail.
 .PHONY: equiv-fold-bad
@@ -126,19 +128,20 @@ equiv-mutants: $(NETLIST)
 # clock edge does not count at that edge, as the sign-off's recovery check
 # times it; and registers without a reset power up alike in both designs.
 EQUIV_RELEASE_COMMIT := 25d3e41
+EQUIV_RELEASE_BUDGET ?= 5400
 EQUIV_RELEASE_KEYS := 'race: hold' 'clock_gates: as_enables' 'unset_registers: chosen_after_reset'
 
 .PHONY: equiv-release equiv-release-bad
 equiv-release: $(NETLIST)
 	@$(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=$(EQUIV_RELEASE_COMMIT) FOLD_PATCHES= FOLD_RESET=rst_n \
-	  FOLD_KEYS="$(EQUIV_RELEASE_KEYS)"
+	  FOLD_KEYS="$(EQUIV_RELEASE_KEYS)" EQUIV_BUDGET=$(EQUIV_RELEASE_BUDGET) FOLD_NAME=equiv_release
 
 # The same proof against 2.0's RTL with one gate's enable changed must fail.
 EQUIV_RELEASE_BAD := tests/cases/equiv/gate_enable_changed.patch
 
 equiv-release-bad: $(NETLIST)
 	@if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=$(EQUIV_RELEASE_COMMIT) FOLD_PATCHES=$(EQUIV_RELEASE_BAD) \
-	  FOLD_RESET=rst_n FOLD_KEYS="$(EQUIV_RELEASE_KEYS)" > $(LOGS)/equiv_release_bad.log 2>&1; then \
+	  FOLD_RESET=rst_n FOLD_KEYS="$(EQUIV_RELEASE_KEYS)" FOLD_NAME=equiv_release_bad > $(LOGS)/equiv_release_bad.log 2>&1; then \
 	  cat $(LOGS)/equiv_release_bad.log; echo "equiv-release-bad: the changed gate enable passed"; exit 1; fi
 	@grep "Verdict: NOT-EQUIVALENT" $(LOGS)/equiv_release_bad.log || \
 	  { tail -5 $(LOGS)/equiv_release_bad.log; echo "equiv-release-bad: no difference found, the proof did not decide"; exit 1; }
