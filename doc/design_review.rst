@@ -518,3 +518,74 @@ the goal. Every run of the locked testbench passes on the gated RTL.
 R29 came later, from the survivors of the mutant check on the laid-out
 release 2.0 (runs 033 and 035), and its run was added after the power
 measures landed.
+
+Release 3.0
+-----------
+
+The plan for release 3.0, which removes the hold paths behind the power
+plan's gates, the test-mode muxes of the output clears and counters 21 to
+23, and lays the smaller netlist out on a smaller die, was reviewed in one
+round against the requirements and the released 2.0. R34 came later, from
+the first 3.0 sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R30
+     - serious
+     - The proof against 2.0's RTL run like the fold, from any power-up
+       state, fails on a correct chip: a 3.0 state with ``out_rst_q`` low
+       and ``mii_rx_dv`` high keeps the pins until the next launch edge,
+       which no 2.0 state matches, since 2.0's clear acts at once.
+     - The proof against 2.0 starts from chip reset held for eight clocks,
+       which also settles the gate latches. The proof against 3.0's own RTL
+       stays as it is.
+     - ``make equiv-release``; ``make equiv-release-bad``; ``make equiv``
+   * - R31
+     - minor
+     - The MAC address gate opens on a write to either half, and each half
+       keeps its own write condition. The control transmitter's word gate
+       is the same. A stuck-open gate there changes nothing, so its faults
+       stay redundant.
+     - Each MAC half, each of the three message words and each TDM port's
+       sink word and read request has a gate of its own. What remains is
+       counted on the final netlist and listed.
+     - ``make report-gate-faults``
+   * - R32
+     - minor
+     - The multicycle and datapath reset bad cases patch ``u_out_rst_mux``
+       and the output-clear blocks that 3.0 deletes. A patch that cannot
+       apply makes its check report that it could not run.
+     - The bad inputs are cut again on the synchronous clear: the MII
+       outputs one clock late, the TDM outputs cleared by the raw datapath
+       reset, and both cleared on their reset pins. Mutant 4's patch is
+       retired with a note, since its line is gone.
+     - ``make check-multicycle-bad``; ``make bench-dpreset-bad``;
+       ``make equiv-mutants``
+   * - R33
+     - minor
+     - A power goal at or below 2.0's 62.602 mW has no margin, since two
+       2.0 layouts a few microns apart moved the figure by 0.36 mW.
+     - The goal stays at 62.7 mW and the measured figure is reported
+       against 62.602 mW.
+     - sign-off goals
+   * - R34
+     - major
+     - Without their hold paths, registers fed by a shared or streaming
+       source see it on their data pins in every clock. The first 3.0 layout
+       drew 63.68 mW at the workload, over the goal. The registers' own
+       power rose by 1.1 mW, most of it in the write queues' entries, whose
+       push fields are shared by all eight, and in the ring packet
+       receivers' length, CRC and buffer registers, which see every ring
+       byte.
+     - Each queue entry takes the push fields only with its own write, and
+       the receivers take a ring byte only while a frame is parsed. The gates
+       alone still decide when these registers load, so no hold path comes
+       back. The power check gives 61.742 mW on that layout.
+     - sign-off goals
