@@ -217,19 +217,23 @@ report-gate-faults:
 
 # CLOCK GATE ENABLES
 # Setup and hold of every clock gate's enable in func, at the slow and the
-# fast corner, on the routed DEF with the sign-off run's parasitics.
+# fast corner, on the routed DEF with the sign-off run's parasitics. The bad
+# input adds setup uncertainty that the enables do not have to spare.
 GATE_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-.PHONY: report-gate-timing
+GATE_OPEN := u_core.u_clkrst.u_us_tx_clk_gate.u_cell/GATE u_core.u_clkrst.u_ds_tx_clk_gate.u_cell/GATE
+GATE_TIMING = GATE_SDC=$(2) GATE_CORNER=$(1) GATE_LIBS="$(clock_libs_$(1))" GATE_SPEF=$(CLOCK_SPEF_DIR)/$(1).spef \
+  GATE_DEF=$(CLOCK_DEF) GATE_LEFS="$(CHECK_LEFS)" GATE_OPEN="$(GATE_OPEN)" \
+  openroad -exit -no_splash -threads 4 scripts/report_gate_timing.tcl
+
+.PHONY: report-gate-timing report-gate-timing-bad
 report-gate-timing:
 	@mkdir -p $(CHECKS_OUT)
-	@status=0; for corner in $(GATE_TIMING_CORNERS); do \
-	  case $$corner in \
-	    slow*) libs="$(clock_libs_slow_1p08V_125C)";; \
-	    *) libs="$(clock_libs_fast_1p32V_m40C)";; \
-	  esac; \
-	  GATE_SDC=$(CHECK_SDC_DIR)/func.sdc GATE_CORNER=$$corner GATE_LIBS="$$libs" GATE_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
-	    GATE_DEF=$(CLOCK_DEF) GATE_LEFS="$(CHECK_LEFS)" openroad -exit -no_splash -threads 4 scripts/report_gate_timing.tcl \
-	    > $(CHECKS_OUT)/gate_timing_$$corner.log 2>&1 || status=1; \
-	  grep "^GATE_TIMING" $(CHECKS_OUT)/gate_timing_$$corner.log || \
-	    { echo "GATE_TIMING $$corner FAIL: cannot run, see $(CHECKS_OUT)/gate_timing_$$corner.log"; status=1; }; \
-	done; exit $$status
+	@status=0; \
+	$(foreach corner,$(GATE_TIMING_CORNERS),$(call GATE_TIMING,$(corner),$(CHECK_SDC_DIR)/func.sdc) \
+	  > $(CHECKS_OUT)/gate_timing_$(corner).log 2>&1 || status=1; \
+	  grep "^GATE_TIMING" $(CHECKS_OUT)/gate_timing_$(corner).log || \
+	  { echo "GATE_TIMING $(corner) FAIL: cannot run, see $(CHECKS_OUT)/gate_timing_$(corner).log"; status=1; };) \
+	exit $$status
+
+report-gate-timing-bad:
+	$(call expect_fail,$@,$(call GATE_TIMING,slow_1p08V_125C,tests/cases/gate_timing/late_enables.sdc))

@@ -2,14 +2,15 @@
 # routed DEF with the sign-off run's extracted parasitics. Since 3.0 a gated
 # register has no hold path, so its function rests on this check: the gate's
 # clock arrives ahead of its registers' clocks. GATE_CORNER, GATE_LIBS,
-# GATE_SPEF, GATE_DEF, GATE_LEFS and GATE_SDC come from the environment.
+# GATE_SPEF, GATE_DEF, GATE_LEFS, GATE_SDC and GATE_OPEN come from the
+# environment.
 
 proc fail {message} {
   puts "GATE_TIMING $::env(GATE_CORNER) FAIL: $message"
   exit 1
 }
 
-foreach name {GATE_CORNER GATE_LIBS GATE_SPEF GATE_DEF GATE_LEFS GATE_SDC} {
+foreach name {GATE_CORNER GATE_LIBS GATE_SPEF GATE_DEF GATE_LEFS GATE_SDC GATE_OPEN} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     puts "GATE_TIMING FAIL: cannot run, $name is not set"
     exit 1
@@ -38,7 +39,14 @@ if {[catch {
 }
 
 # ENABLE PINS
-set enables [get_pins -quiet -hierarchical */u_cell/GATE]
+set enables {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] == "GATE"} {
+      lappend enables $pin
+    }
+  }
+}
 if {[llength $enables] == 0} {
   fail "cannot run, no clock gate enable found"
 }
@@ -60,8 +68,25 @@ set worst(max) ""
 set worst(min) ""
 set untimed {}
 set negative 0
+# The forwarded clocks' gates are tied open in the RTL and have nothing to
+# time; GATE_OPEN names them.
+proc tied {pin} {
+  foreach pattern $::env(GATE_OPEN) {
+    if {[string match $pattern [get_full_name $pin]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tied_count 0
 foreach pin $enables {
   set name [get_full_name $pin]
+  if {[tied $pin]} {
+    puts "GATE_TIED $name"
+    incr tied_count
+    continue
+  }
   foreach delay {max min} label {setup hold} {
     set slack [slack_at $pin $delay]
     if {$slack == ""} {
@@ -81,8 +106,8 @@ foreach pin $enables {
 foreach item $untimed {
   puts "GATE_TIMING $::env(GATE_CORNER) untimed: $item"
 }
-set summary [format "%d enables, worst setup %.3f ns (%s), worst hold %.3f ns (%s)" [llength $enables] \
-  [lindex $worst(max) 0] [lindex $worst(max) 1] [lindex $worst(min) 0] [lindex $worst(min) 1]]
+set summary [format "%d enables (%d tied open), worst setup %.3f ns (%s), worst hold %.3f ns (%s)" [llength $enables] \
+  $tied_count [lindex $worst(max) 0] [lindex $worst(max) 1] [lindex $worst(min) 0] [lindex $worst(min) 1]]
 if {$negative > 0 || [llength $untimed] > 0} {
   fail "$negative negative, [llength $untimed] untimed; $summary"
 }
