@@ -74,30 +74,51 @@ module rnc_ctrl_rx (
     end
   end
 
-  logic queue_load;
-  logic queue_clk;
+  // One gate per entry: the head loads on a write taken or a push to it, the
+  // tail only on a push to it.
+  logic [1:0]  push_index;
+  logic        head_put;
+  logic        tail_put;
+  logic        head_clk;
+  logic        tail_clk;
+  logic [40:0] head_entry;
+  logic [40:0] tail_entry;
 
-  assign queue_load = write_take || push;
+  assign push_index = (write_take && (queue_fill != 2'd0)) ? queue_fill - 2'd1 : queue_fill;
+  assign head_put = push && (push_index == 2'd0);
+  assign tail_put = push && (push_index == 2'd1);
 
-  rnc_clock_gate u_queue_gate (
+  rnc_clock_gate u_head_gate (
     .clk     (clk),
-    .en      (queue_load),
+    .en      (write_take || head_put),
     .test_en (scan_en),
-    .gclk    (queue_clk)
+    .gclk    (head_clk)
   );
 
-  always_ff @(posedge queue_clk or negedge rst_n) begin
+  rnc_clock_gate u_tail_gate (
+    .clk     (clk),
+    .en      (tail_put),
+    .test_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
+      head_entry <= '0;
     end else begin
-      if (write_take) begin
-        queue[0] <= queue[1];
-      end
-      if (push) begin
-        queue[(write_take && (queue_fill != 2'd0)) ? queue_fill - 2'd1 : queue_fill] <= push_entry;
-      end
+      head_entry <= head_put ? push_entry : tail_entry;
     end
   end
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_entry <= '0;
+    end else begin
+      tail_entry <= push_entry;
+    end
+  end
+
+  assign queue = {tail_entry, head_entry};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
