@@ -199,13 +199,26 @@ report-ports:
 	  grep "^PORTS" $(CHECKS_OUT)/ports_$$corner.log || { echo "PORTS FAIL: cannot run, see $(CHECKS_OUT)/ports_$$corner.log"; status=1; }; \
 	done; exit $$status
 
-# OUTPUT CLEAR FAULTS IN TEST MODE
-# The stuck-at faults on the branch from each output clear's retiming flop to
-# its reset-pin mux, which test mode never observes; a report, listed in
-# signoff/pending.
-.PHONY: report-reset-mux-faults
+# FAULTS THAT SCAN CANNOT TEST
+# Both counts are reports on the final netlist, listed in signoff/pending.
+# A bad input must be counted exactly: another count, or a failure to run,
+# fails its target.
+define expect_count
+@mkdir -p $(CHECKS_OUT); \
+if ! $(2) > $(CHECKS_OUT)/$(1).log 2>&1; then cat $(CHECKS_OUT)/$(1).log; echo "$(1): the bad input could not be counted"; exit 1; fi; \
+if ! grep -qxF "$(3)" $(CHECKS_OUT)/$(1).log; then cat $(CHECKS_OUT)/$(1).log; echo "$(1): the bad input was not counted as $(3)"; exit 1; fi; \
+grep -xF "$(3)" $(CHECKS_OUT)/$(1).log; echo "$(1): counts its bad input, as it must"
+endef
+
+.PHONY: report-reset-mux-faults report-reset-mux-faults-bad
+
+# Reset and set pins behind a mux on test_mode whose unselected input comes
+# from a flop: test mode never observes that branch.
 report-reset-mux-faults:
 	@$(CHECK_PYTHON) scripts/reset_mux_faults.py $(BUILD)/final/$(TOP).v
+
+report-reset-mux-faults-bad:
+	$(call expect_count,$@,$(CHECK_PYTHON) scripts/reset_mux_faults.py tests/cases/faults/retimed_clear.v,RESET_MUX_FAULTS total 7 untestable faults at 1 muxes)
 
 # The redundant stuck-at-1 faults of the power plan's clock gates, whose
 # registers keep their own load condition. The connection table's gates and

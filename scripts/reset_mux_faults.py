@@ -1,53 +1,90 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
-from pathlib import Path
+
+from netlist import BUFFERS, Netlist
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
-parser.add_argument("--mux", default=r"u_out_rst_mux\.u_cell$", help="pattern of the reset-pin muxes")
+parser.add_argument("--select", default="test_mode", help="the port held high through shift and capture")
 args = parser.parse_args()
 
-# In test mode each output clear mux passes the datapath reset (A1), so the
-# branch from the retiming flop to A0 is never observed. Its pins' stuck-at
-# faults are untestable by scan, and so is S stuck at 1, since test_mode is
-# held at 1 there. The flop itself, its D logic and its Q stem stay testable
-# through the chain and its own hold path.
-cells = {}
-drivers = {}
-loads = {}
-text = Path(args.netlist).read_text()
-for cell, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\((.*?)\);", text, re.S | re.M):
-    pins = {pin: net.strip().lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
-    cells[name] = (cell, pins)
-    for pin, net in pins.items():
-        if pin in ("X", "Y", "Q"):
-            drivers[net] = (name, pin)
-        else:
-            loads.setdefault(net, []).append((name, pin))
 
-muxes = [name for name in cells if re.search(args.mux, name)]
-if not muxes:
-    print("RESET_MUX_FAULTS FAIL: no mux matches", args.mux)
+def fail(text):
+    print(f"RESET_MUX_FAULTS FAIL: {text}")
     sys.exit(1)
 
+
+try:
+    netlist = Netlist(args.netlist)
+except (OSError, ValueError) as error:
+    fail(f"cannot run: {error}")
+if netlist.ports.get(args.select) != "input":
+    fail(f"cannot run: no input port {args.select} in {args.netlist}")
+flops = [cell for cell in netlist.cells.values() if cell.kind == "state"]
+if not flops:
+    fail(f"cannot run: no flop in {args.netlist}")
+
+
+def driver_cell(net):
+    name = netlist.drivers.get(net, (None, None))[0]
+    return netlist.cells[name] if name is not None else None
+
+
+# RESET PINS BEHIND A TEST-MODE MUX
+# Each reset or set pin is followed back through the layout's buffers and
+# inverters. A mux whose select follows the test-mode port passes A1
+# through shift and capture (A0 if the select is inverted), and its other
+# input counts when a flop drives it.
+muxes = {}
+pins = 0
+for flop in flops:
+    for pin in ("RESET_B", "SET_B"):
+        if pin not in flop.pins:
+            continue
+        pins += 1
+        mux = driver_cell(netlist.source(flop.pins[pin], invert=True)[0])
+        if mux is None or mux.kind != "logic" or mux.base != "mux2":
+            continue
+        select, inverted = netlist.source(mux.pins["S"], invert=True)
+        if select != args.select:
+            continue
+        branch = "A1" if inverted else "A0"
+        source = driver_cell(netlist.source(mux.pins[branch], invert=True)[0])
+        if source is None or source.kind != "state":
+            continue
+        entry = muxes.setdefault(mux.name, {"branch": branch, "stuck": 0 if inverted else 1, "pins": 0})
+        entry["pins"] += 1
+
+# UNTESTABLE FAULTS
+# Both faults at the unselected input and the select stuck at its test-mode
+# value, then both faults at each pin of a buffer or inverter that feeds
+# only this branch. The flop, its D logic and its Q stem stay testable
+# through the chain.
+print(f"RESET_MUX_FAULTS {pins} reset and set pins of {len(flops)} flops traced in {args.netlist}")
 total = 0
-for mux in sorted(muxes):
-    cell, pins = cells[mux]
-    faults = [f"{mux}/A0 stuck-at-0", f"{mux}/A0 stuck-at-1", f"{mux}/S stuck-at-1"]
-    net = pins["A0"]
-    while net in drivers:
-        name, pin = drivers[net]
-        kind = cells[name][0]
-        if not kind.startswith(("sg13g2_buf", "sg13g2_dlygate")) or len(loads.get(net, [])) != 1:
+for name in sorted(muxes):
+    entry = muxes[name]
+    mux = netlist.cells[name]
+    branch = entry["branch"]
+    faults = [f"{name}/{branch} stuck-at-0", f"{name}/{branch} stuck-at-1", f"{name}/S stuck-at-{entry['stuck']}"]
+    net = mux.pins[branch]
+    while True:
+        cell = driver_cell(net)
+        if cell is None or cell.kind != "logic" or cell.base not in BUFFERS + ("inv",):
             break
-        faults += [f"{name}/X stuck-at-0", f"{name}/X stuck-at-1", f"{name}/A stuck-at-0", f"{name}/A stuck-at-1"]
-        net = cells[name][1]["A"]
-    source = drivers.get(net, ("an input", ""))[0]
-    branch = len(loads.get(net, []))
-    print(f"RESET_MUX_FAULTS {mux}: A0 from {source} (stem with {branch} loads), {len(faults)} untestable faults")
+        if len(netlist.loads.get(net, [])) != 1:
+            break
+        output = netlist.drivers[net][1]
+        faults += [f"{cell.name}/{output} stuck-at-0", f"{cell.name}/{output} stuck-at-1",
+                   f"{cell.name}/A stuck-at-0", f"{cell.name}/A stuck-at-1"]
+        net = cell.pins["A"]
+    source = driver_cell(net)
+    print(f"RESET_MUX_FAULTS {name}: {branch} from {source.name} (stem with {len(netlist.loads.get(net, []))} loads), "
+          f"{entry['pins']} reset pin{'s' if entry['pins'] != 1 else ''}, {len(faults)} untestable faults")
     for fault in faults:
         print(f"  {fault}")
     total += len(faults)
+if not muxes:
+    print(f"RESET_MUX_FAULTS no reset or set pin comes through a mux on {args.select} fed by a flop")
 print(f"RESET_MUX_FAULTS total {total} untestable faults at {len(muxes)} muxes")
