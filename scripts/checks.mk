@@ -210,7 +210,7 @@ if ! grep -qxF "$(3)" $(CHECKS_OUT)/$(1).log; then cat $(CHECKS_OUT)/$(1).log; e
 grep -xF "$(3)" $(CHECKS_OUT)/$(1).log; echo "$(1): counts its bad input, as it must"
 endef
 
-.PHONY: report-reset-mux-faults report-reset-mux-faults-bad
+.PHONY: report-reset-mux-faults report-reset-mux-faults-bad report-gate-faults report-gate-faults-bad
 
 # Reset and set pins behind a mux on test_mode whose unselected input comes
 # from a flop: test mode never observes that branch.
@@ -220,10 +220,14 @@ report-reset-mux-faults:
 report-reset-mux-faults-bad:
 	$(call expect_count,$@,$(CHECK_PYTHON) scripts/reset_mux_faults.py tests/cases/faults/retimed_clear.v,RESET_MUX_FAULTS total 7 untestable faults at 1 muxes)
 
-# The redundant stuck-at-1 faults of the power plan's clock gates, whose
-# registers keep their own load condition. The connection table's gates and
-# the forwarded clock gates are not counted; a report, listed in
-# signoff/pending.
-.PHONY: report-gate-faults
+# Clock gates whose every flop holds its value with the gate's enable low,
+# so that the enable and test enable stuck at 1 are redundant. The
+# connection table's gates and the forwarded clock gates are not counted.
 report-gate-faults:
 	@$(CHECK_PYTHON) scripts/gate_faults.py $(BUILD)/final/$(TOP).v --free 'u_core.u_stream.u_table.*' 'u_core.u_clkrst.*'
+
+# A held flop behind one gate and a loading flop behind another; a netlist
+# without a gate must fail.
+report-gate-faults-bad:
+	$(call expect_count,$@,$(CHECK_PYTHON) scripts/gate_faults.py tests/cases/faults/held_gate.v,GATE_FAULTS 2 redundant faults at 1 of 2 clock gates)
+	$(call expect_fail,$@-no-gate,$(CHECK_PYTHON) scripts/gate_faults.py tests/cases/faults/retimed_clear.v)

@@ -59,6 +59,9 @@ PADS = {
     "sg13g2_IOPadIOVdd": (None, None, {"vdd", "vss", "iovdd", "iovss"}),
     "sg13g2_IOPadIOVss": (None, None, {"vdd", "vss", "iovdd", "iovss"}),
 }
+FUNCTIONS = {name: compile(expression, name, "eval") for name, (_, expression) in LOGIC.items()}
+FUNCTIONS.update({name: compile(source, name, "eval") for name, (_, source, _) in PADS.items() if source})
+
 SRAM = re.compile(r"RM_IHPSG13_[12]P_\d+x\d+_c\d_bm_bist$")
 SRAM_OUTPUTS = ("A_DOUT", "B_DOUT")
 
@@ -81,7 +84,7 @@ class Cell:
             known = {pin for pin in (output, source) if pin} | other
             if output:
                 self.outputs = {output}
-                self.function = compile(source, type_name, "eval")
+                self.function = FUNCTIONS[type_name]
         elif SRAM.match(type_name):
             self.kind = "sram"
             known = None
@@ -91,7 +94,7 @@ class Cell:
             output, expression = LOGIC[base]
             known = {output} | set(re.findall(r"\w+", expression))
             self.outputs = {output}
-            self.function = compile(expression, type_name, "eval")
+            self.function = FUNCTIONS[base]
         elif base in STATE:
             self.kind = "state"
             known = STATE_INPUTS | {"Q", "Q_N"}
