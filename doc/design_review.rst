@@ -585,7 +585,8 @@ the first 3.0 sign-off.
        receivers' length, CRC and buffer registers, which see every ring
        byte.
      - Each queue entry takes the push fields only with its own write, and
-       the receivers take a ring byte only while a frame is parsed. The gates
-       alone still decide when these registers load, so no hold path comes
-       back. The power check gives 61.742 mW on that layout.
+       the receivers take a ring byte only while a frame is parsed. An entry
+       that is not written takes zero into its address, so a gate stuck open
+       still shows in capture and no gate's fault becomes redundant. The
+       power check gives 61.742 mW on that layout.
      - sign-off goals

@@ -1176,22 +1176,37 @@ a gate for each condition, so that none of their registers needs a hold path.
 measure                    2.0 gates   3.0 gates   change
 =========================  ==========  ==========  ===============================================
 host registers and bridge  6           7           one gate for each half of the MAC address
-control channel            12          16          one gate for each of a transmitter's three
-                                                   message words
+control channel            12          18          one gate for each of a transmitter's three
+                                                   message words and for each entry of a
+                                                   receiver's write queue
 stream mapper              5           11          one gate for the sink word and one for the
                                                    read request of each TDM port
 host counters              24          21          counters 21 to 23 are not built
-**total**                  140         148
+**total**                  140         150
 =========================  ==========  ==========  ===============================================
 
-The other measures keep their gates. The 148 gates of the power plan clock
+The other measures keep their gates. The 150 gates of the power plan clock
 4,158 flops, beside the connection table's 60 gates and the two forwarded
-clock gates. Of the gated flops 230 keep a narrower hold path: queue entries
-that load on a push to their own index, the stream lookup's per-port
-results, the send state's output byte while the ring is inactive, and the
-write queues' lanes. Synthesis gives 24,207 cells, 506,561 um2 of cells
-without pads and memories and 7,051 flops, against 29,442 cells, 552,781 um2
-and 7,102 flops for 2.0 (run 042).
+clock gates. Of the gated flops 230 keep a narrower condition: entries that
+load on a push to their own index, the stream lookup's per-port results,
+the send state's output byte while the ring is inactive, and the write
+queues' lanes. Every gate also has a flop that loads whenever the gate
+opens, so a gate stuck open shows in capture and no gate's enable fault is
+redundant (``make report-gate-faults``).
+
+Without their hold paths, registers fed by a shared or streaming source see
+it on their data pins in every clock, and the flops' data pins draw power
+for it. The first 3.0 layout drew 63.68 mW at the workload, over the goal
+(run 043). The write queues' entries therefore take the push fields only
+with their own write, and the ring packet receivers take a ring byte only
+while a frame is parsed. A queue entry that is not written then takes zero
+into its address and keeps its lanes and mask, and the receivers' length,
+CRC and buffer registers take zero. The figures script of run 042 then
+counts 645 gated flops whose data pin equals their output while the gate is
+closed, against 230 without the isolation. Synthesis gives 24,213
+cells, 506,279 um2 of cells without pads and memories and 7,051 flops,
+against 29,442 cells, 552,781 um2 and 7,102 flops for 2.0 (runs 042 and
+044).
 
 The gates are placed in the RTL through ``rnc_clock_gate``, as in 2.0. Gates
 inferred by synthesis from enable registers were tried instead (run 042).

@@ -57,9 +57,9 @@ Fix
 ---
 
 Each queue entry now takes the push fields only with its own write, and
-the receivers take a ring byte only while a frame is parsed (6e1f6a1). The
-gates alone still decide when these registers load, so no hold path comes
-back, and the twelve runs pass. Synthesis grew from 24,207 to 24,522 cells.
+the receivers take a ring byte only while a frame is parsed (6e1f6a1). An
+entry that is not written takes zero into its address, so a gate stuck open
+still shows, and the twelve runs pass. Synthesis grew from 24,207 to 24,522 cells.
 The spare groups at macro edges are planned 10 um inside their reach in
 place of 8 um (448dde4). The core and die did not change.
 
