@@ -43,8 +43,8 @@ Around the core we keep 60 um for the core ring and its pad connections, the
 margin, 380 um on each side. The die is therefore 2722.24 um square, or 7.4106
 mm2 against the limit of 7.54 mm2. A pad row is 2082.24 um long and holds the
 west edge's 2,000 um of pads with 82.24 um of pad fill. The projected
-utilization on this core is 52.83%, and the routed layout of run 043 reaches
-@UTIL@%. The die of the first 3.0 placement, 7,410,591 um2, is the release's
+utilization on this core is 52.83%, and the routed layout of run 044 reaches
+52.99%. The die of the first 3.0 placement, 7,410,591 um2, is the release's
 goal on ``die_area_um2`` in the sign-off configuration.
 
 The outline is recomputed from the netlist at every run, and the placed

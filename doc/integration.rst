@@ -582,9 +582,9 @@ figure                               2.0                     3.0
 die                                  2744.8 um square,       2722.24 um square,
                                      7.534 mm2               7.411 mm2
 pad pitch, west, south, north, east  84, 87, 99, 104 um      83, 86, 98, 102 um
-power at the workload, slow corner   62.602 mW (run 033)     @POWER@ mW (run 043)
-static IR drop VDD, workload         0.150%                  @IR_VDD@%
-static IR drop VSS, workload         0.165%                  @IR_VSS@%
+power at the workload, slow corner   62.602 mW (run 033)     61.623 mW (run 044)
+static IR drop VDD, workload         0.150%                  0.149%
+static IR drop VSS, workload         0.165%                  0.150%
 ===================================  ======================  ======================
 
 Sign-off holds 3.0 to the same power goal as 2.0, 62.7 mW at the workload.
@@ -597,7 +597,9 @@ For test, the eight scan chains hold 881 or 882 flops, against 887 or 888 in
 2.0, so scan patterns must be generated again for 3.0. The clock gates'
 enable faults, redundant in 2.0, can now be tested, and the output clear
 muxes of 2.0, whose 10 faults scan could not test, are gone (*Easelo-RNC
-specification*, section Modes and scan).
+specification*, section Modes and scan). The 6 faults on the branches of
+the chip and datapath reset muxes that test mode bypasses stay untestable,
+as in every release.
 
 The 3.0 layout places its spare groups afresh, so a metal-only fix on 3.0
 starts from the 3.0 spare map and final database. The 2.0 spare map applies to

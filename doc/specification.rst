@@ -1113,9 +1113,9 @@ Hazards of the gates:
   than at its flops. Before layout the worst enable has 4.5 ns of slack.
 - A gate adds insertion and skew at its flops. The tree is built below each
   gate and balanced with the rest, within 3.5 ns of insertion and 0.7 ns of
-  skew (@INSERTION@ ns and @SKEW@ ns at the slow corner on run 043).
-- Hold is thin (0.067 ns at the fast corner on run 031, @HOLD@ ns on run
-  043), so the tree and the repair are judged at the fast corner.
+  skew (2.517 ns and 0.361 ns at the slow corner on run 044).
+- Hold is thin (0.067 ns at the fast corner on run 031, 0.075 ns on run
+  044), so the tree and the repair are judged at the fast corner.
 - Registers that are loaded in every clock keep a free clock, and so do the
   synchronizers, the clock divider, the MII and TDM output flops with their
   retiming flops, and the SPI registers, whose clock runs only during a
@@ -1218,15 +1218,16 @@ The function now rests on the gates:
 - A gate's enable must meet setup at the gate, whose clock arrives earlier
   than at its flops, at the slow corner, and hold at the fast corner.
   ``make report-gate-timing`` reports both for every gate on the routed
-  layout with the sign-off run's parasitics. In run 043 the worst enable has
-  @GATE_SETUP@ ns of setup slack and @GATE_HOLD@ ns of hold slack.
+  layout with the sign-off run's parasitics. In run 044 the worst enable has
+  2.793 ns of setup slack at the slow corner and 0.264 ns of hold slack at
+  the fast corner.
 - In shift every gate is transparent, and in capture it follows its enable,
   so scan tests the enables (see Modes and scan).
 
 The goal stays at 62.7 mW. Runs 032 and 033, two 2.0 layouts whose core
 sides differ by 3.84 um, drew 0.36 mW apart, so a goal at 2.0's 62.602 mW
-would leave no margin. On the 3.0 outline the layout draws @POWER@ mW at the
-workload (run 043).
+would leave no margin. On the 3.0 outline the layout draws 61.623 mW at the
+workload (run 044), against 2.0's 62.602 mW.
 
 Figures from the testbench
 ==========================
