@@ -603,7 +603,17 @@ as in every release.
 
 The 3.0 layout places its spare groups afresh, so a metal-only fix on 3.0
 starts from the 3.0 spare map and final database. The 2.0 spare map applies to
-2.0 alone.
+2.0 alone. There are 129 groups, all free. Every point of the rows is within
+143.4 um of a group, every point inside the 512x32 and 256x32 memories
+within 144.5 um, and the rest of the core within 127.2 um (own check, run
+044), with the centres of the 1024x32 memories out of reach as before.
+
+.. image:: spare_map_3.0.png
+   :width: 480
+
+The picture is the 3.0 spare map that ``make views`` drew in the clean-clone
+build of run 045 (commit b7e61d6). Its pinout page is identical to
+``doc/pinout.rst``.
 
 What is estimated
 =================
