@@ -546,7 +546,8 @@ the first 3.0 sign-off.
      - The proof against 2.0 starts from chip reset held for eight clocks,
        which also settles the gate latches. The proof against 3.0's own RTL
        stays as it is.
-     - ``make equiv-release``; ``make equiv-release-bad``; ``make equiv``
+     - ``make equiv-release``, undecided and listed in ``signoff/pending``
+       (run 045); ``make equiv-release-bad``; ``make equiv``
    * - R31
      - minor
      - The MAC address gate opens on a write to either half, and each half

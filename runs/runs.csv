@@ -43,3 +43,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 043-release-3.0-first-layout,signoff,1.01,0.00,0.08,n/a,0,715170,first 3.0 layout on the 2722.24 um die: SIGNOFF FAIL on power 63.68 mW against the goal of 62.7 (data pins of the write queues and ring packet receivers without hold paths) and on the record; 61.742 mW with their data pins isolated
 044-release-3.0-recorded,signoff,1.37,0.00,0.07,n/a,0,711043,3.0 with isolated data pins and the control queue gates split: SIGNOFF PASS with --record (29 passed); power 61.623 mW against the goal of 62.7 (2.0: 62.602); die 7.411 mm2; own checks pass; no redundant gate fault; mutants 26 of 30 and 18 of 20
 046-released-builds-3.0,signoff,n/a,n/a,n/a,n/a,0,n/a,make released-builds at c0a2566: RELEASED PASS for 7578652 (1.0 to 1.2, 83 min) and 25d3e41 (2.0, 54 min): SIGNOFF PASS lines, DEF sums and GDS digests as recorded, own-check failures all listed
+045-release-3.0,release,1.37,0.00,0.07,n/a,0,711043,make signoff from a clean clone of b7e61d6: SIGNOFF PASS (30 passed), record matched, goals met, own checks pass, exit 0; --release SIGNOFF PASS; views written; proof against 2.0 INCONCLUSIVE and listed; release 3.0 is the released design
