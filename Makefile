@@ -149,7 +149,7 @@ signoff: $(FINAL)/$(TOP).gds
 	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad \
 	  check-capture check-capture-bad check-capture-timing check-capture-timing-bad \
 	  check-multicycle check-multicycle-bad report-ports fill-report equiv report-gate-timing report-gate-timing-bad \
-	  report-gate-faults report-gate-faults-bad report-reset-mux-faults report-reset-mux-faults-bad \
+	  report-gate-faults report-gate-faults-bad report-reset-mux-faults report-reset-mux-faults-bad bench-netlist \
 	  || status=1; \
 	exit $$status
 

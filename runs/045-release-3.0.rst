@@ -45,5 +45,10 @@ equiv-release-bad``), in the main build and in the landing check. A further
 run in mode ``reset`` (both designs after the reset) with 7,200 s was
 started at 00:24 and had not ended when this was written.
 
+``make bench-netlist`` then ran all twelve runs of the locked testbench on
+the routed netlist of the main build, whose DEF equals the clean clone's, in
+the team simulator in 2 minutes 23 seconds. Every run passed, and the port
+monitor counted 0 misses (7,294 MII and 32,781 TDM output changes).
+
 The landing check ran ``make ci`` in a fresh clone at b56df3f with an empty
 home folder and passed in 365 s.

@@ -42,3 +42,12 @@ check-dpreset-phases:
 
 check-dpreset-phases-bad:
 	$(call expect_fail,$@,$(call DP_RESET_PHASES,resets))
+
+# ROUTED NETLIST
+# Every run on the routed netlist in the team simulator, watched by the
+# multicycle check's port monitor; sign-off's gate-level runs use its own
+# simulator.
+.PHONY: bench-netlist
+bench-netlist:
+	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in design.json"; exit 1; }
+	@$(MULTICYCLE_ROUTED) --label routed_all --tests $(BENCH_RUNS)
