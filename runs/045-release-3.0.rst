@@ -42,8 +42,9 @@ An undecided proof is a failure, so it is a row of ``signoff/pending``. The
 same job against 2.0's RTL with the TDM frame counter's gate on the other
 bit clock edge ended ``NOT-EQUIVALENT`` in 21 s (``make
 equiv-release-bad``), in the main build and in the landing check. A further
-run in mode ``reset`` (both designs after the reset) with 7,200 s was
-started at 00:24 and had not ended when this was written.
+run of the same job in mode ``reset`` (both designs after the reset), with
+4 threads and 7,200 s, ended the same way at 01:20 after 3,400 s, with the
+same diagnosis.
 
 ``make bench-netlist`` then ran all twelve runs of the locked testbench on
 the routed netlist of the main build, whose DEF equals the clean clone's, in
