@@ -1,9 +1,10 @@
 # RELEASED BUILDS
 # Releases 1.0, 1.1 and 1.2 are rebuilt from their release commit 7578652,
-# which holds all three, and release 2.0 from 25d3e41. Each commit's own make
+# which holds all three, release 2.0 from 25d3e41 and release 3.0 from
+# b7e61d6. Each commit's own make
 # signoff runs in a fresh folder, and the rebuild is held to the sums and
 # digests recorded from an earlier build of that commit.
-RELEASED_COMMITS := 7578652 25d3e41
+RELEASED_COMMITS := 7578652 25d3e41 b7e61d6
 BUILD_ROOT ?= build
 THREADS ?= 8
 DIGEST_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -11,6 +12,7 @@ DIGEST_PYTHON := $(or $(PYTHON_EXE),python3)
 # Configuration name and final folder of each layout, inside the commit's build folder
 RELEASED_LAYOUTS_7578652 := easelo_rnc:flow/final easelo_rnc_eco1:eco1/flow/final easelo_rnc_eco2:eco2/flow/final
 RELEASED_LAYOUTS_25d3e41 := easelo_rnc:flow/final
+RELEASED_LAYOUTS_b7e61d6 := easelo_rnc:flow/final
 
 # $(1): commit, $(2): its build folder
 released_files = $(foreach layout,$(RELEASED_LAYOUTS_$(1)),--layout $(word 1,$(subst :, ,$(layout))) \
@@ -138,6 +140,28 @@ define released_bad_25d3e41
   exit $$status )
 endef
 
+# b7e61d6: a recorded digest changed, one byte of the 3.0 DEF changed, the
+# 3.0 verdict line missing, and the pinout check failing at the end of the
+# log. Release 3.0 lists no own-check miss.
+define released_bad_b7e61d6
+( status=0; $(call released_names,$(1)); rm -rf $$bad; mkdir -p $$bad; \
+  awk '$$1 == "gds" && $$2 == "easelo_rnc" && $$3 == "8/0" { $$5 = ($$5 ~ /^0/ ? "1" : "0") substr($$5, 2) } { print }' \
+    $$sums > $$bad/tampered.sums; \
+  $(call released_case,tampered_sum,--recorded $$bad/tampered.sums,gds easelo_rnc 8/0 differs) \
+  python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 3] ^= 1; \
+    open(sys.argv[2], "wb").write(data)' $$folder/build/flow/final/easelo_rnc.def $$bad/easelo_rnc.def; \
+  $(LAYER_DIGEST) --layout easelo_rnc $$bad/easelo_rnc.def $$folder/build/flow/final/easelo_rnc.gds \
+    --out $$bad/changed_def.sums > /dev/null; \
+  $(call released_case,changed_def,--rebuilt $$bad/changed_def.sums,def easelo_rnc differs) \
+  grep -v '^SIGNOFF PASS easelo_rnc:' $$log > $$bad/no_verdict.log; \
+  $(call released_case,missing_verdict,--log $$bad/no_verdict.log,no verdict line for easelo_rnc after) \
+  awk '/^released: make signoff exited/ { print "$(RELEASED_BAD_CHECK)"; print "$(RELEASED_BAD_SIGNOFF)"; \
+    sub(/exited 0 /, "exited 2 ") } { print }' $$log > $$bad/unlisted_check.log; \
+  $(call released_case,unlisted_check,--log $$bad/unlisted_check.log,easelo_rnc check-pinout failed and is no listed miss) \
+  [ $$status = 0 ] && echo "released-judge-bad: the judge fails on each of the four bad inputs of $$commit, as it must"; \
+  exit $$status )
+endef
+
 released-judge-bad:
 	@$(released_check)
 	@status=0; $(foreach commit,$(RELEASED_COMMITS),$(call released_bad_$(commit),$(commit)) || status=1;) exit $$status
@@ -148,6 +172,6 @@ released-judge-bad:
 released-record:
 	@test -n "$(RELEASED_LAYOUTS_$(RELEASED_RECORD_COMMIT))" && test -n "$(RELEASED_RECORD_BUILD)" && \
 	  test -n "$(RELEASED_RECORD_SOURCE)" || \
-	  { echo "released-record: set RELEASED_RECORD_COMMIT (7578652 or 25d3e41), RELEASED_RECORD_BUILD and RELEASED_RECORD_SOURCE"; exit 1; }
+	  { echo "released-record: set RELEASED_RECORD_COMMIT (7578652, 25d3e41 or b7e61d6), RELEASED_RECORD_BUILD and RELEASED_RECORD_SOURCE"; exit 1; }
 	@$(LAYER_DIGEST) $(call released_files,$(RELEASED_RECORD_COMMIT),$(RELEASED_RECORD_BUILD)) \
 	  --source "$(RELEASED_RECORD_SOURCE)" --out released/$(RELEASED_RECORD_COMMIT).sums

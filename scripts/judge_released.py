@@ -36,8 +36,9 @@ SPARES = {
 # RELEASE COMMITS
 # Each commit's configurations in the order its make signoff runs them, its
 # known misses, and the sub-makes that run a configuration's own checks,
-# whose failures name the checks one level down. Release 2.0 failed no own
-# check in run 040, so any failure of its rebuild is unlisted.
+# whose failures name the checks one level down. Releases 2.0 and 3.0 failed
+# no own check in runs 040 and 045, so any failure of their rebuilds is
+# unlisted.
 RELEASES = {
     "7578652": {
         "configurations": ("easelo_rnc", "easelo_rnc_eco1", "easelo_rnc_eco2"),
@@ -49,6 +50,11 @@ RELEASES = {
         "groups": {"eco1-own-checks": "easelo_rnc_eco1", "eco2-own-checks": "easelo_rnc_eco2"},
     },
     "25d3e41": {
+        "configurations": ("easelo_rnc",),
+        "misses": {},
+        "groups": {},
+    },
+    "b7e61d6": {
         "configurations": ("easelo_rnc",),
         "misses": {},
         "groups": {},
