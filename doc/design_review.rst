@@ -591,3 +591,81 @@ the first 3.0 sign-off.
        still shows in capture and no gate's fault becomes redundant. The
        power check gives 61.742 mW on that layout.
      - sign-off goals
+
+Release 3.1
+-----------
+
+The plan for release 3.1, which completes the 3.0 hand-off with a proof
+chain against 2.0, two bench runs, transition limits and the disposition of
+the SRAM markers on 3.0's RTL and outline, was reviewed in one round against
+the requirements and the released 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R35
+     - serious
+     - The host narrows its events from 24 to 20 bits and does not build
+       counters 21 to 23. Their 2.0 values are 0 only because 2.0's core
+       ties events 20 to 23 low, so a paired or free-input proof of the
+       host ends unmatched or different. The MAC address halves and the
+       control receivers' queue go from one gate to several and cannot
+       pair, and a literal comparison of the wiring fails on the narrowed
+       events and the removed ``test_mode`` pins.
+     - Every changed unit is listed with the class of its change. The host
+       is proved whole with 2.0's events 20 to 23 held low, the split-gate
+       units with free registers from reset, and the top with the units as
+       compared blocks and a port map. A paired unit and the wiring get a
+       bad input each.
+     - ``make equiv-chain``; ``doc/proof_chain.rst``
+   * - R36
+     - serious
+     - A unit proof started from the datapath reset alone begins with
+       ``out_rst_q`` low and ``mii_rx_dv`` high (R30). With ``scan_en``
+       free, 3.0's gates open on registers without hold paths and the
+       mapper's bit counter counts every clock, and a free 2.0
+       ``test_mode`` routes ``rst_n`` to the output reset pins. Each ends
+       different on correct RTL.
+     - The chip and datapath resets are asserted together for eight
+       clocks, ``scan_en`` and 2.0's ``test_mode`` are held low and only
+       the functional inputs are free. Each good case must end equivalent
+       before its bad input counts.
+     - ``make equiv-chain-outputs``; ``make equiv-chain-outputs-bad``
+   * - R37
+     - serious
+     - A clock-path transition limit near 0.25 ns applies to the forwarded
+       ring clock pads (about 2.1 ns at the slow corner into 5 pF) and to
+       the ``ring_clk`` pad's core-side pin (0.21 to 0.32 ns), which no
+       repair can change, so the clock-slew check fails on every layout.
+     - The limit applies to the core tree, pad pins are judged against the
+       pads' Liberty limit, and the first trunk buffer stands at the
+       ``ring_clk`` pad.
+     - ``make check-clock-slew``; ``make check-clock-slew-bad``
+   * - R38
+     - serious
+     - The floorplan sizes the core from the synthesized area on every run.
+       About 0.9% more cells from buffering for a new limit add a row, the
+       die grows to 2725.60 um square, above the 7,410,591 um2 goal, and
+       every pad coordinate moves.
+     - The core side is fixed at 3.0's 1962.24 um. Synthesis keeps 3.0's
+       constraints unless a limit is missed after placement, and a changed
+       layout is recorded again with spares, views and the mask layers it
+       changes.
+     - sign-off goals; ``make check-pinout``
+   * - R39
+     - serious
+     - With the run file out of the lock, a check that admits added items
+       anywhere passes an added process that ends every run after 2,000
+       clocks or clears the error count. That weakens all twelve runs,
+       including the clock-phase assertions that stand in for the proof.
+     - The check admits only new run items (a task and an ``initial``
+       block guarded by the new run's name, with the name appended) and
+       fails any other added process, macro or declaration. The file
+       returns to the lock, with fourteen runs, at the 3.1 release.
+     - ``make check-tb-tests``; ``make check-tb-tests-bad``
