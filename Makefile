@@ -51,6 +51,7 @@ include tests/tb_tests.mk
 include tests/gate_duty.mk
 include scripts/power.mk
 include released/released.mk
+include scripts/sram_drc.mk
 
 .PHONY: all synth floorplan place route gds views signoff ci ci-flow early early-signoff equiv picture final-picture check-floorplan check-floorplan-bad check-constraints-bad clean FORCE
 .SECONDEXPANSION:
