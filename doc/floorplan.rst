@@ -12,49 +12,59 @@ derived by those scripts from the synthesized netlist and the settings in
 Outline
 -------
 
-The core is square and sized for 53% utilization of the finished layout,
-counting standard cells and macros but no fill or decap. The floorplan stage
-measures the netlist and adds what later stages will place. On the 3.0
-netlist its log gives:
+The core is square, 1962.24 um on a side. The side is a setting of the
+floorplan stage (``core_side`` in ``flow/settings/floorplan.tcl``), and the
+die, the pad ring and every pad and bond pad centre follow from it. Release
+3.0 sized the core for 53% utilization of the finished layout, counting
+standard cells and macros but no fill or decap. Release 3.1 keeps that side,
+so that the die goal and the pad coordinates of the hand-off hold when repair
+adds cells. The floorplan stage still measures the netlist and reports the
+side that 53% would give, and on the 3.0 netlist its log gives:
 
 =========================================  ==============
 Item                                       Area (um2)
 =========================================  ==============
-synthesized standard cells                 506,688
+synthesized standard cells                 506,406
 scan twins of 7,051 flops (+14.5 each)     102,347
-ties, repair, spares, clock tree (19%)     96,270
-standard cells at the end, projected       705,305
+ties, repair, spares, clock tree (19%)     96,217
+standard cells at the end, projected       704,970
 ten SRAMs (1024x32, 512x32 and 256x32)     1,328,889
-core at 53%                                3,838,103
+core at 53%                                3,837,470
 =========================================  ==============
 
 The 19% is ``repair_share`` in the floorplan settings, the share that the
 routed layout adds to the synthesized cells. The square root of the core area
-is 1959.11 um. The side is rounded up to whole rows of 3.78 um, 519 rows or
-1961.82 um, and then to whole sites of 0.48 um, which gives 1962.24 um.
+is 1958.95 um. Release 3.0 rounded it up to whole rows of 3.78 um, 519 rows
+or 1961.82 um, and then to whole sites of 0.48 um, which gives 1962.24 um.
+The rows cover 1962.24 by 1961.82 um of it. The projected utilization on this
+core is 52.82%, and the routed layout of run 044 reaches 52.99%.
+
+A netlist whose placed cells are 0.85% larger would need a 520th row. Sized
+again, the core would grow to 1965.60 um and the die to 2725.60 um square,
+above the die goal, and every pad would move. The floorplan stage stops if the
+set side is not a whole number of sites or lies below the pad floor, and
+``make check-floorplan`` holds the placed rows to it.
 
 The pad ring puts a floor under the core. The longest edge, the west, holds
 25 pads of 80 um, and a pad row is the core side plus the 60 um of room to
 the pads at each end, so the core must be at least 25 x 80 - 2 x 60 =
-1880 um. The sized core is above it and stands.
+1880 um.
 
 Around the core we keep 60 um for the core ring and its pad connections, the
 180 um pad cells, and 140 um for the 70 um bond pads and the 70 um seal ring
 margin, 380 um on each side. The die is therefore 2722.24 um square, or 7.4106
 mm2 against the limit of 7.54 mm2. A pad row is 2082.24 um long and holds the
-west edge's 2,000 um of pads with 82.24 um of pad fill. The projected
-utilization on this core is 52.83%, and the routed layout of run 044 reaches
-52.99%. The die of the first 3.0 placement, 7,410,591 um2, is the release's
-goal on ``die_area_um2`` in the sign-off configuration.
+west edge's 2,000 um of pads with 82.24 um of pad fill. The die of the first
+3.0 placement, 7,410,591 um2, is the release's goal on ``die_area_um2`` in the
+sign-off configuration.
 
-The outline is recomputed from the netlist at every run, and the placed
-utilization is checked against 53% within 1.5 points. The plan's estimate of
-a 2.5 mm die left out the bond pads and the seal ring margin. Release 2.0 kept
-release 1.2's core of 1984.80 um (a 2744.8 um die, 7.534 mm2), because its
-clock gates had grown the synthesized cells to 552,977 um2 and the sized core
-would have taken the die past 7.54 mm2. Release 3.0 sizes the core again.
-Its synthesized cells measure 46,289 um2 less than 2.0's, and on the kept
-core its projected utilization would be 51.6%.
+The placed utilization is checked against 53% within 1.5 points. The plan's
+estimate of a 2.5 mm die left out the bond pads and the seal ring margin.
+Release 2.0 kept release 1.2's core of 1984.80 um (a 2744.8 um die, 7.534
+mm2), because its clock gates had grown the synthesized cells to 552,977 um2
+and the sized core would have taken the die past 7.54 mm2. Release 3.0 sized
+the core again. Its synthesized cells measure 46,289 um2 less than 2.0's, and
+on the kept core its projected utilization would have been 51.6%.
 
 Pinout
 ------

@@ -933,9 +933,11 @@ Floorplan
 Utilization is standard cells and macros over the core, without fill and decap,
 as the sign-off figure counts it. With decap the rows are 54.3% full.
 
-The floorplan stage sizes the core from the synthesized netlist at every run
-(``doc/floorplan.rst``, section Outline). The side is rounded up to whole
-rows and sites, 1962.24 um. Around it the pad ring takes 380 um on each side
+Release 3.0 sized the core from its netlist and rounded the side up to whole
+rows and sites, 1962.24 um (*Floorplan, clocks and power*, section Outline).
+From release 3.1 that side is a setting of the floorplan stage, so that the
+die and every pad and bond pad centre of the hand-off hold when repair adds
+cells. Around it the pad ring takes 380 um on each side
 (60 um for the core ring and pad connections, 180 um pads, and 140 um for the
 bond pads and the seal ring margin), so the die is 2722.24 um square, or
 7.411 mm2 against a limit of 7.54 mm2. The west edge's 25 pads of 80 um fit

@@ -37,17 +37,18 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is square and sized for the target utilization of the finished
-# layout: the netlist, its flops' scan twins and a share for ties, repair,
-# spares and the clock tree. Its side is a whole number of rows and sites, and
-# the die follows from the pad ring around it.
+# The core side is a setting, so that the die and the pad coordinates stay
+# those of the hand-off when the netlist grows. The side that the target
+# utilization would give for this netlist, with its scan twins and a share for
+# ties, repair, spares and the clock tree, is reported beside it.
 set row_height [expr {[[[ord::get_db] findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
 set site_width [expr {[[[ord::get_db] findMaster sg13g2_fill_1] getWidth] / double($dbu)}]
 set placed_area [expr {$cell_area * (1.0 + $repair_share) + $scan_area}]
-set core_side [expr {sqrt(($placed_area + $macro_area) / $utilization)}]
-set rows [expr {int(ceil($core_side / $row_height))}]
-set core_side [expr {$rows * $row_height}]
-set core_side [expr {ceil($core_side / $site_width) * $site_width}]
+set sized_side [expr {sqrt(($placed_area + $macro_area) / $utilization)}]
+set projected [expr {100.0 * ($placed_area + $macro_area) / ($core_side * $core_side)}]
+if {abs($core_side / $site_width - round($core_side / $site_width)) > 1e-6} {
+  error "core side $core_side is not a whole number of $site_width um sites"
+}
 
 # PAD FLOOR
 # The longest edge's pads must fit between the corners, along the core side
@@ -58,16 +59,17 @@ foreach edge [array names pads] {
   set edge_pads [expr {max($edge_pads, [llength $pads($edge)])}]
 }
 set pad_floor [expr {$edge_pads * $pad_width - 2.0 * $core_to_pads}]
-puts [format "FLOORPLAN sized core %.2f, pad floor %.2f (%d pads of %.1f um)" $core_side $pad_floor $edge_pads $pad_width]
+puts [format "FLOORPLAN core %.2f, sized for %.0f%% %.2f, pad floor %.2f (%d pads of %.1f um)" \
+  $core_side [expr {100.0 * $utilization}] $sized_side $pad_floor $edge_pads $pad_width]
 if {$core_side < $pad_floor} {
-  set core_side [expr {ceil($pad_floor / $row_height) * $row_height}]
-  set core_side [expr {ceil($core_side / $site_width) * $site_width}]
+  error [format "core side %.2f is below the pad floor %.2f" $core_side $pad_floor]
 }
 set margin [expr {$core_to_pads + $pad_depth + $pad_ring_offset}]
 set die_side [expr {$core_side + 2.0 * $margin}]
 set core_x [expr {ceil($margin / $site_width) * $site_width}]
 set core_y [expr {ceil($margin / $row_height) * $row_height}]
-puts [format "FLOORPLAN cell_area %.0f scan_area %.0f placed_area %.0f macro_area %.0f core %.2f die %.2f" $cell_area $scan_area $placed_area $macro_area $core_side $die_side]
+puts [format "FLOORPLAN cell_area %.0f scan_area %.0f placed_area %.0f macro_area %.0f core %.2f die %.2f projected %.2f%%" \
+  $cell_area $scan_area $placed_area $macro_area $core_side $die_side $projected]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \

@@ -95,6 +95,15 @@ set die_width [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
 report square_die [expr {$die_width == $die_height}] [format "%.2f x %.2f um" [expr {$die_width / $dbu}] [expr {$die_height / $dbu}]]
 
+# The rows span the set core side, less what is left of it above the last
+# whole row.
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height dy] / $dbu}]
+set core_width [expr {($core_x1 - $core_x0) / $dbu}]
+set core_height [expr {($core_y1 - $core_y0) / $dbu}]
+report core_side [expr {abs($core_width - $core_side) < 0.001 && $core_height <= $core_side + 0.001 && $core_height > $core_side - $row_height}] \
+  [format "rows cover %.2f x %.2f um of a %.2f um core" $core_width $core_height $core_side]
+
 # MACROS AND CHANNELS
 set macros {}
 foreach name [lsort [array names pin_side]] {

@@ -1,4 +1,7 @@
 # OUTLINE
+# Release 3.0's core, sized at 53% from its netlist. It is kept so that the
+# die goal and every pad and bond pad centre hold.
+set core_side 1962.24
 set utilization 0.53            ;# cells and macros over the core, without fill and decap
 set repair_share 0.19           ;# ties, spares, the clock tree and repair and hold buffers over the netlist, as routed
 set core_to_pads 60.0           ;# room for the core ring and its pad connections
