@@ -643,6 +643,76 @@ time ``mii_rx_clk`` from the ``mii_tx_clk`` pad's driver, which does not reach
 the ``mii_rx_clk`` pad, so their sign-off did not see the miss given in
 *Easelo-RNC interface*, section Port timing.
 
+Transition limits
+-----------------
+
+From release 3.1 two transition limits hold for the core at every corner and
+in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - limit
+     - SDC
+   * - every clock pin of the core: trunk and tree buffers, clock gates, the
+       SPI clock mux, the forward buffers, register and SRAM clock pins
+     - 0.22 ns
+     - ``set_max_transition -clock_path`` on every clock
+   * - every other pin of a standard cell or SRAM
+     - 2.0 ns
+     - ``set_max_transition`` on the design
+   * - the pads' core pins
+     - the tighter of their Liberty limit (1.2 ns out of an input pad,
+       2.5 ns into an output pad) and the data limit
+     - none of their own
+
+The clock limit carries the sign-off's clock pin bar of 150 ps at the typical
+corner to the slow corner, where the tree is built and checked. We compared
+the slow and typical output transition tables of the clock cells
+(``sg13g2_buf_2`` to ``sg13g2_buf_16``, the clock gate ``sg13g2_slgcp_1`` and
+the SPI clock mux ``sg13g2_mux2_2``) at every point with an input transition
+up to 0.33 ns and a typical output transition of 50 to 200 ps. The slow
+transition is 1.48 to 1.65 times the typical one (median 1.55). The smallest
+ratio keeps the bar, since 1.48 x 150 ps = 222 ps, so the limit is 0.22 ns.
+That is 2.2% of the 10 ns period.
+
+The data limit is a fifth of the period, 2.0 ns. The cells are characterized
+for input transitions from 0.0186 to 2.5074 ns, and the kit's
+``default_max_transition`` of 2.5074 ns is the top of that range, so the limit
+stays inside the tables. It cannot be much tighter. In sign-off it also
+reaches the outputs' bond pads, which sit on the board net and carry the
+output pad's edge into the 5 pF load (1.56 ns at the slow corner). No repair
+changes that edge, and sign-off cannot take a bond pad out of the slew check.
+
+The pads cannot be repaired from the core. Each output pad drives the fixed
+board load, 2.08 ns at the slow corner at its pad pin against its own limit of
+1.2 ns. Sign-off lists these pins under ``[[timing.macro_pin]]``, which leaves
+their slew unjudged and holds their load to the range of the pad's tables.
+The ``ring_clk`` pad's core pin has an edge of its own, about 0.21 ns at the
+smallest load of the pad's tables, whatever it drives. The first trunk buffer
+therefore stands at the core corner next to the pad (see Clock tree), so that
+the pad drives 23.6 fF (7.7 fF of wire and the buffer's input). Its core pin
+then switches in 0.20 ns at the slow corner, and the buffer's input sees
+0.15 ns.
+
+Two things about how the limits are read are not obvious:
+
+- Once the clocks are propagated, the sign-off's timer ignores clock-path
+  limits and holds clock pins to the data limit instead. ``make
+  check-clock-slew`` measures every clock pin of the core against the clock
+  limit on the routed layout, with the sign-off run's parasitics, in each mode
+  at each corner. It also measures every other core pin against the data
+  limit, and it fails on any pin over its limit.
+- The limits stand in ``constraints/transitions.sdc``, which sign-off and the
+  check add to each mode. Synthesis and the layout keep release 3.0's
+  constraints while the layout meets both limits. Read by the layout, the
+  clock limit becomes the tree builder's aim at the registers (167 ps, against
+  the 84 ps that it takes from the libraries), and the data limit makes the
+  placement repair act on its own estimates. The layout then changed, though
+  release 3.0's meets both limits (run 051). A layout that misses a limit
+  takes the file into the layout's constraints and is repaired from there.
+
 Clock-domain crossing
 ---------------------
 
