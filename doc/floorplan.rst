@@ -270,6 +270,18 @@ arrivals over all register and SRAM clock pins, without the derates.
 ``make check-clock-tree`` fails over 3.5 ns or 0.7 ns, and
 ``tests/cases/clock_tree/tight_limits.tcl`` must make it fail.
 
+The first trunk buffer stands at the core corner next to the ``ring_clk``
+pad, 91 um of wire from the pad's core pin, so that the pad drives only that
+wire and the buffer's input. The pad's own edge sets the slew on that net.
+``make check-clock-slew`` holds every clock pin of the core, from that
+buffer's input to the register and SRAM clock pins, to the clock-path limit,
+and every other core pin to the data limit (*Easelo-RNC specification*,
+section Transition limits). It runs in every mode at every corner on the
+routed DEF with the sign-off run's parasitics, and leaves the pad and bond
+pad pins to sign-off. Its bad inputs, ``tests/cases/clock_slew/tight_clock.sdc``
+and ``tight_data.sdc``, set each limit below the layout's slowest pin and must
+make it fail.
+
 Power grid
 ----------
 

@@ -41,11 +41,11 @@ grep " FAIL: " $(CHECKS_OUT)/$(1).log; echo "$(1): fails on its bad input, as it
 endef
 
 OWN_CHECKS := check-reset-x check-scan-shift check-utilization check-decap check-spares check-pinout check-tm2 check-clock-slew
-.PHONY: check-spares-used-bad own-checks $(OWN_CHECKS) $(addsuffix -bad,$(filter-out check-clock-slew,$(OWN_CHECKS))) check-current check-current-bad
+.PHONY: check-spares-used-bad own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-current check-current-bad
 
 # Everything that the placed design allows, with each bad case; the current
 # density waits for a whole sign-off run.
-own-checks: $(OWN_CHECKS) $(addsuffix -bad,$(filter-out check-clock-slew,$(OWN_CHECKS))) check-current-bad
+own-checks: $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-current-bad
 
 # RESET FROM AN UNKNOWN STATE
 check-reset-x:
@@ -129,8 +129,30 @@ check-current-bad:
 	$(call expect_fail,$@,$(CURRENT_CHECK) --def tests/cases/current/grid.def --current tests/cases/current/over_limit/VDD.current.csv)
 
 # CLOCK-PATH SLEW
+# Every clock pin of the core against the clock-path limit and every other
+# core pin against the data limit, in each mode at each corner, on the routed
+# DEF with the sign-off run's parasitics. The limits come from each mode's
+# constraints with the transition limits added, as sign-off reads them.
+CLOCK_SLEW_DEF := $(BUILD)/final/$(TOP).def
+CLOCK_SLEW = SLEW_OUT=$(CHECKS_OUT) SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_SDC="$(3)" SLEW_LIBS="$(clock_libs_$(2))" \
+  SLEW_SPEF=$(CLOCK_SPEF_DIR)/$(2).spef SLEW_DEF=$(CLOCK_SLEW_DEF) SLEW_LEFS="$(CHECK_LEFS)" \
+  $(LAYOUT) scripts/check_clock_slew.tcl
+
 check-clock-slew:
-	@$(CHECK_PYTHON) scripts/check_clock_slew.py $(sort $(wildcard constraints/*.sdc))
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	  $(call CLOCK_SLEW,$(mode),$(corner),$(CHECK_SDC_DIR)/$(mode).sdc $(TRANSITION_SDC)) \
+	    > $(CHECKS_OUT)/clock_slew_$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep "^CHECK clock_slew" $(CHECKS_OUT)/clock_slew_$(mode)_$(corner).log || \
+	  { echo "CHECK clock_slew $(mode) $(corner) FAIL: cannot run, see $(CHECKS_OUT)/clock_slew_$(mode)_$(corner).log"; status=1; };)) \
+	exit $$status
+
+# A clock-path limit below the tree's slowest clock pin, and a data limit below
+# the slowest data pin, each in the functional mode at the slow corner.
+check-clock-slew-bad:
+	$(call expect_fail,$@-clock,$(call CLOCK_SLEW,tight_clock,slow_1p08V_125C,$(CHECK_SDC_DIR)/func.sdc $(TRANSITION_SDC) tests/cases/clock_slew/tight_clock.sdc))
+	$(call expect_fail,$@-data,$(call CLOCK_SLEW,tight_data,slow_1p08V_125C,$(CHECK_SDC_DIR)/func.sdc $(TRANSITION_SDC) tests/cases/clock_slew/tight_data.sdc))
 
 # CLOCK TREE
 # Insertion from the ring_clk pad and skew over every sink, in each mode at
