@@ -19,7 +19,7 @@ die, the pad ring and every pad and bond pad centre follow from it. Release
 standard cells and macros but no fill or decap. Release 3.1 keeps that side,
 so that the die goal and the pad coordinates of the hand-off hold when repair
 adds cells. The floorplan stage still measures the netlist and reports the
-side that 53% would give, and on the 3.0 netlist its log gives:
+side that 53% would give. On the 3.0 netlist its log gives (run 051):
 
 =========================================  ==============
 Item                                       Area (um2)
@@ -271,8 +271,9 @@ arrivals over all register and SRAM clock pins, without the derates.
 ``tests/cases/clock_tree/tight_limits.tcl`` must make it fail.
 
 The first trunk buffer stands at the core corner next to the ``ring_clk``
-pad, 91 um of wire from the pad's core pin, so that the pad drives only that
-wire and the buffer's input. The pad's own edge sets the slew on that net.
+pad, 91 um of wire from the pad's core pin (run 051), so that the pad drives
+only that wire and the buffer's input. The pad's own edge sets the slew on
+that net.
 ``make check-clock-slew`` holds every clock pin of the core, from that
 buffer's input to the register and SRAM clock pins, to the clock-path limit,
 and every other core pin to the data limit (*Easelo-RNC specification*,

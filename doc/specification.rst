@@ -694,7 +694,7 @@ smallest load of the pad's tables, whatever it drives. The first trunk buffer
 therefore stands at the core corner next to the pad (see Clock tree), so that
 the pad drives 23.6 fF (7.7 fF of wire and the buffer's input). Its core pin
 then switches in 0.20 ns at the slow corner, and the buffer's input sees
-0.15 ns.
+0.15 ns (run 051).
 
 Two things about how the limits are read are not obvious:
 
