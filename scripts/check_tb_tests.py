@@ -2,16 +2,12 @@
 import argparse
 import bisect
 import difflib
-import io
 import re
 import subprocess
 import sys
-import tarfile
-import tempfile
 from pathlib import Path
 
 LABEL = "CHECK tb_tests"
-CLASSES = ["task", "function", "initial", "always", "declaration", "comment"]
 BLOCKS = {"task": "endtask", "function": "endfunction", "class": "endclass", "covergroup": "endgroup",
           "property": "endproperty", "sequence": "endsequence", "clocking": "endclocking"}
 PROCESSES = {"initial", "final", "always", "always_ff", "always_comb", "always_latch"}
@@ -49,13 +45,14 @@ class Token:
 
 
 class Item:
-    def __init__(self, kind, name, start, end, text, line):
+    def __init__(self, kind, name, start, end, text, line, code):
         self.kind = kind
         self.name = name
         self.start = start
         self.end = end
         self.text = text
         self.line = line
+        self.code = code
         self.key = (kind, text)
         self.names = None
 
@@ -293,7 +290,7 @@ class Parser:
                 name = self.declared_name(index + 1 if word == "typedef" else index, end)
             else:
                 self.fail(token, f"\"{word}\" cannot start an item at the top level")
-            spans.append((kind, name, token.start, self.code[end - 1].end))
+            spans.append((kind, name, token.start, self.code[end - 1].end, self.code[index:end]))
             index = end
 
         # A comment that follows an item on its last line belongs to it; the
@@ -314,10 +311,10 @@ class Parser:
                     and not self.text[loose[-1][3]:comment.start].strip():
                 loose[-1][3] = comment.end
             else:
-                loose.append(["comment", None, comment.start, comment.end])
+                loose.append(["comment", None, comment.start, comment.end, []])
 
         result = []
-        for kind, name, start, end in sorted(found + loose, key=lambda span: span[2]):
+        for kind, name, start, end, code in sorted(found + loose, key=lambda span: span[2]):
             line_start = self.line_starts[self.line(start) - 1]
             if not self.text[line_start:start].strip():
                 start = line_start
@@ -326,7 +323,7 @@ class Parser:
                 name = self.process_name(text)
             elif kind == "comment" or name is None:
                 name = text.strip().splitlines()[0].strip()
-            result.append(Item(kind, name, start, end, text, self.line(start)))
+            result.append(Item(kind, name, start, end, text, self.line(start), code))
         return result
 
     # A process is named by its first line, or for a bare "initial begin" by
@@ -387,57 +384,17 @@ def names_problems(reference, current):
     return problems
 
 
-# RELEASE 1.2 FILE
-def git(arguments, what):
+# RELEASE FILE
+def release_text(commit, path):
     try:
-        result = subprocess.run(["git"] + arguments, capture_output=True)
+        result = subprocess.run(["git", "show", f"{commit}:{path}"], capture_output=True)
     except OSError as error:
         raise CannotRun(f"git: {error}")
     if result.returncode != 0:
         message = result.stderr.decode(errors="replace").strip().splitlines()
-        raise CannotRun(f"{what} ({message[-1] if message else 'git exit ' + str(result.returncode)})")
-    return result.stdout
-
-
-def rebuild_reference(commit, patches, path):
-    git(["rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}"],
-        f"commit {commit} is not in this clone, which needs the full history")
-    texts = []
-    touched = {path}
-    for patch in patches:
-        text = git(["show", f"{commit}:{patch}"], f"{patch} is not in commit {commit}")
-        if not text.strip():
-            raise CannotRun(f"{patch} of commit {commit} is empty")
-        texts.append((patch, text))
-        for line in text.decode(errors="replace").splitlines():
-            header = re.match(r"(?:---|\+\+\+) (?:[ab]/)?(\S+)", line)
-            if header and header.group(1) != "/dev/null":
-                touched.add(header.group(1))
-    present = git(["ls-tree", "-r", "--name-only", commit, "--"] + sorted(touched),
-                  f"cannot list the files of commit {commit}").decode().split()
-    if path not in present:
-        raise CannotRun(f"{path} is not in commit {commit}")
-
-    with tempfile.TemporaryDirectory(prefix="tb_tests_") as folder:
-        archive = git(["archive", "--format=tar", commit, "--"] + present, f"cannot extract commit {commit}")
-        with tarfile.open(fileobj=io.BytesIO(archive)) as tar:
-            if hasattr(tarfile, "data_filter"):
-                tar.extractall(folder, filter="data")
-            else:
-                tar.extractall(folder)
-        for patch, text in texts:
-            patch_file = Path(folder, ".patch")
-            patch_file.write_bytes(text)
-            try:
-                result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
-                                         "--reject-file=-", "-d", folder, "-i", str(patch_file)],
-                                        capture_output=True, text=True)
-            except OSError as error:
-                raise CannotRun(f"patch: {error}")
-            if result.returncode != 0:
-                output = " ".join((result.stdout + result.stderr).split())
-                raise CannotRun(f"{patch} of commit {commit} does not apply: {output[:300]}")
-        return Path(folder, path).read_text()
+        raise CannotRun(f"{path} of commit {commit} cannot be read, and the check needs the full history "
+                        f"({message[-1] if message else 'git exit ' + str(result.returncode)})")
+    return result.stdout.decode()
 
 
 # COMPARISON
@@ -456,58 +413,177 @@ def first_difference(old, new):
     return "only its spacing differs"
 
 
-def compare(reference, current):
-    lists = [item for item in reference if item.kind == "initial" and NAMES_LIST.search(item.text)]
+def names_item_of(items, where):
+    lists = [item for item in items if item.kind == "initial" and NAMES_LIST.search(item.text)]
     if len(lists) != 1:
-        raise CannotRun(f"release 1.2's file has {len(lists)} run name lists, not one")
-    names_item = lists[0]
-    names_item.names = read_names(names_item)
-    if names_item.names is None or names_item.names[0] != len(names_item.names[1]):
-        raise CannotRun(f"release 1.2's run name list cannot be read: {names_item.name}")
-    names_item.key = ("names", None)
-    names_item.name = f"string names [{names_item.names[0]}]"
-    list_problems = {}
-    for item in current:
-        if item.kind == "initial" and NAMES_LIST.search(item.text):
-            item.names = read_names(item)
-            if item.names is None:
-                list_problems[id(item)] = ["the list cannot be read"]
-                continue
-            list_problems[id(item)] = names_problems(names_item, item)
-            if not list_problems[id(item)]:
-                item.key = ("names", None)
+        raise CannotRun(f"{where} has {len(lists)} run name lists, not one")
+    return lists[0]
 
-    violations = []
-    replaced = set(list_problems)
-    reference_keys = {item.key for item in reference}
-    current_keys = [item.key for item in current]
-    matcher = difflib.SequenceMatcher(None, [item.key for item in reference], current_keys, autojunk=False)
-    for tag, old_start, old_end, new_start, new_end in matcher.get_opcodes():
-        if tag == "equal":
-            continue
-        unmatched = [item for item in current[new_start:new_end] if item.key not in reference_keys]
-        for item in reference[old_start:old_end]:
-            where = f"{item.title()} (1.2 line {item.line})"
-            if item.key in current_keys:
-                violations.append((item, f"{where} is out of order"))
+
+# Each item of the release must come back unchanged and in order; the
+# current items left over between them are the additions.
+def match_items(reference, current, names_item, current_names_item, list_problems):
+    problems = []
+    added = []
+    replaced = set()
+    position = 0
+    for item in reference:
+        where = f"{item.title()} (line {item.line} of the release file)"
+        if item is names_item:
+            if current_names_item not in current[position:]:
+                problems.append(f"{where} is missing or out of order")
                 continue
-            if item is names_item:
-                lists = [other for other in current if id(other) in list_problems]
-                if lists:
-                    violations.append((item, f"{where}: {', '.join(list_problems[id(lists[0])])}"))
+            found = current.index(current_names_item, position)
+            if list_problems:
+                problems.append(f"{where}: {', '.join(list_problems)}")
+        else:
+            found = next((index for index in range(position, len(current)) if current[index].key == item.key), None)
+            if found is None:
+                same = [other for other in current if other.kind == item.kind and other.name == item.name]
+                if any(other.key == item.key for other in current):
+                    problems.append(f"{where} is out of order")
+                elif same:
+                    replaced.add(id(same[0]))
+                    problems.append(f"{where} changed: {first_difference(item.text, same[0].text)}")
                 else:
-                    violations.append((item, f"{where} is missing"))
+                    problems.append(f"{where} is missing")
                 continue
-            same = [other for other in unmatched if other.kind == item.kind and other.name == item.name] or \
-                   [other for other in current if other.kind == item.kind and other.name == item.name
-                    and other.key not in reference_keys]
-            if same:
-                replaced.add(id(same[0]))
-                violations.append((item, f"{where} changed: {first_difference(item.text, same[0].text)}"))
+        added += current[position:found]
+        position = found + 1
+    added += current[position:]
+    return problems, [item for item in added if item is not current_names_item and id(item) not in replaced]
+
+
+def missing_lines(reference_text, current_text, names_line, current_names_line):
+    lines = current_text.splitlines()
+    if current_names_line is not None:
+        lines = [names_line if line == current_names_line else line for line in lines]
+    position = 0
+    for number, line in enumerate(reference_text.splitlines(), 1):
+        while position < len(lines) and lines[position] != line:
+            position += 1
+        if position == len(lines):
+            return number, line
+        position += 1
+    return None
+
+
+# ADDED ITEMS
+# A run's process may only wait a fixed delay before its guard, and its guarded
+# body only calls routines, so that nothing in it acts in another run: a
+# variable declared in a process is static and set up before any guard.
+def guarded_run(item):
+    code = [token.text for token in item.code]
+    index = 1
+    body_end = len(code)
+    if index < len(code) and code[index] == "begin":
+        if code[-1] != "end":
+            return None, "its begin is not closed at its end"
+        index += 1
+        body_end -= 1
+    while index + 2 < body_end and code[index] == "#" and item.code[index + 1].kind == "number" \
+            and code[index + 2] == ";":
+        index += 3
+    # The tokens of == are two symbols
+    guard = code[index:index + 7]
+    if len(guard) < 7 or guard[:5] != ["if", "(", "test_name", "=", "="] \
+            or item.code[index + 5].kind != "string" or guard[6] != ")":
+        return None, "it does not start with a guard of the form if (test_name == \"NAME\") after its delays"
+    name = guard[5][1:-1]
+    index += 7
+    if "else" in code[index:body_end]:
+        return name, "its guard has an else branch, which would act in every other run"
+    calls = []
+    block = index < body_end and code[index] == "begin"
+    if block:
+        if code[body_end - 1] != "end":
+            return name, "its guarded begin is not closed at the end of the block"
+        index += 1
+        last = body_end - 1
+    else:
+        last = body_end
+    while index < last:
+        if item.code[index].kind != "word":
+            return name, f"its guarded body holds \"{code[index]}\" where a call was expected"
+        if index + 1 < last and code[index + 1] == ";":
+            calls.append(code[index])
+            index += 2
+        elif index + 3 < last + 1 and code[index + 1:index + 4] == ["(", ")", ";"]:
+            calls.append(code[index])
+            index += 4
+        else:
+            return name, f"its guarded body holds more than calls without arguments, from \"{code[index]}\""
+        if not block and index < last:
+            return name, "it goes on after its guarded statement"
+    if not calls:
+        return name, "its guarded body calls nothing"
+    return (name, calls), None
+
+
+def macro_in(item):
+    return next((token.text for token in item.code if token.kind == "word" and token.text.startswith("`")), None)
+
+
+def judge_additions(added, reference, appended):
+    problems = []
+    known = {item.name for item in reference if item.kind in ("task", "function")}
+    tasks = {}
+    runs = {}
+    added_tasks = {item.name for item in added if item.kind == "task"}
+    for item in added:
+        where = f"line {item.line}"
+        macro = macro_in(item)
+        if item.kind == "comment":
+            continue
+        if item.kind == "declaration" and item.name and item.name.startswith("`"):
+            problems.append(("macro", f"added macro at {where}: {item.text.strip().splitlines()[0]}"))
+        elif item.kind == "declaration":
+            problems.append(("declaration", f"added declaration {item.name} at {where} outside a run task: "
+                                            f"{item.text.strip().splitlines()[0]}"))
+        elif item.kind == "function":
+            problems.append(("declaration", f"added function {item.name} at {where}; a run adds only its task"))
+        elif macro:
+            problems.append(("macro", f"added macro {macro} inside {item.title()} at {where}"))
+        elif item.kind == "task":
+            words = [token.text for token in item.code]
+            if item.name in known or item.name in tasks:
+                problems.append(("task", f"added task {item.name} at {where} takes the name of another routine"))
+            elif len(words) < 2 or words[1] != "automatic" or "static" in words:
+                problems.append(("task", f"added task {item.name} at {where} is not automatic throughout, "
+                                         f"so its variables would be set up in every run"))
             else:
-                violations.append((item, f"{where} is missing"))
-    added = [item for item in current if item.key not in reference_keys and id(item) not in replaced]
-    return names_item, violations, added
+                tasks[item.name] = item
+        elif item.kind == "initial":
+            found, reason = guarded_run(item)
+            if reason:
+                problems.append(("process", f"added process at {where} ('{item.name}') is not an initial block "
+                                            f"guarded by a new run's name: {reason}"))
+                continue
+            name, calls = found
+            if name not in appended:
+                problems.append(("process", f"added process at {where} is guarded by \"{name}\", "
+                                            f"which is not a run name appended to the list"))
+            elif name in runs:
+                problems.append(("process", f"added process at {where} is a second block guarded by \"{name}\""))
+            else:
+                runs[name] = (item, calls)
+        else:
+            problems.append(("process", f"added process at {where} ('{item.name}'), which only an initial block "
+                                        f"guarded by a new run's name may be"))
+
+    for name in appended:
+        if name not in runs:
+            problems.append(("process", f"run name {name} is appended, and no initial block is guarded by it"))
+    called = {call for item, calls in runs.values() for call in calls}
+    for name, item in tasks.items():
+        if name not in called:
+            problems.append(("task", f"added task {name} at line {item.line} is called by no new run's block"))
+    for name, (item, calls) in runs.items():
+        unknown = [call for call in calls if call not in added_tasks and call not in known]
+        if unknown:
+            problems.append(("process", f"the block of run {name} calls {' '.join(unknown)}, "
+                                        f"which is no task of the file"))
+    return problems, tasks, runs
 
 
 class Arguments(argparse.ArgumentParser):
@@ -518,55 +594,76 @@ class Arguments(argparse.ArgumentParser):
 def main():
     parser = Arguments()
     parser.add_argument("--commit", required=True, help="the release commit")
-    parser.add_argument("--patch", action="append", default=[], help="a patch in the commit's tree, in order")
     parser.add_argument("--reference", default="tb/rnc_tb_tests.svh", help="the file's path in the commit")
     parser.add_argument("--file", help="the file under check")
-    parser.add_argument("--save-reference", help="where to write the rebuilt release file")
+    parser.add_argument("--save-reference", help="where to write the release file")
     args = parser.parse_args()
     if not args.file and not args.save_reference:
         raise CannotRun("neither --file nor --save-reference is given")
     if args.file and not Path(args.file).is_file():
         raise CannotRun(f"{args.file} is missing")
 
-    reference_text = rebuild_reference(args.commit, args.patch, args.reference)
-    reference = parse(reference_text, f"release 1.2's {args.reference}")
+    release = f"{args.reference} of {args.commit}"
+    reference_text = release_text(args.commit, args.reference)
+    reference = parse(reference_text, release)
+    names_item = names_item_of(reference, release)
+    names_item.names = read_names(names_item)
+    if names_item.names is None or names_item.names[0] != len(names_item.names[1]):
+        raise CannotRun(f"the run name list of {release} cannot be read: {names_item.name}")
+    names_item.name = f"string names [{names_item.names[0]}]"
     if args.save_reference:
         Path(args.save_reference).parent.mkdir(parents=True, exist_ok=True)
         Path(args.save_reference).write_text(reference_text)
-        print(f"{LABEL} reference: {args.reference} of {args.commit} with {', '.join(args.patch) or 'no patch'}, "
-              f"{len(reference)} items, written to {args.save_reference}")
+        print(f"{LABEL} reference: {release}, {len(reference)} items and {len(names_item.names[1])} runs, "
+              f"written to {args.save_reference}")
         if not args.file:
             return 0
 
-    current = parse(Path(args.file).read_text(), args.file)
-    names_item, violations, added = compare(reference, current)
+    current_text = Path(args.file).read_text()
+    current = parse(current_text, args.file)
+    lists = [item for item in current if item.kind == "initial" and NAMES_LIST.search(item.text)]
+    current_names_item = None
+    list_problems = ["no run name list is left"]
+    appended = []
+    if lists:
+        current_names_item = lists[0]
+        current_names_item.names = read_names(current_names_item)
+        if current_names_item.names is None:
+            list_problems = ["the list cannot be read"]
+        else:
+            list_problems = names_problems(names_item, current_names_item)
+            appended = current_names_item.names[1][len(names_item.names[1]):]
+        if len(lists) > 1:
+            list_problems.append(f"{len(lists)} run name lists")
 
-    for kind in CLASSES:
-        total = [item for item in reference if item.kind == kind]
-        failed = [text for item, text in violations if item.kind == kind]
-        new = [item for item in added if item.kind == kind]
-        if not total and not new:
-            continue
-        for text in failed:
-            print(f"{LABEL} {kind} FAIL: {text}")
-        summary = f"{len(total) - len(failed)} of {len(total)} from release 1.2 unchanged"
-        if kind == "initial" and not any(item is names_item for item, text in violations):
-            current_names = next(item.names[1] for item in current if item.key == ("names", None))
-            appended = current_names[len(names_item.names[1]):]
-            summary += f", run names {len(names_item.names[1])} of {len(names_item.names[1])} kept"
-            summary += f" and {' '.join(appended)} appended" if appended else " and none appended"
-        if new:
-            listed = [item.name if kind in ("task", "function") else f"line {item.line} '{item.name}'" for item in new]
-            summary += f", {len(new)} added ({', '.join(listed)})"
-        print(f"{LABEL} {kind} {'FAIL' if failed else 'PASS'}: {summary}")
+    problems = []
+    changed, added = match_items(reference, current, names_item, current_names_item, list_problems)
+    problems += [("release", text) for text in changed]
+    if not changed and not list_problems:
+        reference_line = names_item.text[names_item.names[2].start():].splitlines()[0]
+        names_line = next(line for line in reference_text.splitlines() if line.endswith(reference_line))
+        current_line = next(line for line in current_text.splitlines()
+                            if NAMES_LIST.search(line) and line.strip().startswith("string names"))
+        missing = missing_lines(reference_text, current_text, names_line, current_line)
+        if missing:
+            problems.append(("release", f"line {missing[0]} of the release file (\"{missing[1].strip()}\") "
+                                        f"is missing or out of order"))
+    added_problems, tasks, runs = judge_additions(added, reference, appended if not list_problems else [])
+    problems += added_problems
 
-    if violations:
-        listed = ", ".join(item.title() for item, text in violations[:4])
-        more = f" and {len(violations) - 4} more" if len(violations) > 4 else ""
-        print(f"{LABEL} FAIL: {len(violations)} of release 1.2's {len(reference)} items changed, missing or moved "
-              f"in {args.file}: {listed}{more}")
+    for kind, text in problems:
+        print(f"{LABEL} {kind} FAIL: {text}")
+    if problems:
+        kinds = sorted({kind for kind, text in problems})
+        print(f"{LABEL} FAIL: {len(problems)} {'problems' if len(problems) > 1 else 'problem'} "
+              f"({', '.join(kinds)}) in {args.file} against {release}")
         return 1
-    print(f"{LABEL} PASS")
+    comments = sum(1 for item in added if item.kind == "comment")
+    added_runs = ", ".join(f"{name} (line {item.line})" for name, (item, calls) in runs.items()) or "none"
+    print(f"{LABEL} PASS: {len(reference)} items and {len(reference_text.splitlines())} lines of {release} "
+          f"unchanged and in order, {len(names_item.names[1])} run names kept and {len(appended)} appended, "
+          f"runs added: {added_runs}, with {len(tasks)} run {'tasks' if len(tasks) != 1 else 'task'} "
+          f"and {comments} comment {'blocks' if comments != 1 else 'block'}")
     return 0
 
 
