@@ -1536,6 +1536,89 @@
     if (txmon_breaks[0] + txmon_breaks[1] != 0) fail("transmit frames broke across the datapath resets");
   endtask
 
+  // TDM LANES OF PORT 3
+  // Every slot of port 3 belongs to a source word and to a sink word, one
+  // word of each width. Lower entries take slot 9 of the entries at 9 to 12
+  // and slot 14 of the entries at 13 to 15, so those words are assembled from
+  // lanes 1 to 3 and from lanes 0 and 2 alone. The host fills the source words
+  // first, and the lanes that no slot writes must keep that value at the
+  // replace positions. The value is the same in all four frame words, since
+  // the interface leaves open which frame index a TDM frame takes.
+  task automatic test_tdmlanes();
+    logic [31:0] tbl [$];
+    logic [31:0] ef [$];
+    logic [31:0] er [$];
+    logic [31:0] words [$];
+    int firsts [7] = '{0, 4, 7, 9, 9, 14, 13};
+    int widths [7] = '{4, 3, 2, 1, 4, 1, 4};
+    bring_up();
+
+    // Sources 0 to 6 into the forward buffer, sinks 7 to 13 from the return one
+    for (int k = 0; k < 7; k++) tbl.push_back(connection(0, 0, 3, firsts[k], widths[k], 8'h50 + k));
+    for (int k = 0; k < 7; k++) tbl.push_back(connection(1, 1, 3, firsts[k], widths[k], 8'h60 + k));
+    for (int k = 0; k < 7; k++)
+      for (int lane = 0; lane < 4; lane++) begin
+        ef.push_back(route(1, 0, k, lane));
+        er.push_back(route(2, 0, 7 + k, lane));
+      end
+    spi_write_at(REG_CTRL, 32'h18);
+    for (int k = 0; k < 7; k++) words.push_back({8'(8'hF0 + k), 8'(8'hE0 + k), 8'(8'hD0 + k), 8'(8'hC0 + k)});
+    for (int f = 0; f < 4; f++) spi_burst(SBUF_BASE[0] + 16'(f << 6), words);
+    spi_burst(TABLE_BASE, tbl);
+    spi_burst(RMEM_BASE[0] + 16'd200, ef);
+    spi_burst(RMEM_BASE[1] + 16'd400, er);
+    spi_write_at(REG_CTRL, 32'h0);
+    tdm_check_from = tdm_frame + 3;
+    frames(7);
+    expect_locked(0);
+    expect_locked(1);
+    if (tdm_bytes_checked < 4 * 16 * 3) fail($sformatf("only %0d TDM output bytes checked", tdm_bytes_checked));
+    spi_check(TABLE_BASE + 16'd4);
+    spi_check(TABLE_BASE + 16'd13);
+    check_counter(6, 0, 0);
+    check_counter(7, 0, 0);
+    check_counter(8, 0, 0);
+  endtask
+
+  // CONTROL MESSAGES SENT
+  // Two messages leave in each direction, one after the other, and each count
+  // must step by one per message from a cleared 0.
+  task automatic test_ctlcount();
+    logic [31:0] ef [$];
+    logic [31:0] v;
+    bit ok;
+    int guard;
+    bring_up();
+    spi_write(REG_NODE_ADDR, {16'h0, OUR_NODE});
+    for (int i = 0; i < 16; i++) ef.push_back(route(1, 2));
+    load_routes_both(100, ef, ef);
+    spi_write(REG_COUNT + 16'd18, 32'h0);
+    spi_write(REG_COUNT + 16'd19, 32'h0);
+    check_counter(18, 0, 0);
+    check_counter(19, 0, 0);
+
+    for (int k = 0; k < 2; k++) begin
+      host_message(0, 16'h0B10 + 16'(k), 6 + k, 80 + k);
+      host_message(1, 16'h0B20 + 16'(k), 3 + k, 90 + k);
+      guard = 0;
+      do begin
+        frames(1);
+        spi_read(REG_STATUS, v, ok, 32'h0);
+        guard++;
+      end while (ok && v[10:9] != 2'b00 && guard < 8);
+      if (!ok || v[10:9] != 2'b00) fail($sformatf("message %0d: tx_busy still set after %0d frames", k + 1, guard));
+      check_counter(18, k + 1, k + 1);
+      check_counter(19, k + 1, k + 1);
+    end
+    if (messages_seen[0] != 2 || messages_seen[1] != 2)
+      fail($sformatf("control messages sent %0d/%0d, expected 2/2", messages_seen[0], messages_seen[1]));
+
+    // A write clears one count and leaves the other
+    spi_write(REG_COUNT + 16'd18, 32'h0);
+    check_counter(18, 0, 0);
+    check_counter(19, 2, 2);
+  endtask
+
   // RUN SELECTION
   initial begin
     real p;
@@ -1649,7 +1732,23 @@
   end
 
   initial begin
-    string names [12] = '{"relay", "lastnode", "rolechange", "master", "lock", "stream", "packet", "ctrl", "spi", "resets", "workload", "dpreset"};
+    #1;
+    if (test_name == "tdmlanes") begin
+      test_tdmlanes();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "ctlcount") begin
+      test_ctlcount();
+      end_run();
+    end
+  end
+
+  initial begin
+    string names [14] = '{"relay", "lastnode", "rolechange", "master", "lock", "stream", "packet", "ctrl", "spi", "resets", "workload", "dpreset", "tdmlanes", "ctlcount"};
     bit known;
     #1;
     known = 0;
