@@ -3,6 +3,12 @@
 # sign-off runs the same bench in its own simulator.
 BENCH_OUT ?= build/checks/bench
 BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([a-z_]*\)",*$$/\1/p' design.json)
+
+# Sign-off takes at most twelve runs from design.json, and the runs of
+# release 3.1 from the extra bench of its configuration.
+BENCH_EXTRA_RUNS := $(shell sed -n '/^\[\[extra_bench\]\]/,/^$$/p' signoff/easelo_rnc.toml | \
+  grep -o '"+test=[a-z_]*"' | sed 's/"+test=\(.*\)"/\1/')
+BENCH_RUNS += $(BENCH_EXTRA_RUNS)
 BENCH_MODELS = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v) \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -42,6 +48,20 @@ check-dpreset-phases:
 
 check-dpreset-phases-bad:
 	$(call expect_fail,$@,$(call DP_RESET_PHASES,resets))
+
+# RUNS OF RELEASE 3.1
+# The tdmlanes run must fail when a partial source word of port 3 also
+# writes lane 3, and the ctlcount run with mutant 28 of the sign-off's draw,
+# which swaps the clear and the count of COUNT[18].
+.PHONY: bench-tdmlanes-bad bench-ctlcount-bad
+
+bench-tdmlanes-bad:
+	@$(BENCH) --source . --test tdmlanes --patch tests/cases/bench/tdmlanes_lane3_mask.patch --expect-fail \
+	  --out $(BENCH_OUT)/bad_tdmlanes_lane3_mask
+
+bench-ctlcount-bad:
+	@$(BENCH) --source . --test ctlcount --patch tests/cases/bench/ctlcount_mutant_28.patch --expect-fail \
+	  --out $(BENCH_OUT)/bad_ctlcount_mutant_28
 
 # ROUTED NETLIST
 # Every run on the routed netlist in the team simulator, watched by the
