@@ -467,6 +467,12 @@ clocks within each slot; a word that misses its deadline is counted
 configuration at the limit, with no loss and no TDM miss, and one that overflows
 the queue and counts the lost bytes.
 
+The testbench also plays distinct bytes on every slot of port 3 through source
+and sink words of each width. Lower entries take one slot of two of the words,
+so that these are assembled from lanes 1 to 3 and from lanes 0 and 2 alone.
+Every lane is checked at the pads, and the lanes that no slot writes must keep
+the value that the host wrote (``+test=tdmlanes``).
+
 Control buffers
 ---------------
 
@@ -540,7 +546,9 @@ The host counts events in 21 counters, ``COUNT[0]`` to ``COUNT[20]``.
 Counters 21 to 23 are reserved and are not built, because no event was ever
 defined for them. Their addresses read 0 and ignore writes. Release 2.0 built
 them with their events tied low, so software sees no difference
-(*Easelo-RNC interface*, section Registers).
+(*Easelo-RNC interface*, section Registers). The testbench reads ``COUNT[18]``
+and ``COUNT[19]`` after a clear and after each of two control messages in
+each direction, then clears one and reads both again (``+test=ctlcount``).
 
 SRAMs, clock gates, clock muxes and synchronizers are reached only through
 ``rnc_sram_*``, ``rnc_clock_gate`` (sg13g2_slgcp_1, test enable on
