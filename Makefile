@@ -43,6 +43,7 @@ OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
 include tools/tools.mk
 include tools/gate_trial.mk
 include scripts/checks.mk
+include scripts/proof_chain.mk
 include tests/capture.mk
 include tests/units.mk
 include tests/multicycle.mk
