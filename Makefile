@@ -44,6 +44,7 @@ include tools/tools.mk
 include tools/gate_trial.mk
 include scripts/checks.mk
 include scripts/proof_chain.mk
+include tools/equiv_chain.mk
 include tests/capture.mk
 include tests/units.mk
 include tests/multicycle.mk
