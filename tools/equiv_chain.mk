@@ -133,7 +133,9 @@ equiv-chain-bad: chain-release
 equiv-chain:
 	@start=$$(date +%s); status=0; \
 	for target in check-unit-changes equiv-chain-units equiv-chain-outputs equiv-chain-top equiv-chain-bad equiv-chain-outputs-bad; do \
-	  $(MAKE) --no-print-directory $$target || { echo "equiv-chain: $$target failed"; status=1; }; \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target; then result=passed; else result=failed; status=1; fi; \
+	  echo "equiv-chain: $$target $$result in $$(( $$(date +%s) - begin )) s"; \
 	done; \
 	echo "equiv-chain: $$( [ $$status = 0 ] && echo passed || echo failed ) in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
