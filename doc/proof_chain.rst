@@ -74,19 +74,19 @@ rnc_ctrl_channel       none                                                     
 rnc_ctrl_crc16         none                                                              unchanged           text               same text
 rnc_ctrl_direction     none                                                              unchanged           text               same text
 rnc_ctrl_event_merge   none                                                              unchanged           text               same text
-rnc_ctrl_rx            queue gate split into head and tail, parser hold path removed     split gates         ctrl_rx            EQUIVALENT, 1 s
+rnc_ctrl_rx            queue gate split into head and tail, parser hold path removed     split gates         ctrl_rx            EQUIVALENT, 2 s
 rnc_ctrl_tx            word gate split into one gate per entry, hold paths removed       split gates         ctrl_tx            EQUIVALENT, 2 s
-rnc_host               events cut to 20 bits and counters 21 to 23 dropped               host whole          host               EQUIVALENT, 33 s
-rnc_host_bridge        hold paths of the operation and result registers removed          paired              host               EQUIVALENT, 33 s
-rnc_host_counters      counters 21 to 23 not built, hold path removed                    host whole          host               EQUIVALENT, 33 s
-rnc_host_regs          MAC address gate split into halves, hold paths removed            split gates         host               EQUIVALENT, 33 s
+rnc_host               events cut to 20 bits and counters 21 to 23 dropped               host whole          host               EQUIVALENT, 38 s
+rnc_host_bridge        hold paths of the operation and result registers removed          paired              host               EQUIVALENT, 38 s
+rnc_host_counters      counters 21 to 23 not built, hold path removed                    host whole          host               EQUIVALENT, 38 s
+rnc_host_regs          MAC address gate split into halves, hold paths removed            split gates         host               EQUIVALENT, 38 s
 rnc_host_spi           none                                                              unchanged           text               same text
 rnc_packet_crc32       none                                                              unchanged           text               same text
 rnc_packet_engine      test_mode port removed                                            interface only      top                EQUIVALENT, 1 s
 rnc_packet_event       none                                                              unchanged           text               same text
 rnc_packet_mii_rx      hold paths removed                                                paired              packet_mii_rx      EQUIVALENT, 1 s
-rnc_packet_mii_tx      output clear moved into the data, test_mode removed               output clear moved  outputs            not run here
-rnc_packet_ring_rx     hold paths removed, frame byte held at 0 outside a frame          paired              packet_ring_rx     EQUIVALENT, 3 s
+rnc_packet_mii_tx      output clear moved into the data, test_mode removed               output clear moved  outputs            not in run 048
+rnc_packet_ring_rx     hold paths removed, frame byte held at 0 outside a frame          paired              packet_ring_rx     EQUIVALENT, 2 s
 rnc_packet_ring_tx     hold paths removed                                                paired              packet_ring_tx     EQUIVALENT, 3 s
 rnc_ring_rx            none                                                              unchanged           text               same text
 rnc_ring_tx            none                                                              unchanged           text               same text
@@ -94,14 +94,14 @@ rnc_route_engine       none                                                     
 rnc_route_init         hold path removed                                                 paired              route_init         EQUIVALENT, 0 s
 rnc_route_prefetch     none                                                              unchanged           text               same text
 rnc_route_rm_port      hold paths removed                                                paired              route_rm_port      EQUIVALENT, 0 s
-rnc_route_sb_port      hold paths removed                                                paired              route_sb_port      EQUIVALENT, 0 s
-rnc_route_write_queue  hold path removed, push fields reach only the written entry       paired              route_write_queue  EQUIVALENT, 5 s
+rnc_route_sb_port      hold paths removed                                                paired              route_sb_port      EQUIVALENT, 1 s
+rnc_route_write_queue  hold path removed, push fields reach only the written entry       paired              route_write_queue  EQUIVALENT, 8 s
 rnc_scrambler          none                                                              unchanged           text               same text
-rnc_sram_1p_256x32     read data hold path removed                                       paired              sram_1p_256x32     EQUIVALENT, 7 s
+rnc_sram_1p_256x32     read data hold path removed                                       paired              sram_1p_256x32     EQUIVALENT, 8 s
 rnc_sram_2p_1024x32    read data hold path removed                                       paired              sram_2p_1024x32    EQUIVALENT, 9 s
 rnc_sram_2p_512x32     read data hold path removed                                       paired              sram_2p_512x32     EQUIVALENT, 9 s
-rnc_stream_lookup      hold paths removed                                                paired              stream_lookup      EQUIVALENT, 1 s
-rnc_stream_mapper      output clear moved into the data, sink gates split by port        output clear moved  outputs            not run here
+rnc_stream_lookup      hold paths removed                                                paired              stream_lookup      EQUIVALENT, 2 s
+rnc_stream_mapper      output clear moved into the data, sink gates split by port        output clear moved  outputs            not in run 048
 rnc_stream_request     hold path removed                                                 paired              stream_request     EQUIVALENT, 1 s
 rnc_stream_table       none                                                              unchanged           text               same text
 rnc_sync               none                                                              unchanged           text               same text
@@ -157,4 +157,17 @@ chain_top_wiring          3.0      top            event 18 taken from the return
 chain_reserved_event      2.0      top            event 21 driven by a control event instead of held low
 ========================  =======  =============  =========================================================
 
-The figures of the table come from run 048.
+Targets
+=======
+
+``make equiv-chain`` runs ``check-unit-changes``, ``equiv-chain-units``,
+``equiv-chain-outputs``, ``equiv-chain-top``, ``equiv-chain-bad`` and
+``equiv-chain-outputs-bad`` in that order, each one even after a failure,
+and fails if any of them fails. Each unit step has a target of its own
+(``make equiv-chain-host``), and ``check-unit-changes-bad`` runs the three
+bad inputs of the inventory check. Every job runs on four threads, within
+a wall budget of 600 s (900 s for the host and 1,800 s for the top).
+
+The times in the inventory are those of the job against 2.0 in run 048.
+The job against 3.0's own unit took at most 1 s in every step. Without the
+output steps the chain took 122 s.
