@@ -63,6 +63,7 @@ if {$corner == $::env(VIEW_MAIN_CORNER)} {
   write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} $out/$top.v
   foreach mode $::env(VIEW_MODES) {
     read_sdc -mode $mode $::env(VIEW_SDC_DIR)/$mode.sdc
+    read_sdc -mode $mode $::env(VIEW_SDC_DIR)/transitions.sdc
     write_sdc -mode $mode $out/${top}_$mode.sdc
   }
 }
