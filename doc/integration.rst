@@ -615,6 +615,49 @@ The picture is the 3.0 spare map that ``make views`` drew in the clean-clone
 build of run 045 (commit b7e61d6). Its pinout page is identical to
 ``doc/pinout.rst``.
 
+Changes in release 3.1
+======================
+
+Release 3.1 keeps release 3.0's RTL, netlist and layout. Its final DEF is
+byte-equal to 3.0's (run 051), so no mask layer changes, and the die, the
+pad order and every pad and bond pad coordinate in *Easelo-RNC pinout and
+pad ring* stay as in 3.0. A bond diagram or package made for 3.0 applies to
+3.1 unchanged. The core side is now a fixed setting of 1962.24 um rather
+than a size taken from the netlist, so a later change in cell count moves
+no pad.
+
+What 3.1 adds is in the hand-off views and the checks:
+
+- The hand-off constraints of each mode carry the transition limits, 0.22 ns
+  on every clock pin of the core and 2.0 ns on every other core pin
+  (*Easelo-RNC specification*, section Transition limits). The 3.0 layout
+  meets both (worst 0.201 ns and 1.774 ns at the slow corner, run 051). A
+  block placed around the chip's pads is not affected, since the pads are
+  judged against their own Liberty limits.
+- The function is proved equal to release 2.0's by a chain of unit proofs
+  (*Proof chain against release 2.0*, ``doc/proof_chain.rst``), so a system qualified on
+  2.0 sees the same behaviour at every pin.
+
+Kit SRAM markers
+----------------
+
+The kit's full DRC deck reports 512 ``metal1_pin_Offgrid`` markers in the
+chip, all inside ``RM_IHPSG13_1P_256x32_c2_bm_bist``. The same deck, run on
+the kit's layout of that macro alone, reports the same 512 markers at the
+same places in the macro (run 052). They come with the macro as delivered
+and not from its placement:
+
+- The four instances stand at coordinates on the 5 nm grid in orientation
+  N, and the deck reports each marker once, in the macro's own coordinates.
+- The markers are on the Metal1 pin layer only. The drawn Metal1 of the
+  macro has no offgrid marker, so the mask shapes are on the grid.
+
+Alone, the macro also shows the minimum global density of Metal5,
+TopMetal1 and TopMetal2, which the chip's fill meets. The sign-off's DRC
+check does not report the pin markers. ``make report-sram-drc`` repeats the
+comparison on a final GDS and fails if a marker lies outside the macro or
+differs from the macro's own.
+
 What is estimated
 =================
 

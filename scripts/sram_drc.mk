@@ -26,11 +26,11 @@ report-sram-drc:
 	  grep -q "Total DRC Run time" $(SRAM_DRC_OUT)/chip.log || { tail -5 $(SRAM_DRC_OUT)/chip.log; exit 1; }
 	@$(SRAM_DRC_COMPARE) --chip $(SRAM_DRC_OUT)/chip/$(TOP)_$(TOP)_offgrid.lyrdb
 
-# One chip marker moved by 1 nm inside the macro, as an instance placed off
-# the grid would move it, and one reported in the top cell.
+# The first chip marker moved by 1 nm inside the macro, as an instance placed
+# off the grid would move it, and the last one reported in the top cell.
 report-sram-drc-bad:
 	@python3 -c 'import sys, re; text = open(sys.argv[1]).read(); \
 	  text = re.sub(r"\((\d+\.\d+),", lambda match: "(%.3f," % (float(match.group(1)) + 0.001), text, count=1); \
-	  text = text.replace("<cell>$(SRAM_DRC_CELL)</cell>", "<cell>$(TOP)</cell>", 1); \
+	  head, cell, tail = text.rpartition("<cell>$(SRAM_DRC_CELL)</cell>"); text = head + "<cell>$(TOP)</cell>" + tail; \
 	  open(sys.argv[2], "w").write(text)' $(SRAM_DRC_OUT)/chip/$(TOP)_$(TOP)_offgrid.lyrdb $(SRAM_DRC_OUT)/moved.lyrdb
 	$(call expect_fail,$@,$(SRAM_DRC_COMPARE) --chip $(SRAM_DRC_OUT)/moved.lyrdb)
