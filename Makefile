@@ -156,7 +156,7 @@ signoff: $(FINAL)/$(TOP).gds
 	cat $(BUILD)/signoff.log; \
 	$(MAKE) -k --no-print-directory own-checks check-current check-clock-tree check-clock-tree-bad \
 	  check-capture check-capture-bad check-capture-timing check-capture-timing-bad \
-	  check-multicycle check-multicycle-bad report-ports fill-report equiv report-gate-timing report-gate-timing-bad \
+	  check-multicycle check-multicycle-bad report-ports fill-report equiv equiv-chain report-gate-timing report-gate-timing-bad \
 	  report-gate-faults report-gate-faults-bad report-reset-mux-faults report-reset-mux-faults-bad bench-netlist \
 	  || status=1; \
 	exit $$status
@@ -231,7 +231,8 @@ early: $(BUILD)/scan_stitch.odb
 early-signoff: early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch.def --out $(BUILD)/signoff-early
 
-ci: ci-flow equiv equiv-release-bad early-signoff check-tb-tests check-tb-tests-bad bench-dpreset-bad check-dpreset-phases check-dpreset-phases-bad
+ci: ci-flow equiv equiv-chain check-unit-changes-bad early-signoff check-tb-tests check-tb-tests-bad bench-dpreset-bad \
+  check-dpreset-phases check-dpreset-phases-bad bench-tdmlanes-bad bench-ctlcount-bad
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 # PICTURE

@@ -10,7 +10,7 @@ run decides whether the markers come with the macro or from its placement.
 What ran
 --------
 
-``make report-sram-drc`` at commit 7319854's scripts, on the final GDS of
+``make report-sram-drc`` on the final GDS of
 release 3.0 (the main build, whose final DEF has the same sum as run 045's
 clean build of b7e61d6):
 
