@@ -42,6 +42,7 @@ OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
 
 include tools/tools.mk
 include tools/gate_trial.mk
+include tools/equiv_outputs.mk
 include scripts/checks.mk
 include tests/capture.mk
 include tests/units.mk
