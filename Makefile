@@ -47,6 +47,7 @@ OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
 
 include tools/tools.mk
 include tools/gate_trial.mk
+include tools/equiv_outputs.mk
 include scripts/checks.mk
 include scripts/proof_chain.mk
 include tools/equiv_chain.mk
