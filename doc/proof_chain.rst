@@ -85,7 +85,7 @@ rnc_packet_crc32       none                                                     
 rnc_packet_engine      test_mode port removed                                            interface only      top                EQUIVALENT, 1 s
 rnc_packet_event       none                                                              unchanged           text               same text
 rnc_packet_mii_rx      hold paths removed                                                paired              packet_mii_rx      EQUIVALENT, 1 s
-rnc_packet_mii_tx      output clear moved into the data, test_mode removed               output clear moved  outputs            not in run 048
+rnc_packet_mii_tx      output clear moved into the data, test_mode removed               output clear moved  outputs            EQUIVALENT, 10 s
 rnc_packet_ring_rx     hold paths removed, frame byte held at 0 outside a frame          paired              packet_ring_rx     EQUIVALENT, 2 s
 rnc_packet_ring_tx     hold paths removed                                                paired              packet_ring_tx     EQUIVALENT, 3 s
 rnc_ring_rx            none                                                              unchanged           text               same text
@@ -101,7 +101,7 @@ rnc_sram_1p_256x32     read data hold path removed                              
 rnc_sram_2p_1024x32    read data hold path removed                                       paired              sram_2p_1024x32    EQUIVALENT, 9 s
 rnc_sram_2p_512x32     read data hold path removed                                       paired              sram_2p_512x32     EQUIVALENT, 9 s
 rnc_stream_lookup      hold paths removed                                                paired              stream_lookup      EQUIVALENT, 2 s
-rnc_stream_mapper      output clear moved into the data, sink gates split by port        output clear moved  outputs            not in run 048
+rnc_stream_mapper      output clear moved into the data, sink gates split by port        output clear moved  outputs            EQUIVALENT, 53 s
 rnc_stream_request     hold path removed                                                 paired              stream_request     EQUIVALENT, 1 s
 rnc_stream_table       none                                                              unchanged           text               same text
 rnc_sync               none                                                              unchanged           text               same text
@@ -169,5 +169,9 @@ bad inputs of the inventory check. Every job runs on four threads, within
 a wall budget of 600 s (900 s for the host and 1,800 s for the top).
 
 The times in the inventory are those of the job against 2.0 in run 048.
-The job against 3.0's own unit took at most 1 s in every step. Without the
-output steps the chain took 122 s.
+The job against 3.0's own unit took at most 1 s in every step. The output
+steps' times are those of run 049, and their own section of the tools notes
+describes how they are read. With the output steps the whole chain, bad
+inputs included, passed in 247 s on four threads at commit 143eaa3 (run
+053): 83 s for the units, 69 s for the output steps, 3 s for the top and
+91 s for the six bad inputs.
