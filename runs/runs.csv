@@ -44,3 +44,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 044-release-3.0-recorded,signoff,1.37,0.00,0.07,n/a,0,711043,3.0 with isolated data pins and the control queue gates split: SIGNOFF PASS with --record (29 passed); power 61.623 mW against the goal of 62.7 (2.0: 62.602); die 7.411 mm2; own checks pass; no redundant gate fault; mutants 26 of 30 and 18 of 20
 046-released-builds-3.0,signoff,n/a,n/a,n/a,n/a,0,n/a,make released-builds at c0a2566: RELEASED PASS for 7578652 (1.0 to 1.2, 83 min) and 25d3e41 (2.0, 54 min): SIGNOFF PASS lines, DEF sums and GDS digests as recorded, own-check failures all listed
 045-release-3.0,release,1.37,0.00,0.07,n/a,0,711043,make signoff from a clean clone of b7e61d6: SIGNOFF PASS (30 passed), record matched, goals met, own checks pass, exit 0; --release SIGNOFF PASS; views written; proof against 2.0 INCONCLUSIVE and listed; release 3.0 is the released design
+048-proof-chain,equiv,n/a,n/a,n/a,n/a,n/a,n/a,3.0 RTL against 2.0 RTL by unit: 16 unit steps and the top (30 compared blocks) EQUIVALENT in 122 s; paired registers INCONCLUSIVE on four units so every step runs with free registers; four bad inputs NOT-EQUIVALENT
+049-output-unit-proofs,equiv,n/a,n/a,n/a,n/a,n/a,n/a,MII transmitter and stream mapper against 2.0 from both resets held 8 clocks: EQUIVALENT in 11 s and 53 s with no hint; both output clears moved by one ring clock NOT-EQUIVALENT
+050-bench-runs-3.1,bench,n/a,n/a,n/a,n/a,n/a,n/a,tdmlanes and ctlcount pass on the RTL in both simulators and on the routed netlist; ctlcount catches mutant 28 and 15 survives; mutants 27 of 30 and 18 of 20; test-file check fails on its seven bad inputs
+051-transition-limits,signoff,1.37,0.00,0.07,n/a,0,711043,0.22 ns clock and 2.0 ns data limits met by the 3.0 layout (worst 0.201 and 1.774 ns slow); core side fixed at 1962.24 um; final DEF byte-equal to 3.0's, so no mask change
+052-kit-sram-markers,drc,n/a,n/a,n/a,n/a,n/a,n/a,the kit deck on the 256x32 SRAM alone gives the same 512 metal1_pin_Offgrid markers at the same places as the chip: they come with the macro
+053-release-3.1-recorded,signoff,1.37,0.00,0.07,n/a,0,711043,3.0 layout with the transition limits and the extra bench: SIGNOFF PASS with --record (29 passed) and the record unchanged; mutants 27 of 30 and 18 of 20; proof chain passes in 247 s
