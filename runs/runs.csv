@@ -50,3 +50,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 051-transition-limits,signoff,1.37,0.00,0.07,n/a,0,711043,0.22 ns clock and 2.0 ns data limits met by the 3.0 layout (worst 0.201 and 1.774 ns slow); core side fixed at 1962.24 um; final DEF byte-equal to 3.0's, so no mask change
 052-kit-sram-markers,drc,n/a,n/a,n/a,n/a,n/a,n/a,the kit deck on the 256x32 SRAM alone gives the same 512 metal1_pin_Offgrid markers at the same places as the chip: they come with the macro
 053-release-3.1-recorded,signoff,1.37,0.00,0.07,n/a,0,711043,3.0 layout with the transition limits and the extra bench: SIGNOFF PASS with --record (29 passed) and the record unchanged; mutants 27 of 30 and 18 of 20; proof chain passes in 247 s
+047-released-builds-3.1,signoff,n/a,n/a,n/a,n/a,0,n/a,make released-builds at cd99c51: RELEASED PASS for 7578652 (77 min) and 25d3e41 (47 min) and for b7e61d6 (3.0; 49 min; run alone before them); DEF sums and GDS digests as recorded; judge fails on all twelve bad inputs
+054-release-3.1,release,1.37,0.00,0.07,n/a,0,711043,make signoff from a clean checkout of 185ea65 beside the lock: SIGNOFF PASS (30 passed) with the record matched and every own check passing in 48.5 min; --release SIGNOFF PASS; final DEF and GDS digests equal to 3.0's; release 3.1 is the released design
