@@ -37,6 +37,10 @@ export FLOW_DIR := $(BUILD)
 export FLOW_SDC := constraints/func.sdc
 export SYNTH_SDC := constraints/func.sdc
 export LAYOUT_SDC := constraints/layout.sdc
+# The core's data limit, for the layout's repairs alone: the placement repair
+# reads it, and the tree and routing stages once the tree is built.
+export LAYOUT_LIMITS_SDC := constraints/layout_limits.sdc
+MODE_SDC := $(filter-out $(LAYOUT_LIMITS_SDC),$(SDC))
 # Sign-off and check-clock-slew add the transition limits to every mode. The
 # layout leaves them out while its layout meets them, because the tree builder
 # would take the clock limit as a looser aim than its own and the placement
@@ -74,17 +78,17 @@ $(STAMPS)/%.md5: $$(inputs_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
-inputs_synth := $(RTL) $(SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF)
+inputs_synth := $(RTL) $(MODE_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF)
 synth: $(NETLIST)
 
 # LAYOUT STAGES
 LAYOUT_COMMON := flow/common.tcl
-inputs_floorplan := $(LAYOUT_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(SDC) $(NETLIST) $(TECH_LEF) $(CELL_LEFS)
+inputs_floorplan := $(LAYOUT_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(MODE_SDC) $(NETLIST) $(TECH_LEF) $(CELL_LEFS)
 inputs_macros := $(LAYOUT_COMMON) flow/macros.tcl flow/settings/macros.tcl $(BUILD)/floorplan.odb
 inputs_grid := $(LAYOUT_COMMON) flow/grid.tcl flow/settings/grid.tcl $(BUILD)/macros.odb
 inputs_scan_swap := $(LAYOUT_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl $(BUILD)/grid.odb
-inputs_global_place := $(LAYOUT_COMMON) flow/global_place.tcl flow/settings/place.tcl $(SDC) $(BUILD)/scan_swap.odb
-inputs_scan_stitch := $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC) $(BUILD)/global_place.odb
+inputs_global_place := $(LAYOUT_COMMON) flow/global_place.tcl flow/settings/place.tcl $(MODE_SDC) $(BUILD)/scan_swap.odb
+inputs_scan_stitch := $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl $(MODE_SDC) $(BUILD)/global_place.odb
 inputs_spares := $(LAYOUT_COMMON) flow/spares.tcl flow/settings/spares.tcl $(SDC) $(BUILD)/scan_stitch.odb
 inputs_detail_place := $(LAYOUT_COMMON) flow/detail_place.tcl flow/settings/place.tcl $(SDC) $(BUILD)/spares.odb
 
@@ -166,7 +170,7 @@ signoff: $(FINAL)/$(TOP).gds
 # Each mode's constraints are read on the stitched placement; a name that
 # matches nothing, an unconstrained endpoint, an unclocked register, an
 # illegal placement or a supply net in pieces stops the flow.
-inputs_checks := $(LAYOUT_COMMON) flow/checks.tcl $(SDC) $(CHECK_HOOK) $(BUILD)/scan_stitch.odb
+inputs_checks := $(LAYOUT_COMMON) flow/checks.tcl $(MODE_SDC) $(CHECK_HOOK) $(BUILD)/scan_stitch.odb
 $(foreach mode,$(MODES),$(BUILD)/checks/$(mode).ok): $(BUILD)/checks/%.ok: $(STAMPS)/checks.md5
 	@mkdir -p $(@D) $(LOGS)
 	@echo "check: $* constraints"

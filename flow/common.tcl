@@ -25,6 +25,20 @@ proc read_stage {stage} {
   }
 }
 
+# The core's data limit comes from a file of its own. The tree builder would
+# take a design limit as its aim, so the tree stage reads it only once the
+# tree is built. The board nets carry the pads' edges into the board load,
+# above that limit, and the repairs leave them alone.
+proc read_layout_limits {} {
+  read_sdc $::env(LAYOUT_LIMITS_SDC)
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net != "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 proc write_stage {stage} {
   write_db $::env(FLOW_DIR)/$stage.odb
 }

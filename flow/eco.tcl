@@ -5,6 +5,7 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
 read_stage_corners detail_route
+read_layout_limits
 set_propagated_clock [all_clocks]
 add_sram_hold_margin $hold_uncertainty [expr {$sram_hold_margin - $eco_hold_margin}]
 

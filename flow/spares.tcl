@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # REPAIR
 # Slew, capacitance, fanout and setup are repaired first, so that the decap is
 # sized on the cell area that placement keeps.
+read_layout_limits
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
