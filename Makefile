@@ -37,7 +37,7 @@ export FLOW_DIR := $(BUILD)
 export FLOW_SDC := constraints/func.sdc
 export SYNTH_SDC := constraints/func.sdc
 export LAYOUT_SDC := constraints/layout.sdc
-# Sign-off and check-clock-slew add the transition limits to every mode. The
+# Sign-off and check-transitions add the transition limits to every mode. The
 # layout leaves them out while its layout meets them, because the tree builder
 # would take the clock limit as a looser aim than its own and the placement
 # repair would act on its estimates, so a layout that meets both would change.

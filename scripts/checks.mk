@@ -40,7 +40,7 @@ if grep -q "FAIL: cannot run" $(CHECKS_OUT)/$(1).log; then cat $(CHECKS_OUT)/$(1
 grep " FAIL: " $(CHECKS_OUT)/$(1).log; echo "$(1): fails on its bad input, as it must"
 endef
 
-OWN_CHECKS := check-reset-x check-scan-shift check-utilization check-decap check-spares check-pinout check-tm2 check-clock-slew
+OWN_CHECKS := check-reset-x check-scan-shift check-utilization check-decap check-spares check-pinout check-tm2 check-transitions
 .PHONY: check-spares-used-bad own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-current check-current-bad
 
 # Everything that the placed design allows, with each bad case; the current
@@ -128,31 +128,38 @@ check-current-bad:
 	@$(CURRENT_CHECK) --def tests/cases/current/grid.def --current tests/cases/current/within_limit/VDD.current.csv
 	$(call expect_fail,$@,$(CURRENT_CHECK) --def tests/cases/current/grid.def --current tests/cases/current/over_limit/VDD.current.csv)
 
-# CLOCK-PATH SLEW
-# Every clock pin of the core against the clock-path limit and every other
-# core pin against the data limit, in each mode at each corner, on the routed
-# DEF with the sign-off run's parasitics. The limits come from each mode's
-# constraints with the transition limits added, as sign-off reads them.
-CLOCK_SLEW_DEF := $(BUILD)/final/$(TOP).def
-CLOCK_SLEW = SLEW_OUT=$(CHECKS_OUT) SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_SDC="$(3)" SLEW_LIBS="$(clock_libs_$(2))" \
-  SLEW_SPEF=$(CLOCK_SPEF_DIR)/$(2).spef SLEW_DEF=$(CLOCK_SLEW_DEF) SLEW_LEFS="$(CHECK_LEFS)" \
-  $(LAYOUT) scripts/check_clock_slew.tcl
+# TRANSITIONS
+# Every clock pin of the core against the clock-path limit of the
+# constraints, every other pin of a standard cell or SRAM against the core's
+# data limit, and each pad's core-side pins against the tighter of their
+# Liberty limit and the core's, in each mode at each corner, on the routed
+# DEF with the sign-off run's parasitics. Only the pads' board-side pins and
+# the bond pads are left out.
+# The sign-off's timer holds every pin to the one data limit of the
+# constraints, which must stay above the 1.56 ns that the output bond pads
+# see into the board load, so the core's tighter limit is held here.
+CORE_DATA_TRANSITION := 1.0
+PAD_CORE_PINS := c2p c2p_en p2c
+TRANSITION_DEF := $(BUILD)/final/$(TOP).def
+TRANSITION_CHECK = SLEW_OUT=$(CHECKS_OUT) SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_SDC="$(3)" SLEW_LIBS="$(clock_libs_$(2))" \
+  SLEW_SPEF=$(CLOCK_SPEF_DIR)/$(2).spef SLEW_DEF=$(TRANSITION_DEF) SLEW_LEFS="$(CHECK_LEFS)" \
+  SLEW_CORE_DATA=$(CORE_DATA_TRANSITION) SLEW_PAD_CORE_PINS="$(or $(4),$(PAD_CORE_PINS))" \
+  $(LAYOUT) scripts/check_transitions.tcl
 
-check-clock-slew:
+check-transitions:
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
 	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
-	  $(call CLOCK_SLEW,$(mode),$(corner),$(CHECK_SDC_DIR)/$(mode).sdc $(TRANSITION_SDC)) \
-	    > $(CHECKS_OUT)/clock_slew_$(mode)_$(corner).log 2>&1 || status=1; \
-	  grep "^CHECK clock_slew" $(CHECKS_OUT)/clock_slew_$(mode)_$(corner).log || \
-	  { echo "CHECK clock_slew $(mode) $(corner) FAIL: cannot run, see $(CHECKS_OUT)/clock_slew_$(mode)_$(corner).log"; status=1; };)) \
+	  $(call TRANSITION_CHECK,$(mode),$(corner),$(CHECK_SDC_DIR)/$(mode).sdc $(TRANSITION_SDC)) \
+	    > $(CHECKS_OUT)/transitions_$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep "^CHECK transitions" $(CHECKS_OUT)/transitions_$(mode)_$(corner).log || \
+	  { echo "CHECK transitions $(mode) $(corner) FAIL: cannot run, see $(CHECKS_OUT)/transitions_$(mode)_$(corner).log"; status=1; };)) \
 	exit $$status
 
-# A clock-path limit below the tree's slowest clock pin, and a data limit below
-# the slowest data pin, each in the functional mode at the slow corner.
-check-clock-slew-bad:
-	$(call expect_fail,$@-clock,$(call CLOCK_SLEW,tight_clock,slow_1p08V_125C,$(CHECK_SDC_DIR)/func.sdc $(TRANSITION_SDC) tests/cases/clock_slew/tight_clock.sdc))
-	$(call expect_fail,$@-data,$(call CLOCK_SLEW,tight_data,slow_1p08V_125C,$(CHECK_SDC_DIR)/func.sdc $(TRANSITION_SDC) tests/cases/clock_slew/tight_data.sdc))
+# A clock-path limit below the tree's slowest clock pin, in the functional
+# mode at the slow corner.
+check-transitions-bad:
+	$(call expect_fail,$@-clock,$(call TRANSITION_CHECK,tight_clock,slow_1p08V_125C,$(CHECK_SDC_DIR)/func.sdc $(TRANSITION_SDC) tests/cases/transitions/tight_clock.sdc))
 
 # CLOCK TREE
 # Insertion from the ring_clk pad and skew over every sink, in each mode at
