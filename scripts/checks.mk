@@ -156,10 +156,28 @@ check-transitions:
 	  { echo "CHECK transitions $(mode) $(corner) FAIL: cannot run, see $(CHECKS_OUT)/transitions_$(mode)_$(corner).log"; status=1; };)) \
 	exit $$status
 
-# A clock-path limit below the tree's slowest clock pin, in the functional
-# mode at the slow corner.
+# A bad input must fail for its own reason, so its log must also hold the
+# given line.
+define expect_message
+@mkdir -p $(CHECKS_OUT); \
+if $(2) > $(CHECKS_OUT)/$(1).log 2>&1; then cat $(CHECKS_OUT)/$(1).log; echo "$(1): the bad input passed"; exit 1; fi; \
+if grep -q "FAIL: cannot run" $(CHECKS_OUT)/$(1).log; then cat $(CHECKS_OUT)/$(1).log; echo "$(1): the check could not run"; exit 1; fi; \
+grep " FAIL: " $(CHECKS_OUT)/$(1).log; \
+if ! grep -qF -e '$(3)' $(CHECKS_OUT)/$(1).log; then echo "$(1): failed without '$(3)'"; exit 1; fi; \
+grep -F -e '$(3)' $(CHECKS_OUT)/$(1).log | grep -v " FAIL: "; echo "$(1): fails on its bad input, as it must"
+endef
+
+# Each in the functional mode at the slow corner: a clock-path limit below
+# the tree's slowest clock pin, a register output loaded until its net is over
+# the core's limit, an input pad's core-side pin loaded until it is over its
+# own figure while the core pins on its net stay within theirs, and a pad pin
+# left out of the list of core-side pins.
+TRANSITION_BAD_SDC = $(CHECK_SDC_DIR)/func.sdc $(TRANSITION_SDC)
 check-transitions-bad:
-	$(call expect_fail,$@-clock,$(call TRANSITION_CHECK,tight_clock,slow_1p08V_125C,$(CHECK_SDC_DIR)/func.sdc $(TRANSITION_SDC) tests/cases/transitions/tight_clock.sdc))
+	$(call expect_message,$@-clock,$(call TRANSITION_CHECK,tight_clock,slow_1p08V_125C,$(TRANSITION_BAD_SDC) tests/cases/transitions/tight_clock.sdc),clock pins over 0.150 ns)
+	$(call expect_message,$@-core,$(call TRANSITION_CHECK,loaded_core,slow_1p08V_125C,$(TRANSITION_BAD_SDC) tests/cases/transitions/loaded_core.sdc),OVER core data u_core.u_bypass.master)
+	$(call expect_message,$@-pad,$(call TRANSITION_CHECK,loaded_pad,slow_1p08V_125C,$(TRANSITION_BAD_SDC) tests/cases/transitions/loaded_pad.sdc),OVER pad core side g_us_rxd[0].u_pad/p2c)
+	$(call expect_message,$@-class,$(call TRANSITION_CHECK,unknown_pin,slow_1p08V_125C,$(TRANSITION_BAD_SDC),c2p c2p_en),35 pins of no known class)
 
 # CLOCK TREE
 # Insertion from the ring_clk pad and skew over every sink, in each mode at
