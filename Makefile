@@ -41,10 +41,9 @@ export LAYOUT_SDC := constraints/layout.sdc
 # reads it, and the tree and routing stages once the tree is built.
 export LAYOUT_LIMITS_SDC := constraints/layout_limits.sdc
 MODE_SDC := $(filter-out $(LAYOUT_LIMITS_SDC),$(SDC))
-# Sign-off and check-clock-slew add the transition limits to every mode. The
-# layout leaves them out while its layout meets them, because the tree builder
-# would take the clock limit as a looser aim than its own and the placement
-# repair would act on its estimates, so a layout that meets both would change.
+# Sign-off and check-transitions add the transition limits of sign-off to
+# every mode. The layout leaves them out, because the tree builder would take
+# the clock limit as a looser aim than its own.
 TRANSITION_SDC := constraints/transitions.sdc
 
 OPEN_LAYOUT := openroad -exit -no_splash -threads $(THREADS)
