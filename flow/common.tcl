@@ -31,6 +31,11 @@ proc read_stage {stage} {
 # above that limit, and the repairs leave them alone.
 proc read_layout_limits {} {
   read_sdc $::env(LAYOUT_LIMITS_SDC)
+  set file [open $::env(LAYOUT_LIMITS_SDC)]
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $file] -> ::core_data_transition]} {
+    error "no design transition limit in $::env(LAYOUT_LIMITS_SDC)"
+  }
+  close $file
   foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
     if {$net != "NULL"} {

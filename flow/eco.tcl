@@ -60,14 +60,35 @@ extract_parasitics -for_timing -ext_model_file $rules
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set antennas [check_antennas]
-puts [format "ECO before: setup %.3f hold %.3f antennas %d" $setup_slack $hold_slack $antennas]
+# CORE TRANSITIONS
+# Pins over the core's data limit, on the nets that the repairs may change.
+proc core_transitions_over {} {
+  set block [ord::get_db_block]
+  set over 0
+  foreach net [get_nets *] {
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net == "NULL" || [$db_net isDoNotTouch]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew != "" && $slew > $::core_data_transition} {
+        incr over
+      }
+    }
+  }
+  return $over
+}
+set transitions [core_transitions_over]
+puts [format "ECO before: setup %.3f hold %.3f antennas %d core transitions over %s ns %d" \
+  $setup_slack $hold_slack $antennas $::core_data_transition $transitions]
 
 # ROUND
 # Fill comes out, the repairs change only what misses, the touched nets lose
 # their wires and are routed again, and fill goes back in. The decap cells
 # are fillers to the layout tool too, so the fill cells are removed by master
 # and the decap stays.
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $antennas > 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $antennas > 0 || $transitions > 0} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} {
       odb::dbInst_destroy $inst
@@ -86,7 +107,8 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $anten
   check_placement -verbose
   write_final
   extract_parasitics -for_timing -ext_model_file $rules
-  puts [format "ECO after: setup %.3f hold %.3f antennas %d" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [check_antennas]]
+  puts [format "ECO after: setup %.3f hold %.3f antennas %d core transitions over %s ns %d" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [check_antennas] $::core_data_transition [core_transitions_over]]
 } else {
   puts "ECO nothing to repair"
 }
