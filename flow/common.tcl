@@ -38,7 +38,7 @@ proc read_layout_limits {} {
   close $file
   foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
-    if {$net != "NULL"} {
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
       $net setDoNotTouch 1
     }
   }
