@@ -274,14 +274,17 @@ The first trunk buffer stands at the core corner next to the ``ring_clk``
 pad, 91 um of wire from the pad's core pin (run 051), so that the pad drives
 only that wire and the buffer's input. The pad's own edge sets the slew on
 that net.
-``make check-clock-slew`` holds every clock pin of the core, from that
+``make check-transitions`` holds every clock pin of the core, from that
 buffer's input to the register and SRAM clock pins, to the clock-path limit,
-and every other core pin to the data limit (*Easelo-RNC specification*,
-section Transition limits). It runs in every mode at every corner on the
-routed DEF with the sign-off run's parasitics, and leaves the pad and bond
-pad pins to sign-off. Its bad inputs, ``tests/cases/clock_slew/tight_clock.sdc``
-and ``tight_data.sdc``, set each limit below the layout's slowest pin and must
-make it fail.
+every other core pin to the core's data limit of 1.0 ns, and every pad
+core-side pin to the tighter of its Liberty limit and 1.0 ns (*Easelo-RNC
+specification*, section Transition limits). It runs in every mode at every
+corner on the routed DEF with the sign-off run's parasitics, and leaves the
+pads' board-side pins and the bond pads to sign-off. Its bad inputs in
+``tests/cases/transitions`` set the clock limit below the tree's slowest pin,
+load a register output over 1.0 ns, load an input pad's core-side pin over
+its figure while its loads stay within theirs, and leave a pad pin out of the
+list of core-side pins. Each must make it fail with its own message.
 
 Power grid
 ----------

@@ -654,26 +654,29 @@ the ``mii_rx_clk`` pad, so their sign-off did not see the miss given in
 Transition limits
 -----------------
 
-From release 3.1 two transition limits hold for the core at every corner and
-in every mode.
+Three transition limits hold at every corner and in every mode. The clock
+limit dates from release 3.1 and the core's data limit from release 3.2.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - limit
-     - SDC
+     - where it stands
    * - every clock pin of the core: trunk and tree buffers, clock gates, the
        SPI clock mux, the forward buffers, register and SRAM clock pins
      - 0.22 ns
-     - ``set_max_transition -clock_path`` on every clock
+     - ``set_max_transition -clock_path`` in ``constraints/transitions.sdc``
    * - every other pin of a standard cell or SRAM
-     - 2.0 ns
-     - ``set_max_transition`` on the design
-   * - the pads' core pins
+     - 1.0 ns
+     - ``set_max_transition`` on the design in ``constraints/layout_limits.sdc``
+   * - the pads' core-side pins (``c2p``, ``c2p_en``, ``p2c``)
      - the tighter of their Liberty limit (1.2 ns out of an input pad,
-       2.5 ns into an output pad) and the data limit
-     - none of their own
+       2.5 ns into an output pad) and 1.0 ns
+     - as the core's data pins
+   * - the board nets: the pads' board-side pins, the bond pads and the ports
+     - 2.0 ns
+     - ``set_max_transition`` on the design in ``constraints/transitions.sdc``
 
 The clock limit carries the sign-off's clock pin bar of 150 ps at the typical
 corner to the slow corner, where the tree is built and checked. We compared
@@ -685,13 +688,31 @@ transition is 1.48 to 1.65 times the typical one (median 1.55). The smallest
 ratio keeps the bar, since 1.48 x 150 ps = 222 ps, so the limit is 0.22 ns.
 That is 2.2% of the 10 ns period.
 
-The data limit is a fifth of the period, 2.0 ns. The cells are characterized
-for input transitions from 0.0186 to 2.5074 ns, and the kit's
-``default_max_transition`` of 2.5074 ns is the top of that range, so the limit
-stays inside the tables. It cannot be much tighter. In sign-off it also
-reaches the outputs' bond pads, which sit on the board net and carry the
-output pad's edge into the 5 pF load (1.56 ns at the slow corner). No repair
-changes that edge, and sign-off cannot take a bond pad out of the slew check.
+The core's data limit is a tenth of the period. The slow tables set what a
+slow edge costs. Over the 148 delay tables of the slow library (the first
+rise and fall arc of each cell, at 23.4 fF), delay grows with input
+transition at a median rate that falls steadily from 0.54 ns per ns at the
+smallest edges to 0.26 ns per ns between 0.33 and 0.64 ns, 0.19 ns per ns
+between 0.64 and 1.26 ns and 0.13 ns per ns above. An edge of 1.0 ns against
+one of 0.2 ns adds a median 0.19 ns (at most 0.30 ns) to the stage that it
+drives, and 0.25 ns to the setup of a ``sg13g2_dfrbp_1`` whose D pin it
+reaches (0.26 to 0.51 ns). One such edge ahead of a register therefore costs
+at most about 0.55 ns of the 10 ns period, within the margin that the 0.3 ns
+setup goal and the measured slack leave. At 2.0 ns the same edge costs up
+to 0.52 ns in the stage (median 0.34 ns) and 0.42 ns in setup, nearly twice
+as much, and the timer interpolates in the tables' last interval, 1.24 ns
+wide. A limit of 1.0 ns
+stays inside the interval from 0.64 to 1.26 ns. The tables show no knee
+below 1.0 ns, since the cost per ns only falls as edges slow, so they do not
+argue for a tighter figure, and a tighter one would add buffers against the
+1.08 mW left under the power goal.
+
+The board nets keep 2.0 ns, a fifth of the period. The outputs' bond pads sit
+on the board net and carry the output pad's edge into the 5 pF load (1.56 ns
+at the slow corner). No repair changes that edge, and the sign-off's timer
+holds every pin, bond pads included, to the one design limit of its
+constraints, so the sign-off constraints cannot hold the core alone to
+1.0 ns. ``make check-transitions`` holds the core to it instead.
 
 The pads cannot be repaired from the core. Each output pad drives the fixed
 board load, 2.08 ns at the slow corner at its pad pin against its own limit of
@@ -704,22 +725,25 @@ the pad drives 23.6 fF (7.7 fF of wire and the buffer's input). Its core pin
 then switches in 0.20 ns at the slow corner, and the buffer's input sees
 0.15 ns (run 051).
 
-Two things about how the limits are read are not obvious:
+How the limits are read:
 
 - Once the clocks are propagated, the sign-off's timer ignores clock-path
   limits and holds clock pins to the data limit instead. ``make
-  check-clock-slew`` measures every clock pin of the core against the clock
-  limit on the routed layout, with the sign-off run's parasitics, in each mode
-  at each corner. It also measures every other core pin against the data
-  limit, and it fails on any pin over its limit.
-- The limits stand in ``constraints/transitions.sdc``, which sign-off and the
-  check add to each mode. Synthesis and the layout keep release 3.0's
-  constraints while the layout meets both limits. Read by the layout, the
-  clock limit becomes the tree builder's aim at the registers (167 ps, against
-  the 84 ps that it takes from the libraries), and the data limit makes the
-  placement repair act on its own estimates. The layout then changed, though
-  release 3.0's meets both limits (run 051). A layout that misses a limit
-  takes the file into the layout's constraints and is repaired from there.
+  check-transitions`` measures every clock pin of the core against the clock
+  limit, every other core pin against the core's data limit and every pad
+  core-side pin against its figure, on the routed layout with the sign-off
+  run's parasitics, in each mode at each corner. It leaves out only the
+  board-side pad pins and the bond pads, and it fails on any pin over its
+  limit and on any pin that it cannot place in a class.
+- Synthesis reads the mode constraints alone. The layout's repairs read
+  ``constraints/layout_limits.sdc`` on top of them: the repair after
+  placement, the repair after the tree once the tree is built, and the
+  repairs at global route and in the ECO stage. The tree builder never sees
+  it, because it takes a design limit as its aim. The clock-path limit stays
+  out of the layout, since the tree builder would take it as an aim of
+  167 ps against the 84 ps that it takes from the libraries (run 051).
+- The layout's repairs leave the board's signal nets alone, since their
+  edges are set by the pads and the board load.
 
 Clock-domain crossing
 ---------------------
