@@ -303,3 +303,15 @@ report-gate-timing:
 
 report-gate-timing-bad:
 	$(call expect_fail,$@,$(call GATE_TIMING,slow_1p08V_125C,tests/cases/gate_timing/late_enables.sdc))
+
+# MASKS
+# The mask layers that differ from an earlier release's merged GDS, by
+# flattened shapes; MASKS_START names that GDS.
+.PHONY: report-masks
+report-masks: $(BUILD)/final/$(TOP).gds
+	@test -n "$(MASKS_START)" || { echo "report-masks: MASKS_START names no GDS"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)
+	@klayout -b -r scripts/changed_masks.py -rd start=$(MASKS_START) -rd final=$(BUILD)/final/$(TOP).gds \
+	  -rd layer_props=$(KIT_KLAYOUT)/tech/sg13g2.lyp > $(CHECKS_OUT)/masks.log 2>&1 \
+	  || { tail -5 $(CHECKS_OUT)/masks.log; exit 1; }
+	@grep "^MASKS" $(CHECKS_OUT)/masks.log
