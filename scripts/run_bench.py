@@ -20,7 +20,11 @@ parser.add_argument("--seconds", type=int, default=300)
 parser.add_argument("--extra", action="append", default=[], help="a further bench file, such as a bound monitor")
 parser.add_argument("--plusarg", action="append", default=[], help="a further plusarg, without its +")
 parser.add_argument("--expect-fail", action="store_true", help="pass only when the run ends with its own failure")
+parser.add_argument("--expect-message", action="append", default=[],
+                    help="a text that some BENCH FAIL line must hold; implies --expect-fail")
 args = parser.parse_args()
+if args.expect_message:
+    args.expect_fail = True
 
 LISTED = 60
 
@@ -113,7 +117,12 @@ for line in shown[:LISTED]:
 if len(shown) > LISTED:
     print(f"  ... {len(shown) - LISTED} more in {log}")
 
-# A bad design must be caught by the bench itself, not by the simulator alone.
+# A bad design must be caught by the bench itself, not by the simulator alone,
+# and where a message is given, by the check that prints it.
 if args.expect_fail and not failures:
     verdict(False, f"{detail}, failed without a BENCH FAIL line, see {log}")
+missing = [text for text in args.expect_message if not any(text in line for line in failures)]
+if missing:
+    verdict(False, f"{detail}, failed without the message{'s' if len(missing) > 1 else ''} "
+                   f"{', '.join(repr(text) for text in missing)}, see {log}")
 verdict(args.expect_fail, f"{detail}{', the run failed' if args.expect_fail else f', see {log}'}")
