@@ -18,6 +18,12 @@ CLOSERS = {"end": "begin", "join": "fork", "join_any": "fork", "join_none": "for
 # the block was never closed.
 TOP_LEVEL = set(BLOCKS) | set(BLOCKS.values()) | PROCESSES | {"module", "endmodule", "package", "endpackage"}
 
+# The stream and ctrl runs of release 3.0 go on to a body of release 3.1:
+# their blocks call the restart and the body after their own task.
+FOLDED = {"stream": "test_tdmlanes", "ctrl": "test_ctlcount"}
+RESTART = "restart_run"
+CALL_LINE = re.compile(r"\s*\w+\s*(\(\s*\))?\s*;\s*")
+
 NAMES_LIST = re.compile(r"string\s+names\s*\[\s*(\d+)\s*\]\s*=\s*'\{([^{}]*)\}\s*;")
 
 TOKEN = re.compile(r"""
@@ -420,12 +426,55 @@ def names_item_of(items, where):
     return lists[0]
 
 
-# Each item of the release must come back unchanged and in order; the
-# current items left over between them are the additions.
+# A 3.0 run's block with the restart and its body after its own task, one
+# call to a line, or None for any other item
+def folded_text(item):
+    if item.kind != "initial":
+        return None
+    found, reason = guarded_run(item)
+    if reason or found[0] not in FOLDED:
+        return None
+    lines = item.text.splitlines(keepends=True)
+    own = next((index for index, line in enumerate(lines) if line.strip() == f"test_{found[0]}();"), None)
+    if own is None:
+        return None
+    indent = lines[own][:len(lines[own]) - len(lines[own].lstrip())]
+    calls = [f"{indent}{RESTART}();\n", f"{indent}{FOLDED[found[0]]}();\n"]
+    return "".join(lines[:own + 1] + calls + lines[own + 1:])
+
+
+# Why a 3.0 run's block that only gained calls is not a folded block, or None
+# where it changed in some other way
+def run_change(item, other):
+    old, old_reason = guarded_run(item)
+    new, new_reason = guarded_run(other)
+    if old_reason or new_reason or old[0] != new[0]:
+        return None
+    for tag, old_start, old_end, new_start, new_end in difflib.SequenceMatcher(
+            None, item.text.splitlines(), other.text.splitlines(), autojunk=False).get_opcodes():
+        if tag == "equal":
+            continue
+        if tag != "insert" or not all(CALL_LINE.fullmatch(line) for line in other.text.splitlines()[new_start:new_end]):
+            return None
+    name, calls = new
+    if name not in FOLDED:
+        gained = [call for call in calls if call not in old[1]] or calls
+        return (f"run {name} gains the calls {', '.join(gained)}, and only the "
+                f"{' and '.join(FOLDED)} runs go on to a body of release 3.1")
+    expected = old[1][:-1] + [RESTART, FOLDED[name]] + old[1][-1:]
+    if calls == expected:
+        return None
+    return f"run {name} calls {', '.join(calls)}, and may only call {', '.join(expected)} in that order"
+
+
+# Each item of the release must come back unchanged and in order, a folded
+# run's block with its two calls; the current items left over between them
+# are the additions.
 def match_items(reference, current, names_item, current_names_item, list_problems):
     problems = []
     added = []
     replaced = set()
+    folds = {}
     position = 0
     for item in reference:
         where = f"{item.title()} (line {item.line} of the release file)"
@@ -437,21 +486,29 @@ def match_items(reference, current, names_item, current_names_item, list_problem
             if list_problems:
                 problems.append(f"{where}: {', '.join(list_problems)}")
         else:
-            found = next((index for index in range(position, len(current)) if current[index].key == item.key), None)
+            keys = [item.key]
+            folded = folded_text(item)
+            if folded is not None:
+                keys.append((item.kind, folded))
+            found = next((index for index in range(position, len(current)) if current[index].key in keys), None)
             if found is None:
                 same = [other for other in current if other.kind == item.kind and other.name == item.name]
-                if any(other.key == item.key for other in current):
+                if any(other.key in keys for other in current):
                     problems.append(f"{where} is out of order")
                 elif same:
                     replaced.add(id(same[0]))
-                    problems.append(f"{where} changed: {first_difference(item.text, same[0].text)}")
+                    change = run_change(item, same[0]) or first_difference(item.text, same[0].text)
+                    problems.append(f"{where} changed: {change}")
                 else:
                     problems.append(f"{where} is missing")
                 continue
+            if current[found].key != item.key:
+                name = guarded_run(item)[0][0]
+                folds[name] = current[found]
         added += current[position:found]
         position = found + 1
     added += current[position:]
-    return problems, [item for item in added if item is not current_names_item and id(item) not in replaced]
+    return problems, [item for item in added if item is not current_names_item and id(item) not in replaced], folds
 
 
 def missing_lines(reference_text, current_text, names_line, current_names_line):
@@ -524,9 +581,10 @@ def macro_in(item):
     return next((token.text for token in item.code if token.kind == "word" and token.text.startswith("`")), None)
 
 
-def judge_additions(added, reference, appended):
+def judge_additions(added, reference, appended, folds):
     problems = []
     known = {item.name for item in reference if item.kind in ("task", "function")}
+    ours = {RESTART} | set(FOLDED.values())
     tasks = {}
     runs = {}
     added_tasks = {item.name for item in added if item.kind == "task"}
@@ -551,6 +609,13 @@ def judge_additions(added, reference, appended):
             elif len(words) < 2 or words[1] != "automatic" or "static" in words:
                 problems.append(("task", f"added task {item.name} at {where} is not automatic throughout, "
                                          f"so its variables would be set up in every run"))
+            elif "log" in words:
+                problems.append(("task", f"added task {item.name} at {where} names log, the run's error record, "
+                                         f"which only fail() and the verdict may touch"))
+            elif (ours - {item.name}) & set(words):
+                problems.append(("task", f"added task {item.name} at {where} calls "
+                                         f"{' '.join(sorted((ours - {item.name}) & set(words)))}, which only the "
+                                         f"blocks of the {' and '.join(FOLDED)} runs may call"))
             else:
                 tasks[item.name] = item
         elif item.kind == "initial":
@@ -560,7 +625,10 @@ def judge_additions(added, reference, appended):
                                             f"guarded by a new run's name: {reason}"))
                 continue
             name, calls = found
-            if name not in appended:
+            if RESTART in calls:
+                problems.append(("process", f"added process at {where} calls {RESTART}, which only the blocks of "
+                                            f"the {' and '.join(FOLDED)} runs may call"))
+            elif name not in appended:
                 problems.append(("process", f"added process at {where} is guarded by \"{name}\", "
                                             f"which is not a run name appended to the list"))
             elif name in runs:
@@ -574,10 +642,15 @@ def judge_additions(added, reference, appended):
     for name in appended:
         if name not in runs:
             problems.append(("process", f"run name {name} is appended, and no initial block is guarded by it"))
-    called = {call for item, calls in runs.values() for call in calls}
+    folded_calls = ({RESTART} if folds else set()) | {FOLDED[name] for name in folds}
+    called = {call for item, calls in runs.values() for call in calls} | folded_calls
     for name, item in tasks.items():
         if name not in called:
-            problems.append(("task", f"added task {name} at line {item.line} is called by no new run's block"))
+            problems.append(("task", f"added task {name} at line {item.line} is called by no new or folded "
+                                     f"run's block"))
+    for name in sorted(folded_calls):
+        if name not in added_tasks:
+            problems.append(("task", f"a folded run calls {name}, which is no added task of the file"))
     for name, (item, calls) in runs.items():
         unknown = [call for call in calls if call not in added_tasks and call not in known]
         if unknown:
@@ -637,7 +710,7 @@ def main():
             list_problems.append(f"{len(lists)} run name lists")
 
     problems = []
-    changed, added = match_items(reference, current, names_item, current_names_item, list_problems)
+    changed, added, folds = match_items(reference, current, names_item, current_names_item, list_problems)
     problems += [("release", text) for text in changed]
     if not changed and not list_problems:
         reference_line = names_item.text[names_item.names[2].start():].splitlines()[0]
@@ -648,7 +721,7 @@ def main():
         if missing:
             problems.append(("release", f"line {missing[0]} of the release file (\"{missing[1].strip()}\") "
                                         f"is missing or out of order"))
-    added_problems, tasks, runs = judge_additions(added, reference, appended if not list_problems else [])
+    added_problems, tasks, runs = judge_additions(added, reference, appended if not list_problems else [], folds)
     problems += added_problems
 
     for kind, text in problems:
@@ -660,9 +733,11 @@ def main():
         return 1
     comments = sum(1 for item in added if item.kind == "comment")
     added_runs = ", ".join(f"{name} (line {item.line})" for name, (item, calls) in runs.items()) or "none"
-    print(f"{LABEL} PASS: {len(reference)} items and {len(reference_text.splitlines())} lines of {release} "
-          f"unchanged and in order, {len(names_item.names[1])} run names kept and {len(appended)} appended, "
-          f"runs added: {added_runs}, with {len(tasks)} run {'tasks' if len(tasks) != 1 else 'task'} "
+    folded_runs = ", ".join(f"{name} to {FOLDED[name]} (line {item.line})" for name, item in folds.items()) or "none"
+    print(f"{LABEL} PASS: {len(reference) - len(folds)} items and {len(reference_text.splitlines())} lines of "
+          f"{release} unchanged and in order, {len(names_item.names[1])} run names kept and {len(appended)} appended, "
+          f"runs added: {added_runs}, runs going on after a restart: {folded_runs}, "
+          f"with {len(tasks)} added {'tasks' if len(tasks) != 1 else 'task'} "
           f"and {comments} comment {'blocks' if comments != 1 else 'block'}")
     return 0
 

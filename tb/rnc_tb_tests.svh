@@ -1619,6 +1619,45 @@
     check_counter(19, 2, 2);
   endtask
 
+  // RESTART FOR A SECOND BODY
+  // The stream and ctrl runs go on to a body of release 3.1 after their own
+  // checks. That body's bring_up resets the chip alone, so the restart holds
+  // the chip in reset and puts the model, the generators, the monitors and
+  // the tallies back as they stand at the start of a run. The error count is
+  // kept for the verdict.
+  task automatic restart_run();
+    bit debug;
+    note($sformatf("restart: %0d transmit bytes, %0d TDM bytes, %0d MII frames, %0d/%0d ring packets, %0d/%0d messages checked",
+                   bytes_checked, tdm_bytes_checked, mii_frames, packets_seen[0], packets_seen[1],
+                   messages_seen[0], messages_seen[1]));
+
+    // Chip, model and monitors
+    rst_n = 1'b0;
+    model_on = 0;
+    powered_up = 0;
+    phase_on = 0;
+    txmon_on = '{0, 0};
+    gen_on = '{0, 0};
+    debug = m.debug;
+    m = new();
+    m.debug = debug;
+    deferred.delete();
+    ptx_state = '{0, 0};
+    ctx_state = '{0, 0};
+    tdm_frame = 0;
+    tdm_check_from = 1 << 30;
+
+    // Tallies
+    bytes_checked = 0;
+    tdm_bytes_checked = 0;
+    mii_frames = 0;
+    packets_seen = '{0, 0};
+    messages_seen = '{0, 0};
+    packets_lost = 0;
+    txmon_breaks = '{0, 0};
+    clocks(CHIP_RESET_CLOCKS);
+  endtask
+
   // RUN SELECTION
   initial begin
     real p;
@@ -1679,6 +1718,8 @@
     #1;
     if (test_name == "stream") begin
       test_stream();
+      restart_run();
+      test_tdmlanes();
       end_run();
     end
   end
@@ -1695,6 +1736,8 @@
     #1;
     if (test_name == "ctrl") begin
       test_ctrl();
+      restart_run();
+      test_ctlcount();
       end_run();
     end
   end

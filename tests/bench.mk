@@ -49,19 +49,27 @@ check-dpreset-phases:
 check-dpreset-phases-bad:
 	$(call expect_fail,$@,$(call DP_RESET_PHASES,resets))
 
-# RUNS OF RELEASE 3.1
-# The tdmlanes run must fail when a partial source word of port 3 also
-# writes lane 3, and the ctlcount run with mutant 28 of the sign-off's draw,
-# which swaps the clear and the count of COUNT[18].
+# BODIES OF RELEASE 3.1
+# The stream run goes on to the lane body and the ctrl run to the counter
+# body. With a partial source word of port 3 that also writes lane 3, the
+# stream run must fail at the lane 3 position of each of the lane body's five
+# partial words. With mutant 28 of the sign-off's draw, which swaps the clear
+# and the count of COUNT[18], the ctrl run must fail on the counter body's
+# first read after its clear. A failure without these messages does not
+# count, since a run that stops early, or a run name that no longer exists,
+# also fails.
+BENCH_LANE3_POSITIONS := 207 211 215 223 227
+
 .PHONY: bench-tdmlanes-bad bench-ctlcount-bad
 
 bench-tdmlanes-bad:
-	@$(BENCH) --source . --test tdmlanes --patch tests/cases/bench/tdmlanes_lane3_mask.patch --expect-fail \
+	@$(BENCH) --source . --test stream --patch tests/cases/bench/tdmlanes_lane3_mask.patch \
+	  $(foreach position,$(BENCH_LANE3_POSITIONS),--expect-message 'direction forward, position $(position) ') \
 	  --out $(BENCH_OUT)/bad_tdmlanes_lane3_mask
 
 bench-ctlcount-bad:
-	@$(BENCH) --source . --test ctlcount --patch tests/cases/bench/ctlcount_mutant_28.patch --expect-fail \
-	  --out $(BENCH_OUT)/bad_ctlcount_mutant_28
+	@$(BENCH) --source . --test ctrl --patch tests/cases/bench/ctlcount_mutant_28.patch \
+	  --expect-message 'COUNT[18] = 1, expected 0 to 0' --out $(BENCH_OUT)/bad_ctlcount_mutant_28
 
 # ROUTED NETLIST
 # Every run on the routed netlist in the team simulator, watched by the
