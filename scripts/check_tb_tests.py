@@ -377,11 +377,10 @@ def names_problems(reference, current):
         problems.append(f"run {'names' if len(removed) > 1 else 'name'} {' '.join(removed)} removed")
     elif current_names[:len(names)] != names:
         problems.append(f"the {len(names)} run names are no longer first and in order ({' '.join(current_names)})")
-    else:
+    elif len(current_names) > len(names):
         added = current_names[len(names):]
-        for name in dict.fromkeys(added):
-            if name in names or added.count(name) > 1:
-                problems.append(f"run name {name} appended again")
+        problems.append(f"run {'names' if len(added) > 1 else 'name'} {' '.join(added)} appended, and the list "
+                        f"keeps release 3.0's {len(names)}, the most that sign-off takes from the design")
     if current_size != len(current_names):
         problems.append(f"array size {current_size} for {len(current_names)} names")
     rest = current.text[:current_match.start()] + match.group(0) + current.text[current_match.end():]
@@ -525,10 +524,10 @@ def missing_lines(reference_text, current_text, names_line, current_names_line):
     return None
 
 
-# ADDED ITEMS
-# A run's process may only wait a fixed delay before its guard, and its guarded
-# body only calls routines, so that nothing in it acts in another run: a
-# variable declared in a process is static and set up before any guard.
+# RUN BLOCKS
+# A run's block waits a fixed delay and then, under a guard on its name, only
+# calls routines; a variable declared in it would be static and set up in
+# every run. Gives the name and the calls, or the reason it is no such block.
 def guarded_run(item):
     code = [token.text for token in item.code]
     index = 1
@@ -577,16 +576,16 @@ def guarded_run(item):
     return (name, calls), None
 
 
+# ADDED ITEMS
 def macro_in(item):
     return next((token.text for token in item.code if token.kind == "word" and token.text.startswith("`")), None)
 
 
-def judge_additions(added, reference, appended, folds):
+def judge_additions(added, reference, folds):
     problems = []
     known = {item.name for item in reference if item.kind in ("task", "function")}
     ours = {RESTART} | set(FOLDED.values())
     tasks = {}
-    runs = {}
     added_tasks = {item.name for item in added if item.kind == "task"}
     for item in added:
         where = f"line {item.line}"
@@ -596,16 +595,20 @@ def judge_additions(added, reference, appended, folds):
         if item.kind == "declaration" and item.name and item.name.startswith("`"):
             problems.append(("macro", f"added macro at {where}: {item.text.strip().splitlines()[0]}"))
         elif item.kind == "declaration":
-            problems.append(("declaration", f"added declaration {item.name} at {where} outside a run task: "
+            problems.append(("declaration", f"added declaration {item.name} at {where} outside an added task: "
                                             f"{item.text.strip().splitlines()[0]}"))
         elif item.kind == "function":
-            problems.append(("declaration", f"added function {item.name} at {where}; a run adds only its task"))
+            problems.append(("declaration", f"added function {item.name} at {where}; only the restart and the "
+                                            f"bodies' tasks may be added"))
         elif macro:
             problems.append(("macro", f"added macro {macro} inside {item.title()} at {where}"))
         elif item.kind == "task":
             words = [token.text for token in item.code]
             if item.name in known or item.name in tasks:
                 problems.append(("task", f"added task {item.name} at {where} takes the name of another routine"))
+            elif item.name not in ours:
+                problems.append(("task", f"added task {item.name} at {where} is none of {', '.join(sorted(ours))}, "
+                                         f"the only tasks that the file may add"))
             elif len(words) < 2 or words[1] != "automatic" or "static" in words:
                 problems.append(("task", f"added task {item.name} at {where} is not automatic throughout, "
                                          f"so its variables would be set up in every run"))
@@ -618,45 +621,18 @@ def judge_additions(added, reference, appended, folds):
                                          f"blocks of the {' and '.join(FOLDED)} runs may call"))
             else:
                 tasks[item.name] = item
-        elif item.kind == "initial":
-            found, reason = guarded_run(item)
-            if reason:
-                problems.append(("process", f"added process at {where} ('{item.name}') is not an initial block "
-                                            f"guarded by a new run's name: {reason}"))
-                continue
-            name, calls = found
-            if RESTART in calls:
-                problems.append(("process", f"added process at {where} calls {RESTART}, which only the blocks of "
-                                            f"the {' and '.join(FOLDED)} runs may call"))
-            elif name not in appended:
-                problems.append(("process", f"added process at {where} is guarded by \"{name}\", "
-                                            f"which is not a run name appended to the list"))
-            elif name in runs:
-                problems.append(("process", f"added process at {where} is a second block guarded by \"{name}\""))
-            else:
-                runs[name] = (item, calls)
         else:
-            problems.append(("process", f"added process at {where} ('{item.name}'), which only an initial block "
-                                        f"guarded by a new run's name may be"))
+            problems.append(("process", f"added process at {where} ('{item.name}'); a body of release 3.1 goes "
+                                        f"into the {' or '.join(FOLDED)} run's block, and no process may be added"))
 
-    for name in appended:
-        if name not in runs:
-            problems.append(("process", f"run name {name} is appended, and no initial block is guarded by it"))
     folded_calls = ({RESTART} if folds else set()) | {FOLDED[name] for name in folds}
-    called = {call for item, calls in runs.values() for call in calls} | folded_calls
     for name, item in tasks.items():
-        if name not in called:
-            problems.append(("task", f"added task {name} at line {item.line} is called by no new or folded "
-                                     f"run's block"))
+        if name not in folded_calls:
+            problems.append(("task", f"added task {name} at line {item.line} is called by no folded run's block"))
     for name in sorted(folded_calls):
         if name not in added_tasks:
             problems.append(("task", f"a folded run calls {name}, which is no added task of the file"))
-    for name, (item, calls) in runs.items():
-        unknown = [call for call in calls if call not in added_tasks and call not in known]
-        if unknown:
-            problems.append(("process", f"the block of run {name} calls {' '.join(unknown)}, "
-                                        f"which is no task of the file"))
-    return problems, tasks, runs
+    return problems, tasks
 
 
 class Arguments(argparse.ArgumentParser):
@@ -697,7 +673,6 @@ def main():
     lists = [item for item in current if item.kind == "initial" and NAMES_LIST.search(item.text)]
     current_names_item = None
     list_problems = ["no run name list is left"]
-    appended = []
     if lists:
         current_names_item = lists[0]
         current_names_item.names = read_names(current_names_item)
@@ -705,7 +680,6 @@ def main():
             list_problems = ["the list cannot be read"]
         else:
             list_problems = names_problems(names_item, current_names_item)
-            appended = current_names_item.names[1][len(names_item.names[1]):]
         if len(lists) > 1:
             list_problems.append(f"{len(lists)} run name lists")
 
@@ -721,7 +695,7 @@ def main():
         if missing:
             problems.append(("release", f"line {missing[0]} of the release file (\"{missing[1].strip()}\") "
                                         f"is missing or out of order"))
-    added_problems, tasks, runs = judge_additions(added, reference, appended if not list_problems else [], folds)
+    added_problems, tasks = judge_additions(added, reference, folds)
     problems += added_problems
 
     for kind, text in problems:
@@ -732,13 +706,11 @@ def main():
               f"({', '.join(kinds)}) in {args.file} against {release}")
         return 1
     comments = sum(1 for item in added if item.kind == "comment")
-    added_runs = ", ".join(f"{name} (line {item.line})" for name, (item, calls) in runs.items()) or "none"
     folded_runs = ", ".join(f"{name} to {FOLDED[name]} (line {item.line})" for name, item in folds.items()) or "none"
     print(f"{LABEL} PASS: {len(reference) - len(folds)} items and {len(reference_text.splitlines())} lines of "
-          f"{release} unchanged and in order, {len(names_item.names[1])} run names kept and {len(appended)} appended, "
-          f"runs added: {added_runs}, runs going on after a restart: {folded_runs}, "
-          f"with {len(tasks)} added {'tasks' if len(tasks) != 1 else 'task'} "
-          f"and {comments} comment {'blocks' if comments != 1 else 'block'}")
+          f"{release} unchanged and in order with its {len(names_item.names[1])} run names, "
+          f"runs going on after a restart: {folded_runs}, with {len(tasks)} added "
+          f"{'tasks' if len(tasks) != 1 else 'task'} and {comments} comment {'blocks' if comments != 1 else 'block'}")
     return 0
 
 

@@ -11,16 +11,6 @@ synth = "$build/synth/easelo_rnc.v"
 def = "$build/final/easelo_rnc.def"
 gds = "$build/final/easelo_rnc.gds"
 
-# BENCH
-# The sign-off takes at most twelve runs from design.json, so the two runs
-# of release 3.1 stand here as a second bench of the same top and files.
-[[extra_bench]]
-top = "easelo_rnc_tb"
-files = ["model/rnc_model_pkg.sv", "tb/easelo_rnc_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=tdmlanes", "+test=ctlcount"]
-
 # CORNERS
 # Pad views for each locked corner
 [[corner]]

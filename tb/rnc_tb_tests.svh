@@ -1775,23 +1775,7 @@
   end
 
   initial begin
-    #1;
-    if (test_name == "tdmlanes") begin
-      test_tdmlanes();
-      end_run();
-    end
-  end
-
-  initial begin
-    #1;
-    if (test_name == "ctlcount") begin
-      test_ctlcount();
-      end_run();
-    end
-  end
-
-  initial begin
-    string names [14] = '{"relay", "lastnode", "rolechange", "master", "lock", "stream", "packet", "ctrl", "spi", "resets", "workload", "dpreset", "tdmlanes", "ctlcount"};
+    string names [12] = '{"relay", "lastnode", "rolechange", "master", "lock", "stream", "packet", "ctrl", "spi", "resets", "workload", "dpreset"};
     bit known;
     #1;
     known = 0;

@@ -3,12 +3,6 @@
 # sign-off runs the same bench in its own simulator.
 BENCH_OUT ?= build/checks/bench
 BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([a-z_]*\)",*$$/\1/p' design.json)
-
-# Sign-off takes at most twelve runs from design.json, and the runs of
-# release 3.1 from the extra bench of its configuration.
-BENCH_EXTRA_RUNS := $(shell sed -n '/^\[\[extra_bench\]\]/,/^$$/p' signoff/easelo_rnc.toml | \
-  grep -o '"+test=[a-z_]*"' | sed 's/"+test=\(.*\)"/\1/')
-BENCH_RUNS += $(BENCH_EXTRA_RUNS)
 BENCH_MODELS = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v) \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
