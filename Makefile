@@ -11,6 +11,9 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+# The kit's own technology LEF, whose cut resistances the routed design's
+# extraction takes
+export KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/sg13g2_io.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
@@ -92,7 +95,7 @@ inputs_spares := $(LAYOUT_COMMON) flow/spares.tcl flow/settings/spares.tcl $(SDC
 inputs_detail_place := $(LAYOUT_COMMON) flow/detail_place.tcl flow/settings/place.tcl $(SDC) $(BUILD)/spares.odb
 
 # From the clock tree on, the stages time the slow and fast corners together.
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/settings/place.tcl flow/settings/cts.tcl $(SDC) $(FAST_LIBS)
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/settings/place.tcl flow/settings/cts.tcl $(SDC) $(FAST_LIBS) $(KIT_TECH_LEF)
 inputs_cts := $(ROUTE_COMMON) flow/cts.tcl $(BUILD)/detail_place.odb
 inputs_global_route := $(ROUTE_COMMON) flow/global_route.tcl flow/settings/route.tcl $(BUILD)/cts.odb
 inputs_detail_route := $(ROUTE_COMMON) flow/detail_route.tcl flow/settings/route.tcl $(BUILD)/global_route.odb

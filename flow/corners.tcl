@@ -24,6 +24,30 @@ proc read_layout_constraints {} {
   }
 }
 
+# The platform's technology LEF and wire settings give every cut 2 ohm, and
+# the kit's technology LEF gives 20 ohm on Via1 to Via4, which sign-off
+# extracts with. A long tree net crosses many vias, and with 2 ohm its far
+# input read 0.147 ns against 0.223 ns in sign-off, so the estimates and
+# the extraction take the kit's figures once the tree is built.
+proc read_kit_cut_resistance {} {
+  set lef [open $::env(KIT_TECH_LEF)]
+  set layer ""
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name == $layer} {
+      set layer ""
+    } elseif {$layer != "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer != "NULL" && [$tech_layer getType] == "CUT"} {
+        $tech_layer setResistance $ohms
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      }
+    }
+  }
+  close $lef
+}
+
 proc read_stage_corners {stage} {
   read_corner_libraries
   read_db $::env(FLOW_DIR)/$stage.odb

@@ -116,6 +116,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_layout_constraints
 read_layout_limits
+read_kit_cut_resistance
 set_propagated_clock [all_clocks]
 
 add_sram_hold_margin $hold_uncertainty [expr {$sram_hold_margin - $tree_hold_margin}]

@@ -5,6 +5,7 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 read_stage_corners global_route
 read_layout_limits
+read_kit_cut_resistance
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers

@@ -6,6 +6,7 @@ source flow/settings/route.tcl
 source flow/settings/eco.tcl
 read_stage_corners detail_route
 read_layout_limits
+read_kit_cut_resistance
 set_propagated_clock [all_clocks]
 add_sram_hold_margin $hold_uncertainty [expr {$sram_hold_margin - $eco_hold_margin}]
 
@@ -80,6 +81,40 @@ proc core_transitions_over {} {
   return $over
 }
 set transitions [core_transitions_over]
+
+# TREE INPUTS
+# Inputs of tree buffers over the aim, by the net that feeds them. Only a
+# tree buffer can be copied; a clock gate's own output is left to the check.
+proc tree_inputs_over {} {
+  set over [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match clkbuf_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set slew [get_property [get_pins [[$iterm getInst] getName]/A] slew_max]
+      if {$slew > $::eco_clock_slew} {
+        dict lappend over [$net getName] $iterm
+      }
+    }
+  }
+  return $over
+}
+set tree_over [tree_inputs_over]
+puts [format "ECO tree inputs over %.3f ns: %d on %d nets" $eco_clock_slew \
+  [llength [concat {*}[dict values $tree_over]]] [dict size $tree_over]]
 puts [format "ECO before: setup %.3f hold %.3f antennas %d core transitions over %s ns %d" \
   $setup_slack $hold_slack $antennas $::core_data_transition $transitions]
 
@@ -87,14 +122,49 @@ puts [format "ECO before: setup %.3f hold %.3f antennas %d core transitions over
 # Fill comes out, the repairs change only what misses, the touched nets lose
 # their wires and are routed again, and fill goes back in. The decap cells
 # are fillers to the layout tool too, so the fill cells are removed by master
-# and the decap stays.
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $antennas > 0 || $transitions > 0} {
+# and the decap stays. A later round runs only for transitions that the
+# routes of the last one left over.
+set round 0
+set missed [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $antennas > 0}]
+while {$round < $eco_rounds && (($round == 0 && $missed) || $transitions > 0 || [dict size $tree_over] > 0)} {
+  incr round
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} {
       odb::dbInst_destroy $inst
     }
   }
   global_route -start_incremental
+
+  # TREE SPLITS
+  # The buffer that drives a slow tree input gets a copy beside it, fed from
+  # the same net, and the slow inputs move to the copy. Every sink keeps its
+  # number of stages, and each buffer drives less wire.
+  set block [ord::get_db_block]
+  dict for {name loads} $tree_over {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$round]
+    set copy_net [odb::dbNet_create $block ${name}_split$round]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO split [$driver getName]: [llength $loads] of its inputs to [$copy getName]"
+  }
+
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -107,9 +177,13 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $anten
   check_placement -verbose
   write_final
   extract_parasitics -for_timing -ext_model_file $rules
-  puts [format "ECO after: setup %.3f hold %.3f antennas %d core transitions over %s ns %d" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [check_antennas] $::core_data_transition [core_transitions_over]]
-} else {
+  set transitions [core_transitions_over]
+  set tree_over [tree_inputs_over]
+  puts [format "ECO round %d: setup %.3f hold %.3f antennas %d core transitions over %s ns %d tree inputs over %.3f ns %d" \
+    $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [check_antennas] \
+    $::core_data_transition $transitions $eco_clock_slew [llength [concat {*}[dict values $tree_over]]]]
+}
+if {$round == 0} {
   puts "ECO nothing to repair"
 }
 

@@ -5,6 +5,7 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 read_stage_corners cts
 read_layout_limits
+read_kit_cut_resistance
 set_propagated_clock [all_clocks]
 add_sram_hold_margin $hold_uncertainty [expr {$sram_hold_margin - $route_hold_margin}]
 
