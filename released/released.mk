@@ -1,10 +1,10 @@
 # RELEASED BUILDS
 # Releases 1.0, 1.1 and 1.2 are rebuilt from their release commit 7578652,
-# which holds all three, release 2.0 from 25d3e41 and release 3.0 from
-# b7e61d6. Each commit's own make
-# signoff runs in a fresh folder, and the rebuild is held to the sums and
-# digests recorded from an earlier build of that commit.
-RELEASED_COMMITS := 7578652 25d3e41 b7e61d6
+# which holds all three, release 2.0 from 25d3e41, release 3.0 from b7e61d6
+# and release 3.1 from 185ea65. Each commit's own make signoff runs in a
+# fresh folder, and the rebuild is held to the sums and digests recorded
+# from an earlier build of that commit.
+RELEASED_COMMITS := 7578652 25d3e41 b7e61d6 185ea65
 BUILD_ROOT ?= build
 THREADS ?= 8
 DIGEST_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -13,6 +13,10 @@ DIGEST_PYTHON := $(or $(PYTHON_EXE),python3)
 RELEASED_LAYOUTS_7578652 := easelo_rnc:flow/final easelo_rnc_eco1:eco1/flow/final easelo_rnc_eco2:eco2/flow/final
 RELEASED_LAYOUTS_25d3e41 := easelo_rnc:flow/final
 RELEASED_LAYOUTS_b7e61d6 := easelo_rnc:flow/final
+RELEASED_LAYOUTS_185ea65 := easelo_rnc:flow/final
+
+# Checked out as detached worktrees instead of extracted
+RELEASED_WORKTREES := 185ea65
 
 # $(1): commit, $(2): its build folder
 released_files = $(foreach layout,$(RELEASED_LAYOUTS_$(1)),--layout $(word 1,$(subst :, ,$(layout))) \
@@ -53,13 +57,23 @@ released-builds: released-rebuild
 # three of them at once. The commit's make runs as a plain command, not
 # $(MAKE), so that make -n never starts it. Its exit status is logged, not
 # obeyed: it fails on its own listed misses.
+#
+# The sign-off of 185ea65 reads release 2.0's RTL with git archive, in the
+# proof chain and again in each output unit proof, which extracts it afresh
+# on every run. A copy of 2.0's RTL placed in the build folder would serve
+# the chain only, so such a commit is checked out as a detached worktree of
+# this repository and its own make runs unchanged.
 released-rebuild:
 	@$(released_check)
 	@for commit in $(RELEASED_COMMITS); do \
 	  folder=$(BUILD_ROOT)/released/$$commit; \
-	  rm -rf $$folder && mkdir -p $$folder && \
-	  git archive --format=tar -o $$folder.tar $$commit && \
-	  tar -xf $$folder.tar -C $$folder && rm $$folder.tar || exit 1; \
+	  git worktree remove --force $$folder 2> /dev/null; \
+	  rm -rf $$folder || exit 1; \
+	  case " $(RELEASED_WORKTREES) " in \
+	    *" $$commit "*) git worktree add --force --detach $$folder $$commit || exit 1 ;; \
+	    *) mkdir -p $$folder && git archive --format=tar -o $$folder.tar $$commit && \
+	       tar -xf $$folder.tar -C $$folder && rm $$folder.tar || exit 1 ;; \
+	  esac; \
 	  echo "released: make signoff THREADS=$(THREADS) of $$commit in $$folder, log in $$folder/released.log"; \
 	  hash=$$(git rev-parse $$commit); \
 	  ( cd $$folder && start=$$(date +%s) && \
@@ -162,6 +176,32 @@ define released_bad_b7e61d6
   exit $$status )
 endef
 
+# 185ea65: a recorded digest changed, one byte of the 3.1 DEF changed, the
+# 3.1 verdict line missing, and the proof chain failing at the end of the
+# log, as it does where 2.0's RTL cannot be read. Release 3.1 lists no
+# own-check miss.
+RELEASED_BAD_CHAIN := make[1]: *** [tools/equiv_chain.mk:134: equiv-chain] Error 1
+RELEASED_BAD_SIGNOFF_3_1 := make: *** [Makefile:155: signoff] Error 1
+
+define released_bad_185ea65
+( status=0; $(call released_names,$(1)); rm -rf $$bad; mkdir -p $$bad; \
+  awk '$$1 == "gds" && $$2 == "easelo_rnc" && $$3 == "126/0" { $$5 = ($$5 ~ /^0/ ? "1" : "0") substr($$5, 2) } { print }' \
+    $$sums > $$bad/tampered.sums; \
+  $(call released_case,tampered_sum,--recorded $$bad/tampered.sums,gds easelo_rnc 126/0 differs) \
+  python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 4] ^= 1; \
+    open(sys.argv[2], "wb").write(data)' $$folder/build/flow/final/easelo_rnc.def $$bad/easelo_rnc.def; \
+  $(LAYER_DIGEST) --layout easelo_rnc $$bad/easelo_rnc.def $$folder/build/flow/final/easelo_rnc.gds \
+    --out $$bad/changed_def.sums > /dev/null; \
+  $(call released_case,changed_def,--rebuilt $$bad/changed_def.sums,def easelo_rnc differs) \
+  grep -v '^SIGNOFF PASS easelo_rnc:' $$log > $$bad/no_verdict.log; \
+  $(call released_case,missing_verdict,--log $$bad/no_verdict.log,no verdict line for easelo_rnc after) \
+  awk '/^released: make signoff exited/ { print "$(RELEASED_BAD_CHAIN)"; print "$(RELEASED_BAD_SIGNOFF_3_1)"; \
+    sub(/exited 0 /, "exited 2 ") } { print }' $$log > $$bad/unlisted_check.log; \
+  $(call released_case,unlisted_check,--log $$bad/unlisted_check.log,easelo_rnc equiv-chain failed and is no listed miss) \
+  [ $$status = 0 ] && echo "released-judge-bad: the judge fails on each of the four bad inputs of $$commit, as it must"; \
+  exit $$status )
+endef
+
 released-judge-bad:
 	@$(released_check)
 	@status=0; $(foreach commit,$(RELEASED_COMMITS),$(call released_bad_$(commit),$(commit)) || status=1;) exit $$status
@@ -172,6 +212,6 @@ released-judge-bad:
 released-record:
 	@test -n "$(RELEASED_LAYOUTS_$(RELEASED_RECORD_COMMIT))" && test -n "$(RELEASED_RECORD_BUILD)" && \
 	  test -n "$(RELEASED_RECORD_SOURCE)" || \
-	  { echo "released-record: set RELEASED_RECORD_COMMIT (7578652, 25d3e41 or b7e61d6), RELEASED_RECORD_BUILD and RELEASED_RECORD_SOURCE"; exit 1; }
+	  { echo "released-record: set RELEASED_RECORD_COMMIT (one of $(RELEASED_COMMITS)), RELEASED_RECORD_BUILD and RELEASED_RECORD_SOURCE"; exit 1; }
 	@$(LAYER_DIGEST) $(call released_files,$(RELEASED_RECORD_COMMIT),$(RELEASED_RECORD_BUILD)) \
 	  --source "$(RELEASED_RECORD_SOURCE)" --out released/$(RELEASED_RECORD_COMMIT).sums

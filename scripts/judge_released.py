@@ -36,9 +36,9 @@ SPARES = {
 # RELEASE COMMITS
 # Each commit's configurations in the order its make signoff runs them, its
 # known misses, and the sub-makes that run a configuration's own checks,
-# whose failures name the checks one level down. Releases 2.0 and 3.0 failed
-# no own check in runs 040 and 045, so any failure of their rebuilds is
-# unlisted.
+# whose failures name the checks one level down. Releases 2.0, 3.0 and 3.1
+# failed no own check in runs 040, 045 and 054, so any failure of their
+# rebuilds is unlisted.
 RELEASES = {
     "7578652": {
         "configurations": ("easelo_rnc", "easelo_rnc_eco1", "easelo_rnc_eco2"),
@@ -55,6 +55,11 @@ RELEASES = {
         "groups": {},
     },
     "b7e61d6": {
+        "configurations": ("easelo_rnc",),
+        "misses": {},
+        "groups": {},
+    },
+    "185ea65": {
         "configurations": ("easelo_rnc",),
         "misses": {},
         "groups": {},
