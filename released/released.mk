@@ -177,9 +177,9 @@ define released_bad_b7e61d6
 endef
 
 # 185ea65: a recorded digest changed, one byte of the 3.1 DEF changed, the
-# 3.1 verdict line missing, and the proof chain failing at the end of the
-# log, as it does where 2.0's RTL cannot be read. Release 3.1 lists no
-# own-check miss.
+# 3.1 verdict line missing, the proof chain failing at the end of the log,
+# as it does where 2.0's RTL cannot be read, and the commit extracted into a
+# folder with no repository. Release 3.1 lists no own-check miss.
 RELEASED_BAD_CHAIN := make[1]: *** [tools/equiv_chain.mk:134: equiv-chain] Error 1
 RELEASED_BAD_SIGNOFF_3_1 := make: *** [Makefile:155: signoff] Error 1
 
@@ -198,7 +198,10 @@ define released_bad_185ea65
   awk '/^released: make signoff exited/ { print "$(RELEASED_BAD_CHAIN)"; print "$(RELEASED_BAD_SIGNOFF_3_1)"; \
     sub(/exited 0 /, "exited 2 ") } { print }' $$log > $$bad/unlisted_check.log; \
   $(call released_case,unlisted_check,--log $$bad/unlisted_check.log,easelo_rnc equiv-chain failed and is no listed miss) \
-  [ $$status = 0 ] && echo "released-judge-bad: the judge fails on each of the four bad inputs of $$commit, as it must"; \
+  mkdir -p $$bad/extracted && git archive $$commit | tar -x -C $$bad/extracted; \
+  extracted="--folder $$bad/extracted --log $$log --rebuilt $$folder/released.sums --pending $$folder/signoff/pending"; \
+  $(call released_case,no_repository,$$extracted,$$bad/extracted is no git worktree) \
+  [ $$status = 0 ] && echo "released-judge-bad: the judge fails on each of the five bad inputs of $$commit, as it must"; \
   exit $$status )
 endef
 

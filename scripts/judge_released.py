@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -35,8 +37,9 @@ SPARES = {
 
 # RELEASE COMMITS
 # Each commit's configurations in the order its make signoff runs them, its
-# known misses, and the sub-makes that run a configuration's own checks,
-# whose failures name the checks one level down. Releases 2.0, 3.0 and 3.1
+# known misses, the sub-makes that run a configuration's own checks, whose
+# failures name the checks one level down, and the commits whose RTL its
+# make signoff reads from the repository. Releases 2.0, 3.0 and 3.1
 # failed no own check in runs 040, 045 and 054, so any failure of their
 # rebuilds is unlisted.
 RELEASES = {
@@ -48,21 +51,25 @@ RELEASES = {
             ("easelo_rnc_eco2", "check-spares"): SPARES,
         },
         "groups": {"eco1-own-checks": "easelo_rnc_eco1", "eco2-own-checks": "easelo_rnc_eco2"},
+        "reads": (),
     },
     "25d3e41": {
         "configurations": ("easelo_rnc",),
         "misses": {},
         "groups": {},
+        "reads": (),
     },
     "b7e61d6": {
         "configurations": ("easelo_rnc",),
         "misses": {},
         "groups": {},
+        "reads": (),
     },
     "185ea65": {
         "configurations": ("easelo_rnc",),
         "misses": {},
         "groups": {},
+        "reads": ("25d3e41",),
     },
 }
 COUNTS = {1: "one", 2: "two", 3: "three"}
@@ -220,6 +227,30 @@ def judge_own_checks(lines, start, rows, release):
     return final
 
 
+# REPOSITORY
+# Git is kept from searching above the folder, so that only the folder's own
+# repository counts. An extracted folder under a checkout would otherwise
+# pass on that checkout's repository.
+def judge_repository(folder, commit, reads):
+    environment = dict(os.environ, GIT_CEILING_DIRECTORIES=str(folder.resolve().parent))
+
+    def git(*words):
+        return subprocess.run(["git", *words], cwd=folder, env=environment, capture_output=True, text=True)
+
+    if not folder.is_dir() or git("rev-parse", "--git-dir").returncode != 0:
+        fail(f"{folder} is no git worktree, so the sign-off of {commit} cannot read the RTL of {' '.join(reads)}")
+        return
+    head = git("rev-parse", "--verify", "HEAD").stdout.strip()
+    expected = git("rev-parse", "--verify", f"{commit}^{{commit}}").stdout.strip()
+    if not head or head != expected:
+        fail(f"{folder} holds {head[:7] or 'no commit'}, not {commit}")
+    missing = [read for read in reads if git("cat-file", "-e", f"{read}:rtl").returncode != 0]
+    for read in missing:
+        fail(f"the repository of {folder} has no rtl folder at {read}")
+    if head == expected and not missing:
+        report(f"repository {commit}: a worktree at {commit} that reads the RTL of {' '.join(reads)}")
+
+
 # SUMS AND DIGESTS
 def read_sums(path):
     entries = {}
@@ -289,6 +320,8 @@ def main():
             fail(f"cannot judge: no {path}")
     if problems:
         return 1
+    if release["reads"]:
+        judge_repository(folder, args.commit, release["reads"])
 
     lines = log.read_text(errors="replace").splitlines()
     rows = {line.split()[0] for line in pending.read_text().splitlines() if line.strip()}
