@@ -669,3 +669,82 @@ the requirements and the released 3.0.
        fails any other added process, macro or declaration. The file
        returns to the lock, with fourteen runs, at the 3.1 release.
      - ``make check-tb-tests``; ``make check-tb-tests-bad``
+
+Release 3.2
+-----------
+
+The plan for release 3.2, which holds the core's data pins to 1.0 ns on a new
+layout and brings the whole bench into the sign-off's twelve runs on 3.1's
+RTL and outline, was reviewed in one round against the requirements and the
+released 3.1 implementation, its bench, flow stages and released builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R40
+     - serious
+     - ``test_tdmlanes`` and ``test_ctlcount`` begin with ``bring_up``,
+       which resets the chip but not the bench's model. Appended after
+       ``stream``, the model keeps stream's entries while the chip's reset
+       sets relay and bypass. After ``ctrl`` the message tally enters at
+       1/1 ("control messages sent 3/3, expected 2/2"). Both folded runs
+       fail on correct RTL (2,039 and 366 errors).
+     - Each appended body starts from ``restart_run``, which holds the chip
+       in reset, starts a fresh model, returns the generators, monitors
+       and TDM window to their start and clears the run's tallies, keeping
+       the error count. The test-file check admits only that restart, the
+       two calls and the three tasks, after ``stream`` and ``ctrl``.
+     - ``+test=stream`` and ``+test=ctrl`` in both simulators and on the
+       routed netlist; ``make check-tb-tests``; ``make check-tb-tests-bad``
+   * - R41
+     - serious
+     - The bad inputs ran ``+test=tdmlanes`` and ``+test=ctlcount`` with
+       an expected failure. Once those names leave the run list, the bench
+       fails with "unknown run", and the bad input passes whatever the
+       folded bodies check.
+     - The bad inputs run ``stream`` with the lane 3 patch and ``ctrl``
+       with mutant 28, and each must fail with the body's own message:
+       the five lane 3 positions of the partial words, and
+       ``COUNT[18] = 1, expected 0 to 0``.
+     - ``make bench-tdmlanes-bad``; ``make bench-ctlcount-bad``
+   * - R42
+     - serious
+     - The released builds extract 185ea65 without a repository. Its
+       ``make signoff`` runs the proof chain, which reads 2.0's RTL from
+       the repository by ``git archive 25d3e41 rtl`` in the chain and in
+       every output unit proof, so the chain fails, and that failure is no
+       row of the commit's pending list.
+     - A commit whose sign-off reads the repository is built in a detached
+       worktree, and the judge fails a folder that is no worktree of its
+       commit or cannot read 25d3e41's RTL, with a bad input of an
+       extracted folder.
+     - ``make released-builds`` with 185ea65
+   * - R43
+     - minor
+     - The transition check skipped every pin of a pad cell, and sign-off
+       holds the pads' core-side pins only to 2.0 ns and their Liberty
+       limits (1.2 ns out of an input pad, 2.5 ns into an output pad), so
+       a core-side output pad pin at 1.8 ns passed both.
+     - ``make check-transitions`` holds the pads' core-side pins to the
+       tighter of their Liberty limit and 1.0 ns, leaves out only the
+       board-side pins and the bond pads, and fails on a pin it cannot
+       place in a class. Loaded core and pad pins are its bad inputs.
+     - ``make check-transitions``; ``make check-transitions-bad``
+   * - R44
+     - minor
+     - The placement repair reads ``constraints/func.sdc``, which synthesis
+       and sign-off also read, and only the tree and routing stages read
+       the layout's file. A limit put only there leaves placement at the
+       kit's 2.5074 ns, and one put in the mode file changes synthesis.
+       Nothing showed that a design limit leaves the tree's aim at 84 ps.
+     - The limit stands in ``constraints/layout_limits.sdc``, which the
+       placement repair reads and the later stages read once the tree is
+       built. A trial with 3.0's placement gave 3.0's tree exactly, and
+       synthesis gave 3.0's netlist byte for byte.
+     - run 055

@@ -471,7 +471,8 @@ The testbench also plays distinct bytes on every slot of port 3 through source
 and sink words of each width. Lower entries take one slot of two of the words,
 so that these are assembled from lanes 1 to 3 and from lanes 0 and 2 alone.
 Every lane is checked at the pads, and the lanes that no slot writes must keep
-the value that the host wrote (``+test=tdmlanes``).
+the value that the host wrote. This lane body runs after a restart at the
+end of ``+test=stream``.
 
 Control buffers
 ---------------
@@ -548,7 +549,8 @@ defined for them. Their addresses read 0 and ignore writes. Release 2.0 built
 them with their events tied low, so software sees no difference
 (*Easelo-RNC interface*, section Registers). The testbench reads ``COUNT[18]``
 and ``COUNT[19]`` after a clear and after each of two control messages in
-each direction, then clears one and reads both again (``+test=ctlcount``).
+each direction, then clears one and reads both again. This counter body runs
+after a restart at the end of ``+test=ctrl``.
 
 SRAMs, clock gates, clock muxes and synchronizers are reached only through
 ``rnc_sram_*``, ``rnc_clock_gate`` (sg13g2_slgcp_1, test enable on
