@@ -37,7 +37,8 @@ routed layout adds to the synthesized cells. The square root of the core area
 is 1958.95 um. Release 3.0 rounded it up to whole rows of 3.78 um, 519 rows
 or 1961.82 um, and then to whole sites of 0.48 um, which gives 1962.24 um.
 The rows cover 1962.24 by 1961.82 um of it. The projected utilization on this
-core is 52.82%, and the routed layout of run 044 reaches 52.99%.
+core is 52.82%. The routed layout of run 044 reaches 52.99%, and release
+3.2's, whose repairs hold core data pins to 1.0 ns, reaches 53.32% (run 056).
 
 A netlist whose placed cells are 0.85% larger would need a 520th row. Sized
 again, the core would grow to 1965.60 um and the die to 2725.60 um square,

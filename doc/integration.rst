@@ -615,6 +615,32 @@ The picture is the 3.0 spare map that ``make views`` drew in the clean-clone
 build of run 045 (commit b7e61d6). Its pinout page is identical to
 ``doc/pinout.rst``.
 
+Changes in release 3.2
+======================
+
+Release 3.2 keeps release 3.1's RTL, function, pinout and outline on a new
+layout. The die, the pad order and every pad and bond pad coordinate in
+*Easelo-RNC pinout and pad ring* stay as in 3.0 and 3.1, and so do the pad
+ring, the seal ring and the power grid on TopMetal1 and TopMetal2. A bond
+diagram or package made for 3.0 applies to 3.2 unchanged. The base and
+metal masks change: Activ, GatPoly, Cont, pSD, NWell, Recog, Metal1 to
+Metal5 and Via1 to Via4 (run 056).
+
+- Every data pin of a core cell or SRAM switches within 1.0 ns at every
+  corner, and the pads' core-side pins within the tighter of their Liberty
+  limit and 1.0 ns (*Easelo-RNC specification*, section Transition
+  limits). The hand-off constraints keep 2.0 ns as the design's data
+  limit, because the output bond pads carry the pad's edge into the 5 pF
+  board load (1.56 ns at the slow corner). A block that reads the views
+  sees the core's tighter edges in the Liberty and SPEF, not in the SDC.
+- The hand-off figures move with the layout: setup +1.323 ns at slow, hold
+  +0.093 ns at fast, clock insertion 2.69 ns from the pad with 0.51 ns of
+  skew, and 61.931 mW at the peak workload (run 056). Every port budget
+  of *Easelo-RNC interface* is still met, with the slack in the README.
+- The testbench's runs ``stream`` and ``ctrl`` end with the lane and
+  counter bodies of release 3.1 after a restart, so a user's regression
+  of twelve runs covers all fourteen bodies.
+
 Changes in release 3.1
 ======================
 

@@ -1219,9 +1219,10 @@ Hazards of the gates:
   than at its flops. Before layout the worst enable has 4.5 ns of slack.
 - A gate adds insertion and skew at its flops. The tree is built below each
   gate and balanced with the rest, within 3.5 ns of insertion and 0.7 ns of
-  skew (2.517 ns and 0.361 ns at the slow corner on run 044).
+  skew (2.517 ns and 0.361 ns at the slow corner on run 044, 2.691 ns and
+  0.505 ns on release 3.2's layout, run 056).
 - Hold is thin (0.067 ns at the fast corner on run 031, 0.075 ns on run
-  044), so the tree and the repair are judged at the fast corner.
+  044, 0.093 ns on run 056), so the tree and the repair are judged at the fast corner.
 - Registers that are loaded in every clock keep a free clock, and so do the
   synchronizers, the clock divider, the MII and TDM output flops with their
   retiming flops, and the SPI registers, whose clock runs only during a

@@ -52,3 +52,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 053-release-3.1-recorded,signoff,1.37,0.00,0.07,n/a,0,711043,3.0 layout with the transition limits and the extra bench: SIGNOFF PASS with --record (29 passed) and the record unchanged; mutants 27 of 30 and 18 of 20; proof chain passes in 247 s
 047-released-builds-3.1,signoff,n/a,n/a,n/a,n/a,0,n/a,make released-builds at cd99c51: RELEASED PASS for 7578652 (77 min) and 25d3e41 (47 min) and for b7e61d6 (3.0; 49 min; run alone before them); DEF sums and GDS digests as recorded; judge fails on all twelve bad inputs
 054-release-3.1,release,1.37,0.00,0.07,n/a,0,711043,make signoff from a clean checkout of 185ea65 beside the lock: SIGNOFF PASS (30 passed) with the record matched and every own check passing in 48.5 min; --release SIGNOFF PASS; final DEF and GDS digests equal to 3.0's; release 3.1 is the released design
+055-core-limit-trial,cts,1.36,0.00,0.04,n/a,n/a,n/a,core data limit in a layout-only file: synthesis byte-equal to 3.0 (24213 cells); with 3.0's placement the tree is 3.0's (1438 buffers; aim 83.6 ps); with the placement repair at 1.0 ns 1507 buffers at the same aim
+056-layout-3.2,signoff,1.32,0.00,0.09,1123,0,723626,3.2 layout: core data pins at most 0.929 ns (3.0: 1.774 ns and 1030 over 1.0 ns); kit cut resistances from the tree on after a tree input read 0.147 ns here and 0.223 ns in sign-off; make signoff SIGNOFF PASS with every own check; 61.931 mW
+057-bench-fold,bench,n/a,n/a,n/a,n/a,n/a,n/a,lane and counter bodies appended to stream and ctrl after a restart: twelve runs carry fourteen bodies in 15.5 s; mutants 27 of 30 and 18 of 20 counted by the sign-off; bad inputs fail with the bodies' messages
+058-released-builds-3.2,signoff,n/a,n/a,n/a,n/a,0,n/a,185ea65 rebuilt in a worktree in 48 min: SIGNOFF PASS and sums equal to 3.0's; judge and bad inputs pass over all four commits; an extracted folder without the repository fails
