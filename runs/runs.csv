@@ -56,3 +56,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 056-layout-3.2,signoff,1.32,0.00,0.09,1123,0,723626,3.2 layout: core data pins at most 0.929 ns (3.0: 1.774 ns and 1030 over 1.0 ns); kit cut resistances from the tree on after a tree input read 0.147 ns here and 0.223 ns in sign-off; make signoff SIGNOFF PASS with every own check; 61.931 mW
 057-bench-fold,bench,n/a,n/a,n/a,n/a,n/a,n/a,lane and counter bodies appended to stream and ctrl after a restart: twelve runs carry fourteen bodies in 15.5 s; mutants 27 of 30 and 18 of 20 counted by the sign-off; bad inputs fail with the bodies' messages
 058-released-builds-3.2,signoff,n/a,n/a,n/a,n/a,0,n/a,185ea65 rebuilt in a worktree in 48 min: SIGNOFF PASS and sums equal to 3.0's; judge and bad inputs pass over all four commits; an extracted folder without the repository fails
+059-release-3.2-recorded,signoff,1.32,0.00,0.09,n/a,0,723626,3.2 layout signed off with --record: SIGNOFF PASS (28 passed); five recorded figures move with the layout; mutants 27 of 30 counted by the twelve runs
