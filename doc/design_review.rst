@@ -646,7 +646,8 @@ the requirements and the released 3.0.
      - The limit applies to the core tree, pad pins are judged against the
        pads' Liberty limit, and the first trunk buffer stands at the
        ``ring_clk`` pad.
-     - ``make check-clock-slew``; ``make check-clock-slew-bad``
+     - ``make check-transitions``; ``make check-transitions-bad`` (``make
+       check-clock-slew`` in release 3.1)
    * - R38
      - serious
      - The floorplan sizes the core from the synthesized area on every run.

@@ -57,3 +57,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 057-bench-fold,bench,n/a,n/a,n/a,n/a,n/a,n/a,lane and counter bodies appended to stream and ctrl after a restart: twelve runs carry fourteen bodies in 15.5 s; mutants 27 of 30 and 18 of 20 counted by the sign-off; bad inputs fail with the bodies' messages
 058-released-builds-3.2,signoff,n/a,n/a,n/a,n/a,0,n/a,185ea65 rebuilt in a worktree in 48 min: SIGNOFF PASS and sums equal to 3.0's; judge and bad inputs pass over all four commits; an extracted folder without the repository fails
 059-release-3.2-recorded,signoff,1.32,0.00,0.09,n/a,0,723626,3.2 layout signed off with --record: SIGNOFF PASS (28 passed); five recorded figures move with the layout; mutants 27 of 30 counted by the twelve runs
+060-release-3.2,release,1.32,0.00,0.09,n/a,0,723626,make signoff from a clean checkout of d408a97 beside the lock: SIGNOFF PASS (30 passed) with every own check in 38.8 min; --release SIGNOFF PASS; DEF and GDS digests equal run 056's; release 3.2 is the released design
