@@ -73,9 +73,63 @@ The clock-path limit was tried again on the 3.2 layout: with 0.05 ns in
 ``constraints/transitions.sdc``, ``signoff run ... --only electrical``
 passed, so the sign-off still drops the limit and its ``tool:`` row stays.
 
+Figures of the hand-off
+-----------------------
+
+The README's table of targets takes its figures from this run's sign-off
+report and own checks. Lines from the same log, and from the sign-off's
+report where the log gives only a count::
+
+    setup/func/slow_1p08V_125C     1.3232 ns (at least 0), u_core.u_rmem_ret.u_macro/A_DOUT[1] to u_core.u_rmem_ret.a_rdata[1]$_DFFE_PP_/D
+    setup/capture/slow_1p08V_125C  1.3232 ns (at least 0), the same path
+    hold/shift/fast_1p32V_m40C     0.093481 ns (at least 0), u_core.u_ctrl.u_ret.cb_wdata[1]$_DFF_PN0_/Q to ...
+    drop/VDD                       0.14787 % (at most 1.6), 1.6 mV at clkbuf_1_1__f_clock_trunk_net_7
+    drop/VSS                       0.15204 % (at most 1.6), 1.64 mV at clkbuf_leaf_364_clock_trunk_net_7
+    coverage, lines                98.299 % (at least 90), 1791 of 1822 covered
+    coverage, branches             97.017 % (at least 90), 748 of 771 covered
+    cells                          22967 cells (at most 96000), buffers and ties aside; 64000 planned
+    antenna                        0 nets break an antenna rule
+    note: 35 listed pad pins face the board: their load is held to their delay tables' range, and their slew is not judged
+
+    PORTS ring receive   slow_1p08V_125C  setup   2.169 ns  hold   0.607 ns
+    PORTS ring transmit  slow_1p08V_125C  setup   2.830 ns  hold   1.290 ns
+    PORTS MII inputs     slow_1p08V_125C  setup  12.765 ns  hold   5.922 ns
+    PORTS MII outputs    slow_1p08V_125C  setup  13.127 ns  hold   9.127 ns
+    PORTS TDM inputs     slow_1p08V_125C  setup   1.465 ns  hold   4.622 ns
+    PORTS SPI output     slow_1p08V_125C  setup  11.776 ns  hold   5.416 ns
+    PORTS ring transmit  fast_1p32V_m40C  setup   4.476 ns  hold   0.278 ns
+    PORTS MII inputs     fast_1p32V_m40C  setup  18.046 ns  hold   2.415 ns
+    PORTS TDM outputs    fast_1p32V_m40C  setup   6.151 ns  hold   0.680 ns
+    PORTS SPI inputs     fast_1p32V_m40C  setup  18.233 ns  hold   0.306 ns
+    GATE_TIMING slow_1p08V_125C PASS: 212 enables (2 tied open), worst setup 3.680 ns (u_core.u_packet.u_ring_rx_r.u_length_gate.u_cell/GATE), ...
+    GATE_TIMING fast_1p32V_m40C PASS: 212 enables (2 tied open), ..., worst hold 0.261 ns (u_core.u_packet.u_ring_rx_r.u_commit_gate.u_cell/GATE)
+    CHECK clock_tree func slow_1p08V_125C PASS insertion 2.005 to 2.691 ns skew 0.505 ns (2.988 ns from the board's driver)
+    CURRENT_DENSITY PASS: 692380 segments matched to a shape (12698 across two or more), 262455 via resistors matched to 70945 via arrays, 0 unmatched, ..., worst 9.4% of the DC limit against 70%
+    DECAP PASS: 8.36% of the standard-cell area against 8% at least: 4764 decap cells 60507 um2, cells 723626 um2
+    SPARES PASS: 129 groups, 0 spare cells used; free spares' worst on the rows 141.7 um, in other macros 144.5 um, elsewhere in the core 127.2 um;
+      listed miss inside the 1024x32 memories 102400 um2 beyond 150 um, worst 215.6 um
+    PINOUT PASS: 90 pads on their edges in the pinout's order (west 25, south 24, north 21, east 20), ...
+    layer       global windows  lowest                 at highest                 at
+    GatPoly     16.34%      36  10.83%       (0.0,1922.2)  31.79%      (400.0,400.0)
+    Metal2      40.37%      36  28.41%     (800.0,1200.0)  56.12%      (400.0,400.0)
+
+The port report times func at the three corners, and its other lines are
+within these worst figures. The IR lines are at the workload itself, against the
+1.6% that the 2% limit at 1.25 times the workload gives. Times 1.25 they are
+0.18% and 0.19%. The proof chain's six bad inputs (four unit and top cases
+and both moved output clears) each ended not equivalent.
+
+The mutant check named its survivors::
+
+    survivor 4 (all): rtl/rnc_host_bridge.sv:310: bit 23 of a constant inverted in 'op_we ? 32'd0 : finish_rdata', ...
+    survivor 6 (all): rtl/rnc_clock_gate.sv:9: u_core.u_ctrl.u_fwd.u_tx.g_word[0].u_word_gate.test_en stuck at 0 ...
+    survivor 15 (all): rtl/rnc_stream_mapper.sv:193: u_core.u_stream.assembly_data[127] inverted ...
+    survivor 91 (control): rtl/rnc_ctrl_tx.sv:92: 'next_word <= last_word' stuck at 1, ...
+    survivor 96 (control): rtl/rnc_route_sb_port.sv:80: 'taken || grant_map || grant_host' stuck at 1, ...
+
 Not run here
 ------------
 
-``make report-sram-drc`` (13 minutes), ``make report-masks`` (10 minutes,
+``make report-sram-drc`` (13 minutes), ``make report-masks`` (11 minutes,
 run 056) and ``make released-builds`` (run 058) are not part of ``make
 signoff``.
