@@ -69,8 +69,8 @@ gate-trial-equiv: gate-trial-synth
 	@for stage in $(GATE_TRIAL)/equiv/in/stages/*.v; do \
 	  sed -i -E '/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) [a-z_0-9]+ \(\);$$/d' $$stage && cat tools/equiv_pads.v >> $$stage || exit 1; \
 	done
-	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|^threads: .*|threads: $(THREADS)|' \
-	  tools/equiv.yaml > $(GATE_TRIAL)/equiv/job.yaml
+	@sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml > $(GATE_TRIAL)/equiv/job.yaml
 	@sed -n 's/^# the job needs //p' $(GATE_TRIAL_SYNTH)/hints/hints.lec >> $(GATE_TRIAL)/equiv/job.yaml
 	@start=$$(date +%s); status=0; \
 	cd $$(realpath $(GATE_TRIAL))/equiv && eqcheck --config job.yaml > ../logs/equiv.log 2>&1 || status=$$?; \
