@@ -67,6 +67,17 @@ Changes
 - Release 3.1 joins the released builds from 185ea65, built in a worktree
   because its proof chain reads 2.0's RTL from the repository (run 058).
 
+The tree of the 3.2 layout has 1,507 buffers against 3.0's 1,438, with the
+same aim of 84 ps. With 3.0's placement the same flow builds 3.0's tree
+exactly, so the limit does not reach the tree builder, but the placement
+repair's 487 further buffers move the registers (run 055). Insertion grows
+from 2.52 to 2.69 ns and skew from 0.36 to 0.51 ns, both within their
+limits (run 056). The ECO stage's copy of a tree buffer ran on the first
+3.2 layout only, and the final layout needed none (run 056). The slowest
+clock pins are the inputs of the two leaf buffers behind the clock gate
+``u_commit_r_gate``, at 0.212 ns against 0.22 ns, which the copy cannot
+serve.
+
 The testbench's run file, ``tb/rnc_tb_tests.svh``, stands outside the lock
 until the 3.2 release. ``make check-tb-tests`` holds it to release 3.0's
 file (commit b7e61d6). Every line of 3.0's file must stand unchanged and in
@@ -95,7 +106,7 @@ diagram or package made for 3.0 applies to 3.2 unchanged.
   the output bond pads carry the pad's edge into the 5 pF board load
   (1.56 ns at the slow corner). A block that reads the views sees the
   core's tighter edges in the Liberty and SPEF, not in the SDC.
-- The hand-off figures move with the layout: setup +1.323 ns at slow, hold
+- The hand-off figures move with the layout, to setup +1.323 ns at slow, hold
   +0.093 ns at fast, clock insertion 2.69 ns from the pad with 0.51 ns of
   skew, and 61.931 mW at the peak workload (run 056). Every port budget
   of *Easelo-RNC interface* is still met, with the slack in the README.
@@ -486,7 +497,7 @@ The spare map of 1.2 marks the groups used by both ECOs in green.
    :width: 480
 
 The wires that ECO 2 adds (Metal2 red, Metal3 blue, vias black) and takes
-away (orange), over the layout's Metal1 to Metal3 in grey;
+away (orange), over the layout's Metal1 to Metal3 in grey.
 ``make eco2-picture`` draws it from the 1.1 and 1.2 merged GDS files. The
 picture shows Metal2 and Metal3 only, so the Metal4 and Metal5 wiring that
 the rerouted nets leave is not drawn. The ``test_mode`` branches run from
@@ -542,18 +553,18 @@ released database. ``make eco1-views`` writes the 1.1 views from it, and
 ECO's constraints in their SDC (run 028). These targets belong to commit
 7578652.
 
-- Spares used: six cells of groups 54 and 37, the groups nearest the
+- The fix uses six cells of groups 54 and 37, the groups nearest the
   loopback register (156.5 um from its farthest pin) and the return
   receiver's signal-low gates (187.1 um), as queried by ``make eco1-spares``
   from the released map. Group 54 gives a clone of the loopback register
   and its inverter, group 37 a flop that delays the clone by one clock, a
   NOR, an inverter and a mux. The two flops stay outside the scan chains.
-- Masks changed: Metal1 (Via1 landings only), Via1, Metal2, Via2 and
-  Metal3. The loopback select runs on Metal4 and Metal5, so the patch taps
+- It changes the masks Metal1 (Via1 landings only), Via1, Metal2, Via2
+  and Metal3. The loopback select runs on Metal4 and Metal5, so the patch taps
   the register's own D net instead of the select, and every touched net
   ran on Metal1 to Metal3. ``make eco1-masks`` compares the merged GDS with
   the released one, and sign-off's frozen check holds Via3 to TopMetal2.
-- Nets rerouted: 13 (six new, six with changed pins and one neighbour).
+- It reroutes 13 nets (six new, six with changed pins and one neighbour).
   No cell was added, removed, moved or resized.
 
 The spare map below marks the used groups in green.
@@ -563,7 +574,7 @@ The spare map below marks the used groups in green.
 
 The wires that the ECO adds (Metal2 red, Metal3 blue, vias black) and takes
 away (orange), over the layout's Metal1 to Metal3 in grey, between about
-(1076, 1150) and (1253, 1777) um; ``make eco1-picture`` draws it from the
+(1076, 1150) and (1253, 1777) um. ``make eco1-picture`` draws it from the
 two merged GDS files. Group 54 (y = 1749.5 um) sits near the top of the
 window and group 37 (y = 1322.4 um) about a quarter of the way up.
 
@@ -693,5 +704,9 @@ check, so any failure of their rebuilds fails the target.
 released-judge`` judges finished folders again, and ``make
 released-judge-bad`` shows the judge failing on five bad inputs of 7578652,
 three of 25d3e41, four of b7e61d6 and five of 185ea65. Each release's
-layout, views and figures come from its folder's ``build/``, and the
-commit's ``make views`` writes its views.
+layout, views and figures come from its folder's ``build/``, in
+``flow/final`` for 1.0, 2.0, 3.0 and 3.1, ``eco1/flow/final`` for 1.1 and
+``eco2/flow/final`` for 1.2, and the commit's ``make views`` writes its
+views. Runs 047 and 058 give the figures of the rebuilds with this
+repository's ``released/released.mk``. No single invocation has yet run
+over all four commits.

@@ -58,3 +58,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 058-released-builds-3.2,signoff,n/a,n/a,n/a,n/a,0,n/a,185ea65 rebuilt in a worktree in 48 min: SIGNOFF PASS and sums equal to 3.0's; judge and bad inputs pass over all four commits; an extracted folder without the repository fails
 059-release-3.2-recorded,signoff,1.32,0.00,0.09,n/a,0,723626,3.2 layout signed off with --record: SIGNOFF PASS (28 passed); five recorded figures move with the layout; mutants 27 of 30 counted by the twelve runs
 060-release-3.2,release,1.32,0.00,0.09,n/a,0,723626,make signoff from a clean checkout of d408a97 beside the lock: SIGNOFF PASS (30 passed) with every own check in 38.8 min; --release SIGNOFF PASS; DEF and GDS digests equal run 056's; release 3.2 is the released design
+061-hand-off-targets,checks,n/a,n/a,n/a,n/a,n/a,n/a,make ci in a fresh clone with an empty HOME at 4 threads in 12 min (largest process 1.0 GiB); report-masks 9.5 min 5.2 GiB; report-sram-drc 10.7 min 2.3 GiB; views 18 s; power split 61.897 mW; gate-trial failed on an unfilled job budget and passed after the fix
