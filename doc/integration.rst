@@ -270,10 +270,10 @@ notes*).
 .. image:: spare_map.png
    :width: 480
 
-The picture is the spare map that ``make views`` drew for release 3.2, in
-run 056 and again, identical, in run 060 (copied from the views into
-``doc/``): each group with its number and its 150 um
-reach over the floorplan.
+The picture is the spare map that ``make views`` drew for release 3.2 in
+run 056, and again identical in run 060, copied from the views into
+``doc/``. It shows each group with its number and its 150 um reach over the
+floorplan.
 
 A fix is made in the layout tool on the final database:
 

@@ -5,11 +5,9 @@ Easelo-RNC release notes
 Easelo-RNC has had seven releases. Releases 1.0 to 1.2 share one mask set
 below Metal1, since 1.1 and 1.2 are metal-only fixes. Release 2.0 is a new
 mask set with 1.2's outline, release 3.0 a new mask set on a smaller die,
-and releases 3.1 and 3.2 keep 3.0's die, pad ring and pad coordinates. Each
-section below gives what a release changed and why, what it closed, its
-comparison tables and its runs, newest first. Open items of the released
-design are listed in the README, and ``runs/`` holds the record of every
-run named here.
+and releases 3.1 and 3.2 keep 3.0's die, pad ring and pad coordinates. The
+open items of the released design are listed in the README, and ``runs/``
+holds the record of every run named here.
 
 =======  ========  =========================================  ===========  ===============
 release  commit    kind                                       runs         design review
@@ -104,12 +102,11 @@ diagram or package made for 3.0 applies to 3.2 unchanged.
 
 - The hand-off constraints keep 2.0 ns as the design's data limit, because
   the output bond pads carry the pad's edge into the 5 pF board load
-  (1.56 ns at the slow corner). A block that reads the views sees the
+  (1.56 ns at the bond pad at the slow corner). A block that reads the views sees the
   core's tighter edges in the Liberty and SPEF, not in the SDC.
-- The hand-off figures move with the layout, to setup +1.323 ns at slow, hold
-  +0.093 ns at fast, clock insertion 2.69 ns from the pad with 0.51 ns of
-  skew, and 61.931 mW at the peak workload (run 056). Every port budget
-  of *Easelo-RNC interface* is still met, with the slack in the README.
+- The hand-off figures (setup and hold slack, clock insertion and skew,
+  power) move with the layout, and every port budget of *Easelo-RNC
+  interface* is still met. The README gives the figures.
 - A user's regression of the testbench's twelve runs covers all fourteen
   bodies.
 
@@ -126,15 +123,24 @@ Closed in release 3.2
   mutants (runs 057 and 059). The ``bench_runs`` row is gone.
 - ``make released-builds`` covers 1.0 to 3.1 (run 058).
 
-Runs 055 (the limit's trial), 056 (the layout, its own checks and its
-masks), 057 (the testbench fold), 058 (the released builds), 059 (the
+The release run's draw leaves five survivors, all within the bars (run 060).
+In the all draw, survivor 4 sets bit 23 of the bridge's result after a
+write, and the SPI logic shifts a result out only after a read. Survivor 6
+ties a gate's test enable low, which only scan shift shows. Survivor 15 is
+the ``mutant_15`` row of ``signoff/pending``. In the control draw, 91 reads
+control words past the message's last and 96 keeps a stream buffer port
+enabled. None of them showed at an output in any run, and none was proved
+equivalent (``tests/mutants/README.rst``).
+
+The release rests on runs 055 (the limit's trial), 056 (the layout, its own
+checks and its masks), 057 (the testbench fold), 058 (the released builds), 059 (the
 recorded sign-off) and 060 (the clean checkout and the release run).
 
 Release 3.1
 ===========
 
-Release 3.1 was built from commit 185ea65 (runs 053 and 054: SIGNOFF PASS,
-and SIGNOFF PASS with ``--release``). It completes the hand-off of release
+Release 3.1 was built from commit 185ea65. Run 053 recorded its sign-off,
+and run 054 gave SIGNOFF PASS from a clean checkout and with ``--release``. It completes the hand-off of release
 3.0 with 3.0's RTL, netlist and layout. The final DEF is byte-equal to 3.0's
 (run 051), so no mask layer changes, and the die, the pad order and every
 pad and bond pad coordinate in *Easelo-RNC pinout and pad ring* stay as in
@@ -202,18 +208,18 @@ Closed in release 3.1
   clock-slew check measures them and fails on two bad inputs (run 051).
 - The SRAM markers are dispositioned (run 052).
 
-Runs 047 (the released builds), 048 and 049 (the proof chain), 050 (the
+The release rests on runs 047 (the released builds), 048 and 049 (the proof chain), 050 (the
 two runs), 051 (the limits), 052 (the SRAM markers), 053 (the recorded
 sign-off) and 054 (the clean checkout and the release run).
 
 Release 3.0
 ===========
 
-Release 3.0 was built from commit b7e61d6 (runs 044 and 045: SIGNOFF PASS,
-and SIGNOFF PASS with ``--release``). It keeps the function, pinout, pad
+Release 3.0 was built from commit b7e61d6. Run 044 recorded its sign-off,
+and run 045 gave SIGNOFF PASS from a clean clone and with ``--release``. It keeps the function, pinout, pad
 order, port timing and every target of release 2.0, on a smaller die. It
 removes logic that served no function in 2.0 (*Easelo-RNC specification*,
-section Gated registers in release 3.0; *Easelo-RNC design review*, R30 to
+sections Gated registers in release 3.0, Power and Resets; *Easelo-RNC design review*, R30 to
 R34).
 
 Changes
@@ -238,8 +244,9 @@ Changes
   followed the shared push bus and every ring byte, and the first 3.0 layout
   drew 63.68 mW against the goal of 62.7 mW (run 043).
 
-The core is sized again at 53% from the 3.0 netlist: 1962.24 um, above the
-west edge's pad floor of 1880 um, in a die of 2722.24 um square. The pads
+The core is sized again at 53% from the 3.0 netlist. Its side of 1962.24 um
+is above the west edge's pad floor of 1880 um, in a die of 2722.24 um
+square. The pads
 keep their order and edges, and every pad and bond pad centre moves
 (*Easelo-RNC pinout and pad ring*). The whole-chip proof of the 3.0 netlist
 against 2.0's RTL from chip reset (``make equiv-release``) ended undecided
@@ -260,7 +267,9 @@ faults scan cannot test: reset-pin muxes        20                  6
 ==============================================  ==================  ==================
 
 Synthesis figures come from ``make gate-trial`` and ``make synth`` (runs 042
-and 044). The reset-mux row is the structural count of ``make
+and 044). On the RTL of release 3.2, ``make gate-trial`` infers 6 gates for
+24 bits (run 061), not the 76 gates of run 042, which ran on an earlier 3.0
+RTL. The difference was not looked into. The reset-mux row is the structural count of ``make
 report-reset-mux-faults``, which also finds the chip and datapath reset
 muxes that every release has had. 2.0's row of ``signoff/pending`` listed
 only the 10 faults of its output-clear muxes.
@@ -345,9 +354,9 @@ Closed in release 3.0
   locked testbench's twelve runs pass on the RTL in both simulators, on the
   netlists in sign-off's gate-level runs, and on the routed netlist in the
   team simulator (``make bench-netlist``, run 045).
-- No clock gate's enable or test enable fault is redundant
-  (``make report-gate-faults``: 0 of 212 gates, against 280 faults at 140
-  gates in 2.0), and the 10 faults of the output clears' muxes are gone.
+- ``make report-gate-faults`` finds no redundant enable or test enable
+  fault at any of the 212 gates, against 280 faults at 140 gates in 2.0,
+  and the 10 faults of the output clears' muxes are gone.
 - Every gate's enable meets setup at the slow corner and hold at the fast
   corner on the routed layout (``make report-gate-timing``).
 - The bad inputs that patched the removed muxes and clear blocks are cut
@@ -355,25 +364,29 @@ Closed in release 3.0
   check-multicycle-bad``, ``make bench-dpreset-bad``, ``make
   equiv-mutants``). Mutant 4's analysis patch is retired, since its line is
   gone (``tests/mutants/README.rst``).
-- The die is sized from the 3.0 netlist: 7.411 mm2 against 2.0's 7.534 mm2,
-  at 52.99% routed utilization, with fresh spare groups and the power below
-  2.0's.
+- The die is sized from the 3.0 netlist, at 7.411 mm2 against 2.0's
+  7.534 mm2 and 52.99% routed utilization, with fresh spare groups and the
+  power below 2.0's.
 
-Runs 042 (the gate trial), 043 (the first 3.0 layout), 044 (the recorded
+The release rests on runs 042 (the gate trial), 043 (the first 3.0 layout), 044 (the recorded
 sign-off), 045 (the clean clone and the release run) and 046 (the released
 builds of 1.0 to 2.0).
 
 Release 2.0
 ===========
 
-Release 2.0 was built from commit 25d3e41 (runs 040 and 041: SIGNOFF PASS,
-and SIGNOFF PASS with ``--release``). It is a new mask set with the
+Release 2.0 was built from commit 25d3e41. Run 040 gave SIGNOFF PASS from a
+clean clone, and run 041 SIGNOFF PASS with ``--release``. It is a new mask set with the
 function, pinout, pad ring, outline and port timing of release 1.2. It
 folded both ECOs of 1.2 into the RTL, so the two ECOs are ordinary RTL and
 every flop is in the eight scan chains, and it added the 140 clock gates of
 the power plan, which stop the clocks of register groups that do not load
 (*Easelo-RNC specification*, section Power at the workload; *Easelo-RNC
 design review*, R20 to R29).
+
+``make equiv-fold`` proved release 1.2's RTL (7578652 with both ECO
+patches) equal to the synthesized netlist of the folded RTL, and its bad
+input found 1.1's RTL not equivalent (run 031). It applies to 2.0 alone.
 
 Nothing changes at the pins, and a board built for 1.2 takes 2.0 as it is.
 For the integrator the change is power:
@@ -409,7 +422,7 @@ clean-clone build of run 040 (commit 25d3e41), which signed off with the
 figures of run 033. Their spare map and pinout page are identical to those
 in ``doc/`` as released with 2.0.
 
-Runs 030 (1.2's power by group), 031 to 033 (the folded and gated layouts),
+The release rests on runs 030 (1.2's power by group), 031 to 033 (the folded and gated layouts),
 034 and 038 (the released builds of 1.0 to 1.2), 035 to 037 (the first
 clean clone, which stopped on the mutant check), 039 (the ``dpreset`` run),
 040 (the clean clone) and 041 (the release run).
@@ -418,8 +431,8 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1's layout with a second metal-only fix, built from
-commit 7578652 (runs 027 to 029: SIGNOFF PASS, and SIGNOFF PASS with
-``--release``). It moves ``mii_rx_clk`` one ring clock ahead of
+commit 7578652. Runs 027 and 028 gave SIGNOFF PASS, and run 029 SIGNOFF
+PASS with ``--release``. It moves ``mii_rx_clk`` one ring clock ahead of
 ``mii_tx_clk``, so that the MII receive outputs change one ring clock after
 the rising ``mii_rx_clk`` edge at the pins instead of racing it
 (*Easelo-RNC interface*, section Port timing). It also makes a datapath
@@ -524,16 +537,16 @@ masks changed against the previous layout   5                       9 (Metal1 to
                                                                     Via1 to Via4)
 ==========================================  ======================  ======================
 
-The 1.2 column and the 1.1 hold row come from run 027
-(``runs/027-metal-eco2.rst``): the 1.2 sign-off, and sign-off's slack check
-on the 1.1 layout with the ECO's clock definitions (``make
-eco2-clocks-on-1.1``), which also gives the 1.1 setup row. The other 1.1
+The 1.2 column and the 1.1 hold row come from run 027, which signed off 1.2
+and ran sign-off's slack check on the 1.1 layout with the ECO's clock
+definitions (``make eco2-clocks-on-1.1``). That check also gives the 1.1
+setup row. The other 1.1
 figures are run 026's. The released 1.1
 constraints time ``mii_rx_clk`` as an ideal clock, so run 026 shows no MII
-miss. The retimed clears are far from binding: recovery slack 7.83 ns and
-removal slack 0.43 ns or more at the output flops.
+miss. The retimed clears are far from binding, with 7.83 ns of recovery
+slack and 0.43 ns or more of removal slack at the output flops.
 
-Runs 027 (the fix), 028 (the clean clone, which signed off 1.0, 1.1 and 1.2
+The release rests on runs 027 (the fix), 028 (the clean clone, which signed off 1.0, 1.1 and 1.2
 side by side) and 029 (the release run).
 
 Release 1.1
@@ -594,18 +607,19 @@ logic cells (sign-off count)              27,476               27,485
 
 Both columns come from run 026 (``runs/026-release-1.1.rst``), the sign-off
 of both configurations on one build of commit 6bde11a. The ECO's own paths
-are far from binding: in the ECO stage's timing, the path through the new
+are far from binding. In the ECO stage's timing, the path through the new
 mux had 4.22 ns of setup slack and the two new flops' paths 0.36 and 0.40 ns
 of hold slack.
 
-Runs 021 (the role-change run), 022 (the record items), 023 (the fix), 024
+The release rests on runs 021 (the role-change run), 022 (the record items), 023 (the fix), 024
 (the port multicycles), 025 (the clean clone) and 026 (the release run).
 
 Release 1.0
 ===========
 
-Release 1.0 is the layout first built from commit fb7fb31 (runs 019 and
-020: SIGNOFF PASS, and SIGNOFF PASS with ``--release``). It has the same
+Release 1.0 is the layout first built from commit fb7fb31. Run 019 gave
+SIGNOFF PASS from a clean checkout, and run 020 SIGNOFF PASS with
+``--release``. It has the same
 MII miss as 1.1. The release views were written by ``make views`` in run
 020, from the layout that the clean-checkout sign-off of run 019 built and
 signed off.
@@ -661,7 +675,7 @@ checks in the same ``make signoff``.
 As for every release, the IR and current figures rest on the SRAMs' own
 power models (*Easelo-RNC integration notes*, section Sign-off figures).
 
-Runs 000 to 018 (the sizing, floorplan, tree, route and fill runs that led
+The release rests on runs 000 to 018 (the sizing, floorplan, tree, route and fill runs that led
 to the layout), 019 (the clean checkout) and 020 (the release run).
 
 Rebuilding the releases

@@ -12,8 +12,7 @@ command                                                time       result
 =====================================================  =========  ==========================================
 ``make signoff THREADS=8``                             38.8 min   SIGNOFF PASS, 30 passed; every own check
                                                                   and bad input as required; exit 0
-``signoff run ... --release -j 6 --out                 16.2 min   SIGNOFF PASS, 30 passed
-build/signoff-release``
+``signoff run ... --release -j 6``                     16.2 min   SIGNOFF PASS, 30 passed
 ``make views THREADS=4``                               0.3 min    views written
 =====================================================  =========  ==========================================
 
@@ -80,6 +79,9 @@ The README's table of targets takes its figures from this run's sign-off
 report and own checks. Lines from the same log, and from the sign-off's
 report where the log gives only a count::
 
+    figures: bench_hop_clocks=5 ... bench_ring_mbps=800 synth_cells=24183 die_area_um2=7.4106e+06 ... power_mw=61.931 ...
+    PASS  drc          3 of 3 items passed, 1006 s
+    PASS  lvs          25 of 25 items passed, 1012 s
     setup/func/slow_1p08V_125C     1.3232 ns (at least 0), u_core.u_rmem_ret.u_macro/A_DOUT[1] to u_core.u_rmem_ret.a_rdata[1]$_DFFE_PP_/D
     setup/capture/slow_1p08V_125C  1.3232 ns (at least 0), the same path
     hold/shift/fast_1p32V_m40C     0.093481 ns (at least 0), u_core.u_ctrl.u_ret.cb_wdata[1]$_DFF_PN0_/Q to ...
