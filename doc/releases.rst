@@ -684,18 +684,8 @@ Rebuilding the releases
 ``make released-builds`` rebuilds every earlier release from its own
 commit, in its own folder under ``build/released/``, and runs that commit's
 ``make signoff`` there with no lock beside it (the lock was compared when
-each was released, runs 028, 040, 045 and 054).
-
-=======  ==========  ================================================  ===========
-release  commit      how it is rebuilt                                 runs
-=======  ==========  ================================================  ===========
-1.0      7578652     the base layout of 7578652's ``make signoff``     047
-1.1      7578652     ECO 1 on that layout (``eco1/flow/final``)        047
-1.2      7578652     ECO 2 on the 1.1 layout (``eco2/flow/final``)     047
-2.0      25d3e41     extracted from the repository                     047
-3.0      b7e61d6     extracted from the repository                     047
-3.1      185ea65     a worktree of the repository                      058
-=======  ==========  ================================================  ===========
+each was released, runs 028, 040, 045 and 054). The README's status lists
+which commit rebuilds each release and how.
 
 Releases 1.0, 1.1 and 1.2 are all rebuilt from commit 7578652, whose own
 ``make signoff`` builds the three and signs them off side by side, 1.1 and
