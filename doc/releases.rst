@@ -102,8 +102,9 @@ diagram or package made for 3.0 applies to 3.2 unchanged.
 
 - The hand-off constraints keep 2.0 ns as the design's data limit, because
   the output bond pads carry the pad's edge into the 5 pF board load
-  (1.56 ns at the bond pad at the slow corner). A block that reads the views sees the
-  core's tighter edges in the Liberty and SPEF, not in the SDC.
+  (1.56 ns at the bond pad at the slow corner). A block that reads the
+  views sees the core's tighter edges in the Liberty and SPEF, not in the
+  SDC.
 - The hand-off figures (setup and hold slack, clock insertion and skew,
   power) move with the layout, and every port budget of *Easelo-RNC
   interface* is still met. The README gives the figures.
@@ -123,7 +124,7 @@ Closed in release 3.2
   mutants (runs 057 and 059). The ``bench_runs`` row is gone.
 - ``make released-builds`` covers 1.0 to 3.1 (run 058).
 
-The release run's draw leaves five survivors, all within the bars (run 060).
+The mutant draw of run 060 leaves five survivors, all within the bars.
 In the all draw, survivor 4 sets bit 23 of the bridge's result after a
 write, and the SPI logic shifts a result out only after a read. Survivor 6
 ties a gate's test enable low, which only scan shift shows. Survivor 15 is
@@ -133,19 +134,21 @@ enabled. None of them showed at an output in any run, and none was proved
 equivalent (``tests/mutants/README.rst``).
 
 The release rests on runs 055 (the limit's trial), 056 (the layout, its own
-checks and its masks), 057 (the testbench fold), 058 (the released builds), 059 (the
-recorded sign-off) and 060 (the clean checkout and the release run).
+checks and its masks), 057 (the testbench fold), 058 (the released builds),
+059 (the recorded sign-off) and 060 (the clean checkout and the release
+run).
 
 Release 3.1
 ===========
 
 Release 3.1 was built from commit 185ea65. Run 053 recorded its sign-off,
-and run 054 gave SIGNOFF PASS from a clean checkout and with ``--release``. It completes the hand-off of release
-3.0 with 3.0's RTL, netlist and layout. The final DEF is byte-equal to 3.0's
-(run 051), so no mask layer changes, and the die, the pad order and every
-pad and bond pad coordinate in *Easelo-RNC pinout and pad ring* stay as in
-3.0 (*Easelo-RNC design review*, R35 to R39). A bond diagram or package made
-for 3.0 applies to 3.1 unchanged.
+and run 054 gave SIGNOFF PASS from a clean checkout and with ``--release``.
+It completes the hand-off of release 3.0 with 3.0's RTL, netlist and layout.
+The final DEF is byte-equal to 3.0's (run 051), so no mask layer changes,
+and the die, the pad order and every pad and bond pad coordinate in
+*Easelo-RNC pinout and pad ring* stay as in 3.0 (*Easelo-RNC design review*,
+R35 to R39). A bond diagram or package made for 3.0 applies to 3.1
+unchanged.
 
 Changes
 -------
@@ -208,19 +211,19 @@ Closed in release 3.1
   clock-slew check measures them and fails on two bad inputs (run 051).
 - The SRAM markers are dispositioned (run 052).
 
-The release rests on runs 047 (the released builds), 048 and 049 (the proof chain), 050 (the
-two runs), 051 (the limits), 052 (the SRAM markers), 053 (the recorded
-sign-off) and 054 (the clean checkout and the release run).
+The release rests on runs 047 (the released builds), 048 and 049 (the proof
+chain), 050 (the two runs), 051 (the limits), 052 (the SRAM markers), 053
+(the recorded sign-off) and 054 (the clean checkout and the release run).
 
 Release 3.0
 ===========
 
 Release 3.0 was built from commit b7e61d6. Run 044 recorded its sign-off,
-and run 045 gave SIGNOFF PASS from a clean clone and with ``--release``. It keeps the function, pinout, pad
-order, port timing and every target of release 2.0, on a smaller die. It
-removes logic that served no function in 2.0 (*Easelo-RNC specification*,
-sections Gated registers in release 3.0, Power and Resets; *Easelo-RNC design review*, R30 to
-R34).
+and run 045 gave SIGNOFF PASS from a clean clone and with ``--release``. It
+keeps the function, pinout, pad order, port timing and every target of
+release 2.0, on a smaller die. It removes logic that served no function in
+2.0 (*Easelo-RNC specification*, sections Gated registers in release 3.0,
+Power and Resets; *Easelo-RNC design review*, R30 to R34).
 
 Changes
 -------
@@ -269,10 +272,10 @@ faults scan cannot test: reset-pin muxes        20                  6
 Synthesis figures come from ``make gate-trial`` and ``make synth`` (runs 042
 and 044). On the RTL of release 3.2, ``make gate-trial`` infers 6 gates for
 24 bits (run 061), not the 76 gates of run 042, which ran on an earlier 3.0
-RTL. The difference was not looked into. The reset-mux row is the structural count of ``make
-report-reset-mux-faults``, which also finds the chip and datapath reset
-muxes that every release has had. 2.0's row of ``signoff/pending`` listed
-only the 10 faults of its output-clear muxes.
+RTL. The difference was not looked into. The reset-mux row is the structural
+count of ``make report-reset-mux-faults``, which also finds the chip and
+datapath reset muxes that every release has had. 2.0's row of
+``signoff/pending`` listed only the 10 faults of its output-clear muxes.
 
 Power at the peak workload by group (slow corner, the workload window),
 from ``make power-breakdown`` on each release's layout and sign-off
@@ -368,21 +371,21 @@ Closed in release 3.0
   7.534 mm2 and 52.99% routed utilization, with fresh spare groups and the
   power below 2.0's.
 
-The release rests on runs 042 (the gate trial), 043 (the first 3.0 layout), 044 (the recorded
-sign-off), 045 (the clean clone and the release run) and 046 (the released
-builds of 1.0 to 2.0).
+The release rests on runs 042 (the gate trial), 043 (the first 3.0 layout),
+044 (the recorded sign-off), 045 (the clean clone and the release run) and
+046 (the released builds of 1.0 to 2.0).
 
 Release 2.0
 ===========
 
 Release 2.0 was built from commit 25d3e41. Run 040 gave SIGNOFF PASS from a
-clean clone, and run 041 SIGNOFF PASS with ``--release``. It is a new mask set with the
-function, pinout, pad ring, outline and port timing of release 1.2. It
-folded both ECOs of 1.2 into the RTL, so the two ECOs are ordinary RTL and
-every flop is in the eight scan chains, and it added the 140 clock gates of
-the power plan, which stop the clocks of register groups that do not load
-(*Easelo-RNC specification*, section Power at the workload; *Easelo-RNC
-design review*, R20 to R29).
+clean clone, and run 041 SIGNOFF PASS with ``--release``. It is a new mask
+set with the function, pinout, pad ring, outline and port timing of release
+1.2. It folded both ECOs of 1.2 into the RTL, so the two ECOs are ordinary
+RTL and every flop is in the eight scan chains, and it added the 140 clock
+gates of the power plan, which stop the clocks of register groups that do
+not load (*Easelo-RNC specification*, section Power at the workload;
+*Easelo-RNC design review*, R20 to R29).
 
 ``make equiv-fold`` proved release 1.2's RTL (7578652 with both ECO
 patches) equal to the synthesized netlist of the folded RTL, and its bad
@@ -422,10 +425,10 @@ clean-clone build of run 040 (commit 25d3e41), which signed off with the
 figures of run 033. Their spare map and pinout page are identical to those
 in ``doc/`` as released with 2.0.
 
-The release rests on runs 030 (1.2's power by group), 031 to 033 (the folded and gated layouts),
-034 and 038 (the released builds of 1.0 to 1.2), 035 to 037 (the first
-clean clone, which stopped on the mutant check), 039 (the ``dpreset`` run),
-040 (the clean clone) and 041 (the release run).
+The release rests on runs 030 (1.2's power by group), 031 to 033 (the folded
+and gated layouts), 034 and 038 (the released builds of 1.0 to 1.2), 035 to
+037 (the first clean clone, which stopped on the mutant check), 039 (the
+``dpreset`` run), 040 (the clean clone) and 041 (the release run).
 
 Release 1.2
 ===========
@@ -546,8 +549,8 @@ constraints time ``mii_rx_clk`` as an ideal clock, so run 026 shows no MII
 miss. The retimed clears are far from binding, with 7.83 ns of recovery
 slack and 0.43 ns or more of removal slack at the output flops.
 
-The release rests on runs 027 (the fix), 028 (the clean clone, which signed off 1.0, 1.1 and 1.2
-side by side) and 029 (the release run).
+The release rests on runs 027 (the fix), 028 (the clean clone, which signed
+off 1.0, 1.1 and 1.2 side by side) and 029 (the release run).
 
 Release 1.1
 ===========
@@ -611,8 +614,9 @@ are far from binding. In the ECO stage's timing, the path through the new
 mux had 4.22 ns of setup slack and the two new flops' paths 0.36 and 0.40 ns
 of hold slack.
 
-The release rests on runs 021 (the role-change run), 022 (the record items), 023 (the fix), 024
-(the port multicycles), 025 (the clean clone) and 026 (the release run).
+The release rests on runs 021 (the role-change run), 022 (the record items),
+023 (the fix), 024 (the port multicycles), 025 (the clean clone) and 026
+(the release run).
 
 Release 1.0
 ===========
@@ -675,8 +679,9 @@ checks in the same ``make signoff``.
 As for every release, the IR and current figures rest on the SRAMs' own
 power models (*Easelo-RNC integration notes*, section Sign-off figures).
 
-The release rests on runs 000 to 018 (the sizing, floorplan, tree, route and fill runs that led
-to the layout), 019 (the clean checkout) and 020 (the release run).
+The release rests on runs 000 to 018 (the sizing, floorplan, tree, route and
+fill runs that led to the layout), 019 (the clean checkout) and 020 (the
+release run).
 
 Rebuilding the releases
 =======================
