@@ -542,6 +542,12 @@ accepted from 32 to 60, and the number of streaming connections is
 ``CHANNELS``. At 48 the estimates add up to about 32,200 cells, and the range
 spans about 29,800 to 34,000. After the first synthesis we set ``CHANNELS`` to
 the value that comes nearest 32,000 cells.
+The first synthesis found the table at about 47 cells an entry, against the
+estimate's 150, and the ring receivers and transmitters far smaller than
+estimated, so even at 60 entries the logic came to about 25,200 cells,
+below the estimate. ``CHANNELS`` is therefore 60, the top of the range, and
+no function was added to reach the estimate (run 000). The sign-off's cell
+setting of 64,000 is a ceiling at twice the estimate, not the plan.
 
 The host counts events in 21 counters, ``COUNT[0]`` to ``COUNT[20]``.
 Counters 21 to 23 are reserved and are not built, because no event was ever
