@@ -270,9 +270,22 @@ faults scan cannot test: reset-pin muxes        20                  6
 ==============================================  ==================  ==================
 
 Synthesis figures come from ``make gate-trial`` and ``make synth`` (runs 042
-and 044). On the RTL of release 3.2, ``make gate-trial`` infers 6 gates for
-24 bits (run 061), not the 76 gates of run 042, which ran on an earlier 3.0
-RTL. The difference was not looked into. The reset-mux row is the structural
+and 044). Run 042's trial ran on release 2.0's RTL (commit 36eea43, whose
+``rtl/`` equals 25d3e41's), where every group behind a gate of the power
+plan kept its load condition, so the trial's groups were enable registers.
+On the RTL of release 3.2, ``make gate-trial`` infers 6 gates for 24 bits
+(run 061). Since 3.0, the flops behind the power plan's gates whose load
+condition was the gate's enable (3,017 of 4,158) load at every edge of the
+gated clock, so with the gate made a wire they load in every clock and have
+no enable left to gate; the 320 SRAM read data bits of run 042 are among
+them. The other 1,141 are still enable registers and get no gate, for the
+reset timing that run 042 found. Only the routing memories' port A read
+data (24 bits on the free clock, gated in run 042 too) gets gates, and the
+28 registers that only drive gate enables go unused. The trial therefore
+no longer measures inferred gating of the power plan's groups on the
+current RTL (run 062).
+
+The reset-mux row is the structural
 count of ``make report-reset-mux-faults``, which also finds the chip and
 datapath reset muxes that every release has had. 2.0's row of
 ``signoff/pending`` listed only the 10 faults of its output-clear muxes.

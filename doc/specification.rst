@@ -1322,9 +1322,13 @@ against 29,442 cells, 552,781 um2 and 7,102 flops for 2.0 (runs 042 and
 044).
 
 The gates are placed in the RTL through ``rnc_clock_gate``, as in 2.0. Gates
-inferred by synthesis from enable registers were tried instead (run 042).
-Synthesis gated only the SRAM read data registers, 344 flops behind 76 gates,
-and it cannot join the test enable of a gate that it infers to ``scan_en``.
+inferred by synthesis from enable registers were tried instead, on release
+2.0's RTL (run 042). Synthesis gated only the SRAM read data registers, 344
+flops behind 76 gates, and it cannot join the test enable of a gate that it
+infers to ``scan_en``. On 3.2's RTL the same trial gates only the routing
+memories' 24 port A read data bits, since the groups whose load condition
+was their gate's enable have no enable left once the gate is a wire (run
+062).
 
 The function now rests on the gates:
 

@@ -51,9 +51,10 @@ tree 4.770 mW, registers 1.686 mW, other logic 1.349 mW and clock gates
 template had taken a budget and a thread count that its own substitution
 did not fill. After the fix in the tool layer (commit 01456cd) the trial
 proof ended equivalent in 3 s. Its counts (6 gates inferred for 24 bits,
-23,477 cells) differ from run 042's, which ran on an earlier 3.0 RTL, and
-were not looked into here.
+23,477 cells) differ from run 042's and were not looked into here. Run 062
+gives the cause: run 042 ran on release 2.0's RTL.
 
 Not measured: ``make bench`` (32 s in run 057), ``make equiv-release``
 (up to 90 min, run 045) and ``make released-builds`` (runs 047 and 058).
-The memory of the first two is not recorded anywhere.
+The memory of the first two is not recorded anywhere; run 062 measured it,
+and run 063 the released builds.
