@@ -710,7 +710,9 @@ Releases 1.0, 1.1 and 1.2 are all rebuilt from commit 7578652, whose own
 1.2 as metal-only fixes with the patches of its ``eco/``. 185ea65 is checked
 out as a worktree because its proof chain reads 2.0's RTL from the
 repository. The rebuilds run one after the other, never together, because
-of their memory. Each takes about 50 min, and 7578652 about 80 min.
+of their memory: 7578652's three sign-offs side by side took 40.0 GiB
+of resident memory in run 063. At 4 threads each takes 40 to 55 min, and
+7578652 about 75 min.
 
 The target passes on a SIGNOFF PASS line for every layout, SHA-256 sums of
 the final DEFs and per-layer digests of the merged GDS files equal to those
@@ -729,6 +731,8 @@ three of 25d3e41, four of b7e61d6 and five of 185ea65. Each release's
 layout, views and figures come from its folder's ``build/``, in
 ``flow/final`` for 1.0, 2.0, 3.0 and 3.1, ``eco1/flow/final`` for 1.1 and
 ``eco2/flow/final`` for 1.2, and the commit's ``make views`` writes its
-views. Runs 047 and 058 give the figures of the rebuilds with this
-repository's ``released/released.mk``. No single invocation has yet run
-over all four commits.
+views. Runs 047 and 058 gave the first figures of the rebuilds with this
+repository's ``released/released.mk``. Run 063 ran it once over all four
+commits from a clean checkout, in 3 h 34 min at 4 threads: every commit
+was judged equal to its recorded sums and digests, and the judge failed on
+each of the seventeen bad inputs.

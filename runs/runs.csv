@@ -60,3 +60,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 060-release-3.2,release,1.32,0.00,0.09,n/a,0,723626,make signoff from a clean checkout of d408a97 beside the lock: SIGNOFF PASS (30 passed) with every own check in 38.8 min; --release SIGNOFF PASS; DEF and GDS digests equal run 056's; release 3.2 is the released design
 061-hand-off-targets,checks,n/a,n/a,n/a,n/a,n/a,n/a,make ci in a fresh clone with an empty HOME at 4 threads in 12 min (largest process 1.0 GiB); report-masks 9.5 min 5.2 GiB; report-sram-drc 10.7 min 2.3 GiB; views 18 s; power split 61.897 mW; gate-trial failed on an unfilled job budget and passed after the fix
 062-hand-off-loose-ends,checks,n/a,n/a,n/a,n/a,n/a,n/a,make bench 23 s 0.20 GiB; make equiv-release undecided after 58 min at 1.35 GiB as in run 045; gate trial counts traced to the RTL (3.x groups have no enable behind a wire gate) and the reset timing; clock-path limit still dropped by sign-off 1.6d
+063-released-builds-one-run,release,n/a,n/a,n/a,n/a,n/a,n/a,make released-builds from a clean checkout of 4cee5f8 over 7578652 25d3e41 b7e61d6 185ea65 in one invocation at 4 threads: 3 h 34 min exit 0; every commit RELEASED PASS with DEF sums and GDS digests as recorded; 17 bad inputs fail; largest process 8.36 GiB and tree 40.0 GiB
