@@ -70,8 +70,8 @@ condition as a hold path, so the trial made all 4,206 of them enable
 registers again, and synthesis gated the 320 SRAM read data bits and the
 24 port A bits. Since 3.0 a register whose load condition was its gate's
 enable loads at every edge of the gated clock, so with the gate made a
-wire it loads in every clock: the 320 bits have no enable left, and their
-70 gates go. The 28 registers that are gone in the trial drive only gate
+wire it loads in every clock: the 320 bits have no enable left, and the
+gate count falls by 70. The 28 registers that are gone in the trial drive only gate
 enables (the SRAM wrappers' ``read_q`` and ``b_read_q``, ``commit_pending``,
 ``fifo_wr``, ``read_flight`` and five ``entry_q`` bits of the stream
 lookup), so with the gates made wires nothing reads them: 7,023 flops
@@ -79,7 +79,8 @@ against 7,051.
 
 The 1,141 enable registers stay ungated for the cause that run 042 found.
 Synthesis of run 061's trial RTL with the trial's script, in a scratch
-folder, and with the SDC changed:
+folder and with the SDC changed (not kept as a target, since those SDCs
+are not the chip's):
 
 ============================================  =====  =====  ===========  ================
 SDC                                           gates  bits   small sets   late or untimed
@@ -96,8 +97,8 @@ the same and ``crossings.sdc``                6      24     0            76
 
 With ``rst_n`` timed against ``ring_clk`` alone, synthesis gates 1,344
 bits, among them the write queues' entries, the stream mapper's assembly
-and lookup registers and the stream requests' write data and masks. Timed against
-``spi_sck`` (``spi.sdc``), under the max-delay exception towards
+and lookup registers and the stream requests' write data and masks.
+Timed against ``spi_sck`` (``spi.sdc``), under the max-delay exception towards
 ``ring_clk`` (``crossings.sdc``) or not timed at all (the last row), it
 gates none of them. The entries without a reset are kept too, and their
 enables come from registers that ``rst_n`` clears, which fits the
@@ -109,8 +110,9 @@ identified.
 Run 042's figures hold for release 2.0's RTL, where the release notes and
 the specification use them: route B gated 344 of 4,206 flops and was not
 taken. They do not describe release 3.2's RTL, on which ``make gate-trial``
-no longer measures inferred gating of the power plan's groups, because
-those groups have no enable to infer it from. The power figures of 3.x
+no longer measures inferred gating of the power plan's groups: most of
+them have no enable left to infer a gate from, and the rest stay ungated
+for the reset's timing, as in run 042. The power figures of 3.x
 (``make power-breakdown``, ``make gate-duty``) do not rest on the trial.
 The release notes, the specification and the tool notes now say so.
 
