@@ -16,7 +16,7 @@ module rnc_packet_ring_rx (
   output logic [3:0]  buf_lanes,
   output logic        ev_crc,
   output logic        ev_filt,
-  output logic        ev_ovf
+  output logic        ev_ovf        // frame lost: no room, or cut by bypass
 );
 
   localparam logic [15:0] MIN_LEN = 16'd64;
@@ -155,8 +155,13 @@ module rnc_packet_ring_rx (
       ev_ovf         <= 1'b0;
 
       // byte parser
+      // A frame whose length has been taken is lost when its direction
+      // enters bypass, and counts as a lost frame.
       if (!in_active) begin
         state <= HUNT;
+        if (state == DATA) begin
+          ev_ovf <= 1'b1;
+        end
       end else if (in_valid) begin
         case (state)
           HUNT: begin
