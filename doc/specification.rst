@@ -60,7 +60,7 @@ the header and positions 8 to 1023 are payload.
      - ``F6``, ``28``
    * - 2
      - frame count
-     - 0 for the first frame, then +1 per frame
+     - 0 for the first frame of the role and after bypass, then +1 per frame
    * - 3
      - hop count
      - 0
@@ -139,7 +139,9 @@ and three bad headers in a row lose lock and restart the hunt. Signal detect
 low, after its synchronizer, forces hunting at once. The forward receiver
 follows ``us_sd`` and the return receiver ``ds_sd``, except in loopback, where
 the return receiver takes the signal as present, and in the clock after the
-loopback select changes, where it takes the signal as lost. The stage 2
+loopback select changes, where it takes the signal as lost. A hunt takes a
+sync word only from the last byte of the bad header that started it, or of the
+last clock without signal, in reset or in the master role, onward. The stage 2
 position is valid only while locked.
 
 Ring roles
@@ -184,10 +186,11 @@ lock. The return direction keeps the ordinary rules.
 Role changes
 ------------
 
-- To timing master: if the forward receiver is locked, the counter is loaded
-  from the received position, so the outgoing frame continues without a short
-  frame. If it is not locked, the counter starts from 0 at once and the forward
-  direction leaves bypass at the counter's next position 0.
+- To timing master: if the forward receiver is locked, the rest of the
+  received frame is relayed and the local frame starts at the next position 0,
+  so no short frame is sent. If it is not locked, the counter starts from 0
+  at once and the forward direction leaves bypass at the counter's next
+  position 0.
 - From timing master: the forward receiver returns to hunting, and the forward
   direction enters bypass at once.
 - To or from last node: the loopback select follows at the next clock, and
