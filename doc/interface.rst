@@ -282,7 +282,8 @@ Status byte
    * - 6
      - last write dropped
      - set by a write that was refused or a burst word that was dropped,
-       cleared by a write that completes
+       cleared by a write that completes and was requested after the last
+       refusal
    * - 5
      - init done
      - the initialisation after chip reset has ended
@@ -332,11 +333,12 @@ Pending rule
 ------------
 
 The chip decides once per transfer, at edge 8, whether the previous request is
-still pending. If it is, the whole transfer is refused. Nothing is captured and
-no request is made, a write sets last write dropped, and a read returns valid 0
-with data 0. A request that completes within two ``spi_sck`` periods before edge
-8 may be seen as pending or not, since the acknowledge crosses through a
-synchronizer clocked by ``spi_sck``.
+still pending. If it is, a read or write transfer is refused whole. Nothing is
+captured and no request is made, a write sets last write dropped, and a read
+returns valid 0 with data 0. A status transfer is never refused or counted.
+A request that completes within two ``spi_sck`` periods before edge 8 may be
+seen as pending or not, since the acknowledge crosses through a synchronizer
+clocked by ``spi_sck``.
 
 With ``ring_clk`` stopped, a request stays pending and each later transfer is
 refused until the clock runs again and the request completes.
@@ -546,7 +548,8 @@ value given, and the datapath reset leaves them as they are.
    * - 0, 1
      - a change of locked_f, of locked_r, either way
    * - 2
-     - a ring packet delivered toward the MII, either direction
+     - a ring packet delivered toward the MII, either direction, when the MII
+       has sent the frame's last nibble
    * - 3
      - a control message stored, either direction
    * - 4, 5
@@ -568,7 +571,8 @@ register, so it follows one clock after the bits.
      - i
      - event
    * - 0, 1
-     - good frame header, forward, return
+     - good frame header while locked, forward, return (not the two headers
+       that make the lock)
      - 13
      - packet lost: buffer full, or frame aborted by bypass
    * - 2, 3
@@ -576,7 +580,8 @@ register, so it follows one clock after the bits.
      - 14
      - bad MII frame: FCS, ``mii_tx_er`` or length
    * - 4, 5
-     - lock lost, forward, return
+     - lock lost to three bad headers or to a loss of signal, forward, return
+       (not to a datapath reset or the end of the master role)
      - 15
      - packet sent on the ring
    * - 6, 7
@@ -588,7 +593,8 @@ register, so it follows one clock after the bits.
      - 17
      - control message dropped: CRC, address filter or no free slot
    * - 9, 10
-     - packet delivered toward the MII, forward, return
+     - packet delivered toward the MII, forward, return, counted when the MII
+       has sent the frame's last nibble
      - 18, 19
      - control message sent, forward, return
    * - 11
@@ -727,8 +733,9 @@ the FCS (CRC-32 of IEEE 802.3) and is 64 to 1,518 bytes long. ``mii_tx_en`` and
 
 A frame from the host with a good FCS, a good length and no ``mii_tx_er`` goes
 to the transmit buffer of the direction in ``CTRL.tx_dir``. Any other frame is
-dropped and counted in ``COUNT[14]``. A frame that finds no room in the buffer
-is dropped whole and counted in ``COUNT[13]``.
+dropped and counted in ``COUNT[14]``. A frame that finds the buffer full is
+dropped whole and counted in ``COUNT[13]``, by the buffer rules of section Ring
+packet stream.
 
 Toward the host the chip sends frames with the same preamble and SFD, with at
 least 12 byte times (24 MII clocks) between frames. Only frames with a good FCS
@@ -747,9 +754,13 @@ outside 64 to 1,518 returns it to hunting and counts in ``COUNT[11]``. A frame
 with a good FCS whose destination (its first six bytes) equals the MAC address
 in MAC_HI and MAC_LO (the first byte is MAC_HI[15:8], the sixth MAC_LO[7:0]), or is ``FF:FF:FF:FF:FF:FF``, or any frame with
 ``CTRL.promisc`` set, goes to the receive buffer of its direction. A bad FCS
-counts in ``COUNT[11]`` and a filtered frame in ``COUNT[12]``. A frame that does
-not fit in the free space is dropped whole and counted in ``COUNT[13]``, and the
-frames already in the buffer are kept. Each buffer holds 2,048 bytes.
+counts in ``COUNT[11]`` and a filtered frame in ``COUNT[12]``.
+
+Each buffer holds 512 words. A frame takes one word for its length and its
+bytes in whole words. It is dropped whole when a word of it finds the buffer
+full, and its words are freed when it has left whole (on the MII for a receive
+buffer, on the ring or aborted for a transmit buffer). A frame dropped for room
+counts in ``COUNT[13]``, and the frames already in the buffer are kept.
 
 When a direction enters bypass, the frames in flight in its receive and
 transmit paths are aborted and counted in ``COUNT[13]``. The aborted transmit
@@ -770,7 +781,8 @@ and [7:0]. The CRC-16 covers destination to payload, with the parameters in
 The receiver hunts for ``C3`` and ignores other bytes while hunting. A message
 is stored when its CRC is good and its destination equals NODE_ADDR
 or is ``FFFF``. Otherwise, or with a length above 56, or when no receive slot is
-free, it is dropped and counted in ``COUNT[17]``.
+free, it is dropped and counted in ``COUNT[17]``. A message cut by bypass on
+receive is dropped and not counted.
 
 Control buffer
 --------------
@@ -871,8 +883,9 @@ Where requests meet
      - served alternately, one frame each
    * - connection-table entry
      - host write and the mapper's use
-     - free within the TDM frame of the write, and the new entry applies from
-       the next TDM frame
+     - free within the TDM frame of the write and the first two slots of the
+       next, and the new entry applies from slot 2 of the next TDM frame on. A
+       table write counts no TDM miss.
    * - IRQ_STATUS bit
      - event and write-1-to-clear in the same clock
      - the bit stays set
@@ -880,7 +893,7 @@ Where requests meet
      - event and clear in the same clock
      - order free, the count reads 0 or 1 afterwards
    * - SPI request
-     - a transfer while a request is pending
+     - a read or write transfer while a request is pending
      - refused by the pending rule
    * - SPI burst word
      - its last edge while the previous request is pending
