@@ -59,8 +59,10 @@ west edge's 2,000 um of pads with 82.24 um of pad fill. The die of the first
 3.0 placement, 7,410,591 um2, is the release's goal on ``die_area_um2`` in the
 sign-off configuration.
 
-The placed utilization is checked against 53% within 1.5 points. The plan's
-estimate of a 2.5 mm die left out the bond pads and the seal ring margin.
+Before routing the utilization may lie up to 3 points below 53% and 0.5
+above, since the tree and repair add up to three points, and on the routed
+layout it must lie within 0.5 points of 53%. The plan's estimate of a 2.5 mm
+die left out the bond pads and the seal ring margin.
 Release 2.0 kept release 1.2's core of 1984.80 um (a 2744.8 um die, 7.534
 mm2), because its clock gates had grown the synthesized cells to 552,977 um2
 and the sized core would have taken the die past 7.54 mm2. Release 3.0 sized
@@ -223,7 +225,7 @@ Pins (func)                  Timing
 ring receive                 4.5 ns max, 1.0 ns min after ``ring_clk`` at its pin
 ring transmit                4.0 ns before the forwarded clock at its pin, 0 hold
 MII transmit in              18 ns after the MII clock, sampled four ring clocks later
-MII receive out              16 ns before the next MII rising edge, four ring clocks
+MII receive out              16 ns before the next MII rising edge, three ring clocks
 TDM in                       32 ns (40%) after the falling bit clock edge
 TDM out                      32 ns before the rising bit clock edge, four ring clocks
 SPI                          20 ns (50%) against ``spi_sck``, also for ``rst_n`` and
@@ -234,7 +236,7 @@ SPI                          20 ns (50%) against ``spi_sck``, also for ``rst_n``
 In capture and shift the tester drives every input and strobes every output
 against ``ring_clk`` at a fifth of its period, so inputs change exactly 2 ns
 (10 ns in shift) after the edge. In capture ``rst_n`` is held high, the
-outputs have the five ring clocks to the next strobe in the first shift
+outputs have the four ring clocks to the next strobe in the first shift
 cycle, and the signal detect pins are bounded as asynchronous inputs, as in
 the functional mode. Crossings between ``spi_sck`` and ``ring_clk`` are bounded to 10 ns
 from the launching clock pin, paths from ``rst_n`` into ``ring_clk`` flops to
@@ -374,7 +376,7 @@ Checks
 ``scripts/check_floorplan.tcl`` reads the placed DEF and the flow's settings
 and checks:
 
-- utilization of 53% within 1.5 points, and a square die;
+- utilization from 3 points below 53% to 0.5 above, and a square die;
 - 40 um between every macro and the core edge, the channels between macros
   (80 um in the packet column, 40 um elsewhere), soft blockages at both ends
   of each such channel, and no row inside a macro's halo;
