@@ -368,7 +368,7 @@ not counted, so for these ``COUNT[20]`` is a lower bound.
      - write
      - read
    * - completes
-     - written, last write dropped cleared
+     - written, last write dropped cleared if no refusal followed the request
      - valid 1, data
    * - refused by the pending rule
      - nothing captured, last write dropped set
@@ -380,10 +380,12 @@ not counted, so for these ``COUNT[20]`` is a lower bound.
      -
      - valid 0, data 0, the access completes later and stays pending until then
    * - unlisted register, or table entry at or above ``CHANNELS``
-     - ignored, completes, last write dropped cleared
+     - ignored, completes, last write dropped cleared if no refusal followed the
+       request
      - valid 1, data 0
    * - read-only register other than COUNT
-     - ignored, completes, last write dropped cleared
+     - ignored, completes, last write dropped cleared if no refusal followed the
+       request
      - valid 1, the register's value
 
 Address map
