@@ -261,13 +261,17 @@ endef
 
 .PHONY: report-reset-mux-faults report-reset-mux-faults-bad report-gate-faults report-gate-faults-bad
 
-# Reset and set pins behind a mux on test_mode whose unselected input comes
-# from a flop: test mode never observes that branch.
+# Every mux on test_mode, with the logic and input pads that reach only its
+# unselected input: test mode never observes that branch.
 report-reset-mux-faults:
 	@$(CHECK_PYTHON) scripts/reset_mux_faults.py $(BUILD)/final/$(TOP).v
 
+# A branch from a flop and one from a gate on pins, a gate cone from a pad,
+# and a clock mux ahead of clock pins.
 report-reset-mux-faults-bad:
-	$(call expect_count,$@,$(CHECK_PYTHON) scripts/reset_mux_faults.py tests/cases/faults/retimed_clear.v,RESET_MUX_FAULTS total 7 untestable faults at 1 muxes)
+	$(call expect_count,$@,$(CHECK_PYTHON) scripts/reset_mux_faults.py tests/cases/faults/retimed_clear.v,RESET_MUX_FAULTS total 16 untestable faults at 2 muxes)
+	$(call expect_count,$@-gate,$(CHECK_PYTHON) scripts/reset_mux_faults.py tests/cases/faults/gated_branch.v,RESET_MUX_FAULTS total 21 untestable faults at 1 muxes)
+	$(call expect_count,$@-clock,$(CHECK_PYTHON) scripts/reset_mux_faults.py tests/cases/faults/clock_branch.v,RESET_MUX_FAULTS total 9 untestable faults at 1 muxes)
 
 # Clock gates whose every flop holds its value with the gate's enable low,
 # so that the enable and test enable stuck at 1 are redundant. The

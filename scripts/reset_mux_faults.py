@@ -21,9 +21,6 @@ except (OSError, ValueError) as error:
     fail(f"cannot run: {error}")
 if netlist.ports.get(args.select) != "input":
     fail(f"cannot run: no input port {args.select} in {args.netlist}")
-flops = [cell for cell in netlist.cells.values() if cell.kind == "state"]
-if not flops:
-    fail(f"cannot run: no flop in {args.netlist}")
 
 
 def driver_cell(net):
@@ -31,60 +28,92 @@ def driver_cell(net):
     return netlist.cells[name] if name is not None else None
 
 
-# RESET PINS BEHIND A TEST-MODE MUX
-# Each reset or set pin is followed back through the layout's buffers and
-# inverters. A mux whose select follows the test-mode port passes A1
-# through shift and capture (A0 if the select is inverted), and its other
-# input counts when a flop drives it.
+# MUXES ON THE TEST-MODE PORT
+# A mux whose select follows the test-mode port through buffers, inverters
+# and its input pad passes A1 through shift and capture (A0 if the select is
+# inverted), whatever drives the other input and whatever the output feeds.
 muxes = {}
-pins = 0
-for flop in flops:
-    for pin in ("RESET_B", "SET_B"):
-        if pin not in flop.pins:
+for cell in netlist.cells.values():
+    if cell.kind != "logic" or cell.base != "mux2":
+        continue
+    select, inverted = netlist.source(cell.pins["S"], invert=True)
+    if select == args.select:
+        muxes[cell.name] = ("A1", 0) if inverted else ("A0", 1)
+
+
+def cone(mux, branch):
+    """The cells and pads whose every path leads to the unselected input."""
+    inside = set()
+    blind = {(mux.name, branch)}
+    stack = [mux.pins[branch]]
+    while stack:
+        net = stack.pop()
+        cell = driver_cell(net)
+        if cell is None or cell.name in inside or cell.kind not in ("logic", "pad"):
             continue
-        pins += 1
-        mux = driver_cell(netlist.source(flop.pins[pin], invert=True)[0])
-        if mux is None or mux.kind != "logic" or mux.base != "mux2":
+        if any(load not in blind for load in netlist.loads.get(net, [])):
             continue
-        select, inverted = netlist.source(mux.pins["S"], invert=True)
-        if select != args.select:
+        inside.add(cell.name)
+        if cell.kind == "pad":
             continue
-        branch = "A1" if inverted else "A0"
-        source = driver_cell(netlist.source(mux.pins[branch], invert=True)[0])
-        if source is None or source.kind != "state":
-            continue
-        entry = muxes.setdefault(mux.name, {"branch": branch, "stuck": 0 if inverted else 1, "pins": 0})
-        entry["pins"] += 1
+        for pin, input_net in cell.pins.items():
+            if pin not in cell.outputs:
+                blind.add((cell.name, pin))
+                stack.append(input_net)
+        # Look again at every input net: with reconvergent fanout, a net
+        # turned away before this cell joined may now lead only inside.
+        stack.extend(netlist.cells[name].pins[pin] for name, pin in blind if name != mux.name)
+    return inside
+
+
+def feeds(net):
+    """What the mux output reaches through buffers and inverters."""
+    kinds = {}
+    for branch in netlist.fanout(net):
+        for name, pin in netlist.loads.get(branch, []):
+            cell = netlist.cells[name] if name is not None else None
+            if cell is not None and cell.kind == "logic" and cell.base in BUFFERS + ("inv",):
+                continue
+            if cell is None:
+                kind = "output ports"
+            elif cell.kind == "pad":
+                kind = "output pads"
+            elif cell.kind == "state" and pin in ("RESET_B", "SET_B"):
+                kind = "reset pins"
+            elif pin == cell.clock_pin or (cell.kind == "clock_gate" and pin == "CLK"):
+                kind = "clock pins"
+            else:
+                kind = "other pins"
+            kinds[kind] = kinds.get(kind, 0) + 1
+    return ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) or "no load"
+
 
 # UNTESTABLE FAULTS
-# Both faults at the unselected input and the select stuck at its test-mode
-# value, then both faults at each pin of a buffer or inverter that feeds
-# only this branch. The flop, its D logic and its Q stem stay testable
-# through the chain.
-print(f"RESET_MUX_FAULTS {pins} reset and set pins of {len(flops)} flops traced in {args.netlist}")
+# Pin faults, uncollapsed: both stuck-at faults at the unselected input and
+# the select stuck at its test-mode value, then both stuck-at faults at every
+# pin of each cell in the cone that feeds only that input, and at the
+# core-side pin of an input pad there. The cone stops at a net with another
+# load, which scan or an output observes. Flops, their D logic and their Q
+# stems stay testable through the chains.
+print(f"RESET_MUX_FAULTS {len(muxes)} muxes with the select on {args.select} in {args.netlist}")
 total = 0
 for name in sorted(muxes):
-    entry = muxes[name]
     mux = netlist.cells[name]
-    branch = entry["branch"]
-    faults = [f"{name}/{branch} stuck-at-0", f"{name}/{branch} stuck-at-1", f"{name}/S stuck-at-{entry['stuck']}"]
-    net = mux.pins[branch]
-    while True:
-        cell = driver_cell(net)
-        if cell is None or cell.kind != "logic" or cell.base not in BUFFERS + ("inv",):
-            break
-        if len(netlist.loads.get(net, [])) != 1:
-            break
-        output = netlist.drivers[net][1]
-        faults += [f"{cell.name}/{output} stuck-at-0", f"{cell.name}/{output} stuck-at-1",
-                   f"{cell.name}/A stuck-at-0", f"{cell.name}/A stuck-at-1"]
-        net = cell.pins["A"]
-    source = driver_cell(net)
-    print(f"RESET_MUX_FAULTS {name}: {branch} from {source.name} (stem with {len(netlist.loads.get(net, []))} loads), "
-          f"{entry['pins']} reset pin{'s' if entry['pins'] != 1 else ''}, {len(faults)} untestable faults")
+    branch, stuck = muxes[name]
+    faults = [f"{name}/{branch} stuck-at-0", f"{name}/{branch} stuck-at-1", f"{name}/S stuck-at-{stuck}"]
+    inside = cone(mux, branch)
+    for cell_name in sorted(inside):
+        cell = netlist.cells[cell_name]
+        pins = sorted(cell.outputs) if cell.kind == "pad" else sorted(cell.pins)
+        faults += [f"{cell_name}/{pin} stuck-at-{value}" for pin in pins for value in (0, 1)]
+    pads = sum(1 for cell_name in inside if netlist.cells[cell_name].kind == "pad")
+    cells = len(inside) - pads
+    print(f"RESET_MUX_FAULTS {name}: {branch} SA0, {branch} SA1, S SA{stuck}, plus {len(faults) - 3} faults of "
+          f"{cells} cell{'s' if cells != 1 else ''} and {pads} pad{'s' if pads != 1 else ''} that feed only {branch}; "
+          f"{len(faults)} untestable faults; output to {feeds(mux.pins['X'])}")
     for fault in faults:
         print(f"  {fault}")
     total += len(faults)
 if not muxes:
-    print(f"RESET_MUX_FAULTS no reset or set pin comes through a mux on {args.select} fed by a flop")
+    print(f"RESET_MUX_FAULTS no mux has its select on {args.select}")
 print(f"RESET_MUX_FAULTS total {total} untestable faults at {len(muxes)} muxes")

@@ -20,7 +20,7 @@ module retimed_clear (clk, rst_n, clear, cs_n, d, scan_en, test_mode, q, shift);
  sg13g2_mux2_1 \u_clear_mux.u_cell  (.A0(clear_branch), .A1(rst_n), .S(test_mode), .X(out_rst_n));
  sg13g2_sdfrbpq_1 \q$_DFF_PN0_  (.Q(q), .CLK(clk), .RESET_B(out_rst_n), .SCD(clear_q), .D(d), .SCE(scan_en));
 
- // A reset from pins alone, which is not counted.
+ // A reset from pins alone: the gate reaches only A0.
  sg13g2_nor2b_1 xfer_gate (.A(cs_n), .B_N(rst_n), .Y(xfer_n));
  sg13g2_mux2_1 \u_xfer_rst_mux.u_cell  (.A0(xfer_n), .A1(rst_n), .S(test_mode), .X(xfer_rst_n));
  sg13g2_sdfrbpq_1 \shift$_DFF_PN0_  (.Q(shift), .CLK(clk), .RESET_B(xfer_rst_n), .SCD(q), .D(d), .SCE(scan_en));
