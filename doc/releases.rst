@@ -266,7 +266,7 @@ routed cell area                                763,287 um2         711,043 um2
 die                                             7.534 mm2           7.411 mm2
 power at the peak workload (goal 62.7 mW)       62.602 mW           61.623 mW
 faults scan cannot test: clock gate enables     280                 0
-faults scan cannot test: reset-pin muxes        20                  6
+faults scan cannot test: flop-fed reset muxes   20                  6
 ==============================================  ==================  ==================
 
 Synthesis figures come from ``make gate-trial`` and ``make synth`` (runs 042
@@ -285,10 +285,14 @@ data (24 bits on the free clock, gated in run 042 too) gets gates, and the
 no longer measures inferred gating of the power plan's groups on the
 current RTL (run 062).
 
-The reset-mux row is the structural
-count of ``make report-reset-mux-faults``, which also finds the chip and
-datapath reset muxes that every release has had. 2.0's row of
-``signoff/pending`` listed only the 10 faults of its output-clear muxes.
+The reset-mux row is the count of ``make report-reset-mux-faults`` as it
+stood for these runs, which took only the muxes that feed reset pins from a
+flop. These are the chip and datapath reset muxes that every release has
+had, and 2.0's output-clear muxes, whose 10 faults were all that 2.0's row
+of ``signoff/pending`` listed. The count now takes every mux on
+``test_mode`` and the logic that feeds only its unselected input
+(*Easelo-RNC specification*, section Modes and scan), and it was not
+repeated on these two layouts.
 
 Power at the peak workload by group (slow corner, the workload window),
 from ``make power-breakdown`` on each release's layout and sign-off
@@ -344,9 +348,9 @@ For test, the eight scan chains hold 881 or 882 flops, against 887 or 888 in
 2.0, so scan patterns must be generated again for 3.0. The clock gates'
 enable faults, redundant in 2.0, can now be tested, and the output clear
 muxes of 2.0, whose 10 faults scan could not test, are gone (*Easelo-RNC
-specification*, section Modes and scan). The 6 faults on the branches of
-the chip and datapath reset muxes that test mode bypasses stay untestable,
-as in every release.
+specification*, section Modes and scan). The faults on the unselected
+inputs of the muxes on ``test_mode`` (the reset, SPI clock and scan-out
+muxes) stay untestable, as in every release.
 
 The 3.0 layout places its spare groups afresh, so a metal-only fix on 3.0
 starts from the 3.0 spare map and final database. The 2.0 spare map applies to

@@ -956,6 +956,27 @@ capture observes the retiming flops and their clear terms like any other
 logic. The 10 faults that release 2.0's clear muxes left untestable are gone
 with the muxes.
 
+Scan cannot test the unselected input of a mux on ``test_mode``, because
+every such mux passes A1 through shift and capture. There are 20 of them:
+
+- the chip, datapath and transfer reset muxes (``u_chip_rst_mux``,
+  ``u_dp_rst_mux``, ``u_xfer_rst_mux``), which pass ``rst_n``
+- the SPI clock mux (``u_spi_clk_mux``), which passes ``ring_clk``
+- the 16 scan-out muxes ahead of the ring transmit pads (``g_scan_mux`` in
+  ``u_tx_fwd`` and ``u_tx_ret``), which pass the chains or 0.
+
+We count uncollapsed pin faults. Each mux gives stuck-at-0 and stuck-at-1 at
+its unselected input and its select stuck at the test-mode value. Every logic
+cell whose output leads only to that input adds stuck-at-0 and stuck-at-1 at
+each of its pins, and an input pad there adds both at its core-side pin. The
+cone ends at a flop and at a net with any other load, such as a flop's data
+pin or an output, since that load observes the net. The ``spi_cs_n`` pad, the transfer reset's
+gate and the buffers behind it feed only ``u_xfer_rst_mux``, and the
+``spi_sck`` pad and its first tree buffer only ``u_spi_clk_mux``. The mux
+faults follow from the RTL, while the cones grow with the layout's buffers.
+``make report-reset-mux-faults`` lists every fault, and the count is the
+``reset_mux_faults`` row of ``signoff/pending``.
+
 The power plan's clock gates are transparent in shift, with their test enable
 on ``scan_en``, and follow their enable in capture. Since release 3.0 a gated
 register no longer keeps its own load condition (see Power), so a gate stuck
