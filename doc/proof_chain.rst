@@ -2,14 +2,32 @@
 Proof chain against release 2.0
 ==================================
 
-Release 3.0 keeps the function of release 2.0, and we show it by a chain of
-proofs. The flow proves the 3.0 netlist equal to 3.0's RTL in every run
+Release 3.0 keeps the function of release 2.0, and later releases keep it
+with the mends listed below. We show it by a chain of proofs. The flow proves the 3.0 netlist equal to 3.0's RTL in every run
 (``make equiv``). ``make equiv-chain`` proves 3.0's RTL equal to 2.0's RTL
 (commit 25d3e41), one unit at a time, and then proves the chip top with
 those units as compared blocks. The two links together hold the 3.0 netlist
 to 2.0's RTL. A whole-chip proof of the netlist against 2.0's RTL stayed
 undecided, because the checker paired the MII and TDM output flops and
 compared their clear pins, which differ by design.
+
+Mends
+=====
+
+A mend changes the function on purpose, to meet the interface where 2.0 did
+not. Each is a patch in ``tests/equiv/`` that the chain applies to 2.0's
+RTL once it is extracted, so every step and the top prove today's RTL equal
+to 2.0's with exactly these mends. ``make equiv-release`` takes the same
+patches.
+
+====================  ==================  ==================================================================
+Patch                 Unit                Mend
+====================  ==================  ==================================================================
+ring_rx_bypass_abort  rnc_packet_ring_rx  a frame cut by bypass once its length is taken counts in COUNT[13]
+====================  ==================  ==================================================================
+
+The ring receiver's mend meets *Easelo-RNC interface*, section Ring packet
+stream, which counts the frames in flight when a direction enters bypass.
 
 How a step is run
 =================
@@ -148,14 +166,15 @@ one release's RTL in the build folder, and must end ``NOT-EQUIVALENT``
 after its good step has ended ``EQUIVALENT``. The output steps have a bad
 input of their own, an output clear moved by one ring clock.
 
-========================  =======  =============  =========================================================
-Patch                     Release  Step           Case
-========================  =======  =============  =========================================================
-chain_gate_enable         3.0      packet_mii_rx  byte count gate opened on every nibble
-chain_paired_unit         3.0      route_rm_port  a host read of the routing memory issued as a write
-chain_top_wiring          3.0      top            event 18 taken from the return direction's transmitter
-chain_reserved_event      2.0      top            event 21 driven by a control event instead of held low
-========================  =======  =============  =========================================================
+========================  =======  ==============  =========================================================
+Patch                     Release  Step            Case
+========================  =======  ==============  =========================================================
+chain_gate_enable         3.0      packet_mii_rx   byte count gate opened on every nibble
+chain_paired_unit         3.0      route_rm_port   a host read of the routing memory issued as a write
+chain_top_wiring          3.0      top             event 18 taken from the return direction's transmitter
+chain_reserved_event      2.0      top             event 21 driven by a control event instead of held low
+chain_unmended_abort      3.3      packet_ring_rx  the ring receiver's mend taken out again
+========================  =======  ==============  =========================================================
 
 Targets
 =======

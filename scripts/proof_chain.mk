@@ -43,18 +43,30 @@ CHAIN_BAD := \
   chain_gate_enable     new  packet_mii_rx \
   chain_paired_unit     new  route_rm_port \
   chain_top_wiring      new  top \
-  chain_reserved_event  old  top
+  chain_reserved_event  old  top \
+  chain_unmended_abort  new  packet_ring_rx
+
+# MENDS
+# Each patch puts into 2.0's RTL a mend that a later release made to its
+# function, so that every step holds today's RTL to 2.0's with exactly these
+# changes (doc/proof_chain.rst, section Mends).
+CHAIN_MENDS := tests/equiv/ring_rx_bypass_abort.patch
 
 # RELEASE TREE
-# 2.0's RTL is extracted once into the build folder.
-.PHONY: chain-release
-chain-release: $(CHAIN)/release/extracted
+# 2.0's RTL is extracted into the build folder and mended. The stamp holds
+# the mends' digest, so a changed mend extracts the tree again.
+CHAIN_MENDS_DIGEST = $(shell cat $(CHAIN_MENDS) | sha256sum | cut -c1-16)
 
-$(CHAIN)/release/extracted:
-	@rm -rf $(CHAIN)/release
-	@mkdir -p $(CHAIN)/release
-	@git archive $(CHAIN_RELEASE) rtl | tar -x -C $(CHAIN)/release
-	@touch $@
+.PHONY: chain-release
+chain-release:
+	@if [ "$$(cat $(CHAIN)/release/extracted 2>/dev/null)" != "$(CHAIN_MENDS_DIGEST)" ]; then \
+	  rm -rf $(CHAIN)/release && mkdir -p $(CHAIN)/release && \
+	  git archive $(CHAIN_RELEASE) rtl | tar -x -C $(CHAIN)/release && \
+	  for mend in $(CHAIN_MENDS); do \
+	    patch -p1 -s --fuzz=0 -d $(CHAIN)/release < $$mend || { echo "chain-release: $$mend does not apply to 2.0's RTL"; exit 1; }; \
+	  done && \
+	  echo "$(CHAIN_MENDS_DIGEST)" > $(CHAIN)/release/extracted; \
+	fi
 
 # UNIT INVENTORY
 UNIT_CHANGES_OUT := $(CHECKS_OUT)/unit_changes
