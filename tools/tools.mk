@@ -127,20 +127,21 @@ equiv-mutants: $(NETLIST)
 # setup and hold make report-gate-timing reports; a clear that ends at a
 # clock edge does not count at that edge, as the sign-off's recovery check
 # times it; and registers without a reset power up alike in both designs.
+# 2.0's RTL gets the proof chain's mends first.
 EQUIV_RELEASE_COMMIT := 25d3e41
 EQUIV_RELEASE_BUDGET ?= 5400
 EQUIV_RELEASE_KEYS := 'race: hold' 'clock_gates: as_enables' 'unset_registers: chosen_after_reset'
 
 .PHONY: equiv-release equiv-release-bad
 equiv-release: $(NETLIST)
-	@$(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=$(EQUIV_RELEASE_COMMIT) FOLD_PATCHES= FOLD_RESET=rst_n \
+	@$(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=$(EQUIV_RELEASE_COMMIT) FOLD_PATCHES="$(CHAIN_MENDS)" FOLD_RESET=rst_n \
 	  FOLD_KEYS="$(EQUIV_RELEASE_KEYS)" EQUIV_BUDGET=$(EQUIV_RELEASE_BUDGET) FOLD_NAME=equiv_release
 
 # The same proof against 2.0's RTL with one gate's enable changed must fail.
 EQUIV_RELEASE_BAD := tests/cases/equiv/gate_enable_changed.patch
 
 equiv-release-bad: $(NETLIST)
-	@if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=$(EQUIV_RELEASE_COMMIT) FOLD_PATCHES=$(EQUIV_RELEASE_BAD) \
+	@if $(MAKE) --no-print-directory equiv-fold RELEASE_COMMIT=$(EQUIV_RELEASE_COMMIT) FOLD_PATCHES="$(CHAIN_MENDS) $(EQUIV_RELEASE_BAD)" \
 	  FOLD_RESET=rst_n FOLD_KEYS="$(EQUIV_RELEASE_KEYS)" FOLD_NAME=equiv_release_bad > $(LOGS)/equiv_release_bad.log 2>&1; then \
 	  cat $(LOGS)/equiv_release_bad.log; echo "equiv-release-bad: the changed gate enable passed"; exit 1; fi
 	@grep "Verdict: NOT-EQUIVALENT" $(LOGS)/equiv_release_bad.log || \
