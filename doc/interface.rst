@@ -765,8 +765,9 @@ buffer, on the ring or aborted for a transmit buffer). A frame dropped for room
 counts in ``COUNT[13]``, and the frames already in the buffer are kept.
 
 When a direction enters bypass, the frames in flight in its receive and
-transmit paths are aborted and counted in ``COUNT[13]``. The aborted transmit
-frame is not sent again.
+transmit paths are aborted and each is counted in ``COUNT[13]``. A receive
+frame is in flight once its length has been taken, so a frame cut before its
+length is not counted. The aborted transmit frame is not sent again.
 
 Control messages
 ================
