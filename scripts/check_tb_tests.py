@@ -18,9 +18,10 @@ CLOSERS = {"end": "begin", "join": "fork", "join_any": "fork", "join_none": "for
 # the block was never closed.
 TOP_LEVEL = set(BLOCKS) | set(BLOCKS.values()) | PROCESSES | {"module", "endmodule", "package", "endpackage"}
 
-# The stream and ctrl runs of release 3.0 go on to a body of release 3.1:
-# their blocks call the restart and the body after their own task.
-FOLDED = {"stream": "test_tdmlanes", "ctrl": "test_ctlcount"}
+# The stream and ctrl runs of release 3.0 go on to a body of release 3.1,
+# and the packet run to the body of a ring frame cut by bypass. Their blocks
+# call the restart and the body after their own task.
+FOLDED = {"stream": "test_tdmlanes", "packet": "test_bypasscut", "ctrl": "test_ctlcount"}
 RESTART = "restart_run"
 CALL_LINE = re.compile(r"\s*\w+\s*(\(\s*\))?\s*;\s*")
 
@@ -459,7 +460,7 @@ def run_change(item, other):
     if name not in FOLDED:
         gained = [call for call in calls if call not in old[1]] or calls
         return (f"run {name} gains the calls {', '.join(gained)}, and only the "
-                f"{' and '.join(FOLDED)} runs go on to a body of release 3.1")
+                f"{listed(FOLDED, 'and')} runs go on to a body after a restart")
     expected = old[1][:-1] + [RESTART, FOLDED[name]] + old[1][-1:]
     if calls == expected:
         return None
@@ -577,6 +578,11 @@ def guarded_run(item):
 
 
 # ADDED ITEMS
+def listed(names, word):
+    names = list(names)
+    return f"{', '.join(names[:-1])} {word} {names[-1]}"
+
+
 def macro_in(item):
     return next((token.text for token in item.code if token.kind == "word" and token.text.startswith("`")), None)
 
@@ -618,12 +624,12 @@ def judge_additions(added, reference, folds):
             elif (ours - {item.name}) & set(words):
                 problems.append(("task", f"added task {item.name} at {where} calls "
                                          f"{' '.join(sorted((ours - {item.name}) & set(words)))}, which only the "
-                                         f"blocks of the {' and '.join(FOLDED)} runs may call"))
+                                         f"blocks of the {listed(FOLDED, 'and')} runs may call"))
             else:
                 tasks[item.name] = item
         else:
-            problems.append(("process", f"added process at {where} ('{item.name}'); a body of release 3.1 goes "
-                                        f"into the {' or '.join(FOLDED)} run's block, and no process may be added"))
+            problems.append(("process", f"added process at {where} ('{item.name}'); a further body goes "
+                                        f"into the {listed(FOLDED, 'or')} run's block, and no process may be added"))
 
     folded_calls = ({RESTART} if folds else set()) | {FOLDED[name] for name in folds}
     for name, item in tasks.items():

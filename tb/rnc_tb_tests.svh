@@ -1619,8 +1619,78 @@
     check_counter(19, 2, 2);
   endtask
 
+  // RING FRAME CUT BY BYPASS
+  // A last node forces its forward direction into bypass while an upstream
+  // frame is received there, after its length and about a hundred of its
+  // bytes. The second time a host frame is also on its way out of the same
+  // direction. Every frame in flight counts once in COUNT[13] and sets the
+  // error event bit. The model counts the receive frame alone, so the
+  // second count is checked against the interface only.
+  task automatic test_bypasscut();
+    logic [31:0] ef [$];
+    logic [31:0] v;
+    bit ok;
+    int guard;
+    bring_up();
+    wait_init();
+
+    // Last node, both directions locked
+    follow_role = 1;
+    set_ctrl(1, 0, 0, 0, 0, 1);
+    frames(4);
+    expect_locked(0);
+    expect_locked(1);
+    check_status_register();
+
+    // Packet drops at 200 to 219
+    for (int i = 0; i < 20; i++) ef.push_back(route(2, 1));
+    load_routes(0, 200, ef);
+    for (int i = 200; i < 220; i++) up_kind[0][i] = 2'd1;
+
+    for (int form = 0; form < 2; form++) begin
+      // Packet replaces at 300 to 319 and a host frame for them
+      if (form == 1) begin
+        ef.delete();
+        for (int i = 0; i < 20; i++) ef.push_back(route(1, 1));
+        load_routes(0, 300, ef);
+      end
+      spi_write(REG_COUNT + 16'd13, 32'h0);
+      spi_write(REG_IRQ_STATUS, 32'hFF);
+      spi_read(REG_IRQ_STATUS, v, ok);
+      if (ok && v[7]) fail($sformatf("cut %0d: IRQ_STATUS %02h before the cut, expected the error bit clear", form + 1, v[7:0]));
+      if (form == 1) mii_send(make_eth(OTHER_MAC, OUR_MAC, 400, 41, 0));
+
+      // Length 0x0320 and about a hundred frame bytes
+      queue_upstream(0, 1, ring_packet(make_eth(BROADCAST, OTHER_MAC, 800, 42 + form, 0)));
+      guard = 0;
+      while (up_pkt[0].b.size() > 700 && guard < 12) begin
+        frames(1);
+        guard++;
+      end
+      if (form == 1 && ptx_state[0] != 3) fail("cut 2: the host frame is not on the ring when bypass is forced");
+
+      // The rest of the upstream frame is dropped, because once the direction
+      // is back in service the receiver would hunt for a start in its bytes.
+      // The monitor forgets the cut host frame, which is never sent again.
+      set_ctrl(1, 0, 1, 0, 0, 1);
+      up_pkt[0].b.delete();
+      ptx_state[0] = 0;
+      frames(2);
+      set_ctrl(1, 0, 0, 0, 0, 1);
+      frames(1);
+      expect_locked(0);
+
+      // Host view
+      if (form == 0) check_counter(13);
+      check_counter(13, 1 + form, 1 + form);
+      spi_read(REG_IRQ_STATUS, v, ok);
+      if (!ok || !v[7]) fail($sformatf("cut %0d: IRQ_STATUS %02h, expected the error bit", form + 1, v[7:0]));
+      if (form == 1 && (ptx_state[0] != 0 || packets_seen[0] != 0)) fail("cut 2: the cut host frame was sent again");
+    end
+  endtask
+
   // RESTART FOR A SECOND BODY
-  // The stream and ctrl runs go on to a body of release 3.1 after their own
+  // The stream, packet and ctrl runs go on to a further body after their own
   // checks. That body's bring_up resets the chip alone, so the restart holds
   // the chip in reset and puts the model, the generators, the monitors and
   // the tallies back as they stand at the start of a run. The error count is
@@ -1728,6 +1798,8 @@
     #1;
     if (test_name == "packet") begin
       test_packet();
+      restart_run();
+      test_bypasscut();
       end_run();
     end
   end

@@ -1,8 +1,9 @@
 # RUN FILE OF THE CHIP TESTBENCH
 # tb/rnc_tb_tests.svh is held to release 3.0's file and its twelve runs.
 # Every line of it must stand unchanged and in order. The stream and ctrl
-# runs may go on to a body of release 3.1 after a restart, and the file may
-# add only the restart and the two bodies' tasks.
+# runs may go on to a body of release 3.1 after a restart, and the packet
+# run to the body of a ring frame cut by bypass. The file may add only the
+# restart and the three bodies' tasks.
 TB_TESTS_COMMIT := b7e61d6
 TB_TESTS_OUT := $(CHECKS_OUT)/tb_tests
 TB_TESTS = $(CHECK_PYTHON) scripts/check_tb_tests.py --commit $(TB_TESTS_COMMIT) --reference tb/rnc_tb_tests.svh
@@ -15,8 +16,8 @@ check-tb-tests:
 # onto today's file for the folded runs, and must fail with the text that
 # tests/cases/tb_tests/messages.txt gives for it.
 TB_TESTS_RELEASE_CASES := changed_line deleted_line removed_name ends_early clears_errors added_macro added_declaration
-TB_TESTS_FOLD_CASES := restart_first no_restart third_run restart_in_body restart_clears_errors appended_run \
-  added_task
+TB_TESTS_FOLD_CASES := restart_first no_restart fourth_run restart_in_body restart_clears_errors appended_run \
+  added_task bypasscut_elsewhere bypasscut_first
 
 # $(1): case, $(2): the file that its patch applies to
 define tb_tests_bad
