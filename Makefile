@@ -239,7 +239,7 @@ early-signoff: early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch.def --out $(BUILD)/signoff-early
 
 ci: ci-flow equiv equiv-chain check-unit-changes-bad early-signoff check-tb-tests check-tb-tests-bad bench-dpreset-bad \
-  check-dpreset-phases check-dpreset-phases-bad bench-tdmlanes-bad bench-ctlcount-bad
+  check-dpreset-phases check-dpreset-phases-bad bench-tdmlanes-bad bench-ctlcount-bad bench-bypasscut-bad
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
 
 # PICTURE

@@ -51,10 +51,11 @@ check-dpreset-phases-bad:
 # and the count of COUNT[18], the ctrl run must fail on the counter body's
 # first read after its clear. A failure without these messages does not
 # count, since a run that stops early, or a run name that no longer exists,
-# also fails.
+# also fails. With the ring receiver's bypass mend taken out, the packet
+# run must fail on the first cut's count.
 BENCH_LANE3_POSITIONS := 207 211 215 223 227
 
-.PHONY: bench-tdmlanes-bad bench-ctlcount-bad
+.PHONY: bench-tdmlanes-bad bench-ctlcount-bad bench-bypasscut-bad
 
 bench-tdmlanes-bad:
 	@$(BENCH) --source . --test stream --patch tests/cases/bench/tdmlanes_lane3_mask.patch \
@@ -64,6 +65,11 @@ bench-tdmlanes-bad:
 bench-ctlcount-bad:
 	@$(BENCH) --source . --test ctrl --patch tests/cases/bench/ctlcount_mutant_28.patch \
 	  --expect-message 'COUNT[18] = 1, expected 0 to 0' --out $(BENCH_OUT)/bad_ctlcount_mutant_28
+
+bench-bypasscut-bad:
+	@$(BENCH) --source . --test packet --patch tests/cases/bench/bypasscut_unmended.patch \
+	  --expect-message 'COUNT[13] = 0, expected 1 to 1' --expect-message 'cut 1: IRQ_STATUS 00, expected the error bit' \
+	  --out $(BENCH_OUT)/bad_bypasscut_unmended
 
 # ROUTED NETLIST
 # Every run on the routed netlist in the team simulator, watched by the
