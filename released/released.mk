@@ -1,10 +1,11 @@
 # RELEASED BUILDS
 # Releases 1.0, 1.1 and 1.2 are rebuilt from their release commit 7578652,
-# which holds all three, release 2.0 from 25d3e41, release 3.0 from b7e61d6
-# and release 3.1 from 185ea65. Each commit's own make signoff runs in a
+# which holds all three, release 2.0 from 25d3e41, release 3.0 from b7e61d6,
+# release 3.1 from 185ea65 and release 3.2 from d408a97. Each commit's own
+# make signoff runs in a
 # fresh folder, and the rebuild is held to the sums and digests recorded
 # from an earlier build of that commit.
-RELEASED_COMMITS := 7578652 25d3e41 b7e61d6 185ea65
+RELEASED_COMMITS := 7578652 25d3e41 b7e61d6 185ea65 d408a97
 BUILD_ROOT ?= build
 THREADS ?= 8
 DIGEST_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -14,9 +15,10 @@ RELEASED_LAYOUTS_7578652 := easelo_rnc:flow/final easelo_rnc_eco1:eco1/flow/fina
 RELEASED_LAYOUTS_25d3e41 := easelo_rnc:flow/final
 RELEASED_LAYOUTS_b7e61d6 := easelo_rnc:flow/final
 RELEASED_LAYOUTS_185ea65 := easelo_rnc:flow/final
+RELEASED_LAYOUTS_d408a97 := easelo_rnc:flow/final
 
 # Checked out as detached worktrees instead of extracted
-RELEASED_WORKTREES := 185ea65
+RELEASED_WORKTREES := 185ea65 d408a97
 
 # $(1): commit, $(2): its build folder
 released_files = $(foreach layout,$(RELEASED_LAYOUTS_$(1)),--layout $(word 1,$(subst :, ,$(layout))) \
@@ -58,7 +60,7 @@ released-builds: released-rebuild
 # $(MAKE), so that make -n never starts it. Its exit status is logged, not
 # obeyed: it fails on its own listed misses.
 #
-# The sign-off of 185ea65 reads release 2.0's RTL with git archive, in the
+# The sign-offs of 185ea65 and d408a97 read release 2.0's RTL with git archive, in the
 # proof chain and again in each output unit proof, which extracts it afresh
 # on every run. A copy of 2.0's RTL placed in the build folder would serve
 # the chain only, so such a commit is checked out as a detached worktree of
@@ -196,6 +198,33 @@ define released_bad_185ea65
   grep -v '^SIGNOFF PASS easelo_rnc:' $$log > $$bad/no_verdict.log; \
   $(call released_case,missing_verdict,--log $$bad/no_verdict.log,no verdict line for easelo_rnc after) \
   awk '/^released: make signoff exited/ { print "$(RELEASED_BAD_CHAIN)"; print "$(RELEASED_BAD_SIGNOFF_3_1)"; \
+    sub(/exited 0 /, "exited 2 ") } { print }' $$log > $$bad/unlisted_check.log; \
+  $(call released_case,unlisted_check,--log $$bad/unlisted_check.log,easelo_rnc equiv-chain failed and is no listed miss) \
+  mkdir -p $$bad/extracted && git archive $$commit | tar -x -C $$bad/extracted; \
+  extracted="--folder $$bad/extracted --log $$log --rebuilt $$folder/released.sums --pending $$folder/signoff/pending"; \
+  $(call released_case,no_repository,$$extracted,$$bad/extracted is no git worktree) \
+  [ $$status = 0 ] && echo "released-judge-bad: the judge fails on each of the five bad inputs of $$commit, as it must"; \
+  exit $$status )
+endef
+
+# d408a97: the same five cases as 185ea65, with the digest of Metal1 (8/0),
+# which 3.2 changed, and its own Makefile line. Release 3.2 lists no
+# own-check miss.
+RELEASED_BAD_SIGNOFF_3_2 := make: *** [Makefile:161: signoff] Error 1
+
+define released_bad_d408a97
+( status=0; $(call released_names,$(1)); rm -rf $$bad; mkdir -p $$bad; \
+  awk '$$1 == "gds" && $$2 == "easelo_rnc" && $$3 == "8/0" { $$5 = ($$5 ~ /^0/ ? "1" : "0") substr($$5, 2) } { print }' \
+    $$sums > $$bad/tampered.sums; \
+  $(call released_case,tampered_sum,--recorded $$bad/tampered.sums,gds easelo_rnc 8/0 differs) \
+  python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 5] ^= 1; \
+    open(sys.argv[2], "wb").write(data)' $$folder/build/flow/final/easelo_rnc.def $$bad/easelo_rnc.def; \
+  $(LAYER_DIGEST) --layout easelo_rnc $$bad/easelo_rnc.def $$folder/build/flow/final/easelo_rnc.gds \
+    --out $$bad/changed_def.sums > /dev/null; \
+  $(call released_case,changed_def,--rebuilt $$bad/changed_def.sums,def easelo_rnc differs) \
+  grep -v '^SIGNOFF PASS easelo_rnc:' $$log > $$bad/no_verdict.log; \
+  $(call released_case,missing_verdict,--log $$bad/no_verdict.log,no verdict line for easelo_rnc after) \
+  awk '/^released: make signoff exited/ { print "$(RELEASED_BAD_CHAIN)"; print "$(RELEASED_BAD_SIGNOFF_3_2)"; \
     sub(/exited 0 /, "exited 2 ") } { print }' $$log > $$bad/unlisted_check.log; \
   $(call released_case,unlisted_check,--log $$bad/unlisted_check.log,easelo_rnc equiv-chain failed and is no listed miss) \
   mkdir -p $$bad/extracted && git archive $$commit | tar -x -C $$bad/extracted; \

@@ -39,8 +39,8 @@ SPARES = {
 # Each commit's configurations in the order its make signoff runs them, its
 # known misses, the sub-makes that run a configuration's own checks, whose
 # failures name the checks one level down, and the commits whose RTL its
-# make signoff reads from the repository. Releases 2.0, 3.0 and 3.1
-# failed no own check in runs 040, 045 and 054, so any failure of their
+# make signoff reads from the repository. Releases 2.0, 3.0, 3.1 and 3.2
+# failed no own check in runs 040, 045, 054 and 060, so any failure of their
 # rebuilds is unlisted.
 RELEASES = {
     "7578652": {
@@ -66,6 +66,12 @@ RELEASES = {
         "reads": (),
     },
     "185ea65": {
+        "configurations": ("easelo_rnc",),
+        "misses": {},
+        "groups": {},
+        "reads": ("25d3e41",),
+    },
+    "d408a97": {
         "configurations": ("easelo_rnc",),
         "misses": {},
         "groups": {},
