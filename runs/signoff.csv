@@ -3,20 +3,20 @@ easelo_rnc,bench_hop_clocks,5
 easelo_rnc,bench_ring_mbps,800
 easelo_rnc,bench_workload_end_ns,2.97725e+06
 easelo_rnc,bench_workload_start_ns,2.76433e+06
-easelo_rnc,cell_area_um2,723626
+easelo_rnc,cell_area_um2,717628
 easelo_rnc,core_area_um2,3.84956e+06
 easelo_rnc,die_area_um2,7.41059e+06
-easelo_rnc,excepted_endpoints,571
+easelo_rnc,excepted_endpoints,531
 easelo_rnc,exceptions,27
-easelo_rnc,hold_slack_ns,0.093481
+easelo_rnc,hold_slack_ns,0.09079
 easelo_rnc,max_delays_ns,45
 easelo_rnc,multicycles,10
 easelo_rnc,period_ns,10
-easelo_rnc,power_mw,61.9311
-easelo_rnc,setup_slack_ns,1.32322
-easelo_rnc,synth_cells,24183
+easelo_rnc,power_mw,61.9149
+easelo_rnc,setup_slack_ns,1.2868
+easelo_rnc,synth_cells,24233
 easelo_rnc,timed_endpoints,55393
-easelo_rnc,wire_length_um,2.56725e+06
+easelo_rnc,wire_length_um,2.56713e+06
 easelo_rnc_eco1,bench_hop_clocks,5
 easelo_rnc_eco1,bench_ring_mbps,800
 easelo_rnc_eco1,bench_workload_end_ns,2.97725e+06
