@@ -12,13 +12,12 @@ feed only its unselected input (*Easelo-RNC specification*, section Modes
 and scan). That also brings in the 16 scan-out muxes ahead of the ring
 transmit pads, whose A0 from the output flops scan never observes either.
 
-The count ran on a routed netlist of the current sources, because no build
-folder of run 060 was on the machine. The layout's stage stamps give the
-same sums as commit d978b69 for every RTL, flow and constraint file. Its
-RTL differs from release 3.2's in ``rnc_packet_ring_rx.sv`` alone, and the
-muxes, pads and clock and reset module are the same in 3.0 to 3.2. The
-netlist's SHA-256 is ``05ae58e83e97fda5ab1c673e84ff3da4d80d058c9a3ec5a84bb47a68d225a536``. The script ran directly in
-4.3 s::
+The count ran on the routed netlist of the layout that run 065 built from
+commit d978b69 and that became release 3.3's. Its RTL differs from release
+3.2's in ``rnc_packet_ring_rx.sv`` alone, and the muxes, pads and clock and
+reset module are the same in 3.0 to 3.3. The netlist's SHA-256 is
+``05ae58e83e97fda5ab1c673e84ff3da4d80d058c9a3ec5a84bb47a68d225a536``. The
+script ran directly in 4.3 s::
 
     python3 scripts/reset_mux_faults.py <build>/final/easelo_rnc.v
     RESET_MUX_FAULTS 20 muxes with the select on test_mode in ...
@@ -57,9 +56,11 @@ bad input                   old script        new script
 ``clock_branch.v``          0 at 0 muxes      9 at 1 mux
 ==========================  ================  ================
 
-Not measured: release 3.2's routed netlist of run 060, so the figure of the
-``reset_mux_faults`` row is the current sources' layout and not the
-release's. Outside the count are the stuck-at-1 faults of the
+Release 3.2's routed netlist, from the rebuild of d408a97 for run 067,
+whose final DEF has run 060's MD5 sum, gives 106 at the same 20 muxes with
+the mended script and 6 at 2 with the old one. Its transfer-reset cone
+holds two buffers fewer (31 faults), and the input of the scan-out mux of
+``u_tx_ret`` bit 7 holds three buffers of its own (12 faults more). Outside the count are the stuck-at-1 faults of the
 ``test_mode`` pad's core-side pin and of the buffers that carry it to the
 selects, and the stuck-at-0 faults at the outputs of the eight ``u_tx_ret``
 scan-out muxes, which carry 0 through test mode. No fault simulation of the memory test over the host

@@ -61,5 +61,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 061-hand-off-targets,checks,n/a,n/a,n/a,n/a,n/a,n/a,make ci in a fresh clone with an empty HOME at 4 threads in 12 min (largest process 1.0 GiB); report-masks 9.5 min 5.2 GiB; report-sram-drc 10.7 min 2.3 GiB; views 18 s; power split 61.897 mW; gate-trial failed on an unfilled job budget and passed after the fix
 062-hand-off-loose-ends,checks,n/a,n/a,n/a,n/a,n/a,n/a,make bench 23 s 0.20 GiB; make equiv-release undecided after 58 min at 1.35 GiB as in run 045; gate trial counts traced to the RTL (3.x groups have no enable behind a wire gate) and the reset timing; clock-path limit still dropped by sign-off 1.6d
 063-released-builds-one-run,release,n/a,n/a,n/a,n/a,n/a,n/a,make released-builds from a clean checkout of 4cee5f8 over 7578652 25d3e41 b7e61d6 185ea65 in one invocation at 4 threads: 3 h 34 min exit 0; every commit RELEASED PASS with DEF sums and GDS digests as recorded; 17 bad inputs fail; largest process 8.36 GiB and tree 40.0 GiB
-064-test-mode-mux-faults,checks,n/a,n/a,n/a,n/a,n/a,n/a,reset-mux count mended to every mux on test_mode and the cone feeding only its unselected input: 102 faults at 20 muxes on a routed netlist of the current sources (old script 6 at 2); 82 on the stitched netlist; run 060 netlist not measured; three bad inputs pass
+064-test-mode-mux-faults,checks,n/a,n/a,n/a,n/a,n/a,n/a,reset-mux count mended to every mux on test_mode and the cone feeding only its unselected input: 102 faults at 20 muxes on the routed netlist of run 065's 3.3 layout (old script 6 at 2); 106 on 3.2's rebuilt netlist; 82 on the stitched netlist; three bad inputs pass
 065-layout-3.3,signoff,1.29,0.00,0.09,0,0,717628,3.3 layout from synthesis with the bypass-abort mend: SIGNOFF PASS (29 passed) with --record; every own check passes; excepted endpoints 571 to 531 from scan links between spi_sck and ring_clk flops; mutants 27 of 30 and 18 of 20
