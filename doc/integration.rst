@@ -17,9 +17,9 @@ if one of them is missing. The views go to ``$(VIEWS)``, by default the
 ``views`` folder of the build, and are not kept in the repository. On the
 released layout the whole target takes about 20 s on four threads.
 
-The views of release 3.2 were written by ``make views`` in run 060, from the
+The views of release 3.3 were written by ``make views`` in run 066, from the
 layout that the clean-checkout sign-off of the same run built and signed off
-(commit d408a97). Where the views of earlier releases come from is given in
+(commit a8d5675). Where the views of earlier releases come from is given in
 *Easelo-RNC release notes*.
 
 .. list-table::
@@ -259,10 +259,10 @@ of the views lists every group with its centre, cells, masters, tied pins and
 clock net, marks each cell free or in use, and shows the groups and their
 150 um reach over the floorplan.
 
-Release 3.2 has 129 groups, all free. Every point of the standard-cell rows
-is within 141.7 um of a group, every point inside the 512x32 and 256x32
-memories within 144.5 um, and the rest of the core within 127.2 um (own
-check, run 060). The centres of the two 1024x32 memories are out of reach,
+Release 3.3 has 129 groups, all free. Every point of the standard-cell rows
+is within 142.3 um of a group, every point inside the 512x32 and 256x32
+memories within 142.4 um, and the rest of the core within 128.4 um (own
+check, run 066). The centres of the two 1024x32 memories are out of reach,
 as listed under known misses. Each earlier release has its own spare map,
 and releases 1.1 and 1.2 used groups of the 1.0 layout (*Easelo-RNC release
 notes*).
@@ -270,9 +270,8 @@ notes*).
 .. image:: spare_map.png
    :width: 480
 
-The picture is the spare map that ``make views`` drew for release 3.2 in
-run 056, and again identical in run 060, copied from the views into
-``doc/``. It shows each group with its number and its 150 um reach over the
+The picture is the spare map that ``make views`` drew for release 3.3 in
+run 065, copied from the views into ``doc/``. It shows each group with its number and its 150 um reach over the
 floorplan.
 
 A fix is made in the layout tool on the final database:
@@ -343,8 +342,8 @@ Known misses
 ============
 
 - The spare-cell rule cannot hold at the centres of the 1024x32 memories.
-  On release 3.2, 102,400 um2 inside the two memories lies beyond 150 um of
-  any group, worst 215.6 um (run 060), and 96,600 um2 did on release 1.0
+  On release 3.3, 102,200 um2 inside the two memories lies beyond 150 um of
+  any group, worst 216.6 um (run 066), and 96,600 um2 did on release 1.0
   (run 019). About 33,000 um2 at the centre of each is beyond 150 um of any
   point where a cell can stand.
 - Since ECO 1 used the flops of spare groups 37 and 54, 60,700 um2 of the

@@ -2,16 +2,17 @@
 Easelo-RNC release notes
 =========================
 
-Easelo-RNC has had seven releases. Releases 1.0 to 1.2 share one mask set
+Easelo-RNC has had eight releases. Releases 1.0 to 1.2 share one mask set
 below Metal1, since 1.1 and 1.2 are metal-only fixes. Release 2.0 is a new
 mask set with 1.2's outline, release 3.0 a new mask set on a smaller die,
-and releases 3.1 and 3.2 keep 3.0's die, pad ring and pad coordinates. The
+and releases 3.1 to 3.3 keep 3.0's die, pad ring and pad coordinates. The
 open items of the released design are listed in the README, and ``runs/``
 holds the record of every run named here.
 
 =======  ========  =========================================  ===========  ===============
 release  commit    kind                                       runs         design review
 =======  ========  =========================================  ===========  ===============
+3.3      a8d5675   new base and metal masks on 3.0's die      064 to 067   none
 3.2      d408a97   new base and metal masks on 3.0's die      055 to 060   R40 to R44
 3.1      185ea65   3.0's layout with proofs, runs and limits  047 to 054   R35 to R39
 3.0      b7e61d6   new mask set on a smaller die              042 to 046   R30 to R34
@@ -21,10 +22,91 @@ release  commit    kind                                       runs         desig
 1.0      fb7fb31   first layout                               000 to 020   R1 to R12
 =======  ========  =========================================  ===========  ===============
 
+Release 3.3
+===========
+
+Release 3.3 is the released design, built from commit a8d5675. It mends
+the ring receiver, which did not count a frame cut by bypass, on a new
+layout with 3.2's flow, floorplan, pinout, pad order and outline. Run 065
+built the layout and recorded its sign-off figures, and run 066 signed it
+off from a clean checkout beside the locked files, with and without
+``--release``, on a layout equal to run 065's.
+
+Changes
+-------
+
+- When a direction enters bypass, a receive frame whose length has been
+  taken now counts in ``COUNT[13]`` and sets the error event bit, as
+  *Easelo-RNC interface*, section Ring packet stream, asks. Before, only a
+  transmit frame cut at the same time was counted. A frame cut before its
+  length is not counted, and the interface now says so.
+- The packet run goes on to a body that cuts an 800-byte broadcast frame
+  by forcing the forward direction into bypass, once alone and once with a
+  host frame on its way out, and checks ``COUNT[13]`` at 1 and 2 and the
+  error bit (``test_bypasscut``). With the receiver of 3.2 the run fails,
+  and ``make bench-bypasscut-bad`` holds it to that failure. The run file
+  check admits the body in the packet run only, after its own checks, and
+  fails on 16 bad inputs, two of them the body in another run and the body
+  ahead of the packet run's own.
+- The proof chain applies the receiver's mend to 2.0's RTL before any step,
+  so every step holds today's RTL to 2.0's with exactly that mend
+  (``doc/proof_chain.rst``, section Mends), and a bad input that takes the
+  mend out of the receiver again ends ``NOT-EQUIVALENT``.
+- The scan fault count takes every mux on ``test_mode`` and the logic that
+  feeds only its unselected input: 102 stuck-at faults at 20 muxes on the
+  3.3 netlist, where the earlier count gave 6 at the two reset muxes
+  (run 064).
+- The specification, the interface and the floorplan notes say what the
+  design does in twelve places where they were silent or wrong: the role
+  change to timing master, the master's frame count after bypass, the
+  restart of the hunt, the connection-table write, the counted events,
+  the packet buffers in words, the last-write-dropped bit, status
+  transfers under the pending rule, a control message cut by bypass, and
+  three figures of the floorplan notes.
+- Release 3.2 joins the released builds from d408a97 (run 067).
+
+The new netlist has 24,263 cells after synthesis against 24,213, with the
+same 7,051 registers, and the layout meets every target with figures
+close to 3.2's (README, table of targets). The four exceptions between
+``spi_sck`` and ``ring_clk`` each cover 10 endpoints fewer, all of them
+scan links between the two clocks' flops, whose number follows the
+placement (run 065).
+
+For the board, the host and the package
+---------------------------------------
+
+The die, the pad order and every pad and bond pad coordinate stay as in
+3.0 to 3.2, and so do the pad ring, the seal ring and the power grid. A
+bond diagram or package made for 3.0 applies to 3.3 unchanged.
+
+- Host software that reads ``COUNT[13]`` after a forced bypass sees one
+  more count for each receive frame that was cut. The other counters and
+  the register map are unchanged.
+- The layout changes base and metal masks against 3.2: Activ, GatPoly,
+  Cont, pSD, NWell, Recog, Metal1 to Metal5 and Via1 to Via4. TopVia1,
+  TopMetal1, TopVia2, TopMetal2, Passiv and the seal ring stay as in 3.2
+  (``make report-masks`` against the rebuilt 3.2 GDS, run 065).
+- The hand-off figures move with the layout, and every port budget of
+  *Easelo-RNC interface* is still met. The README gives the figures.
+
+Closed in release 3.3
+---------------------
+
+- A ring frame cut by bypass after its length counts in ``COUNT[13]``,
+  proved against 2.0's RTL with the mend and shown by the packet run.
+- The scan fault count covers every mux on ``test_mode``, and its three
+  bad inputs fail the earlier count (run 064).
+- Twelve places of the documents say what the design does.
+
+The mutant draw of run 066 leaves the five survivors of 3.2 (4, 6 and 15 of
+the all draw, 91 and 96 of the control draw). The release rests on runs 064
+(the fault count), 065 (the layout and its recorded sign-off), 066 (the
+clean checkout and the release run) and 067 (the released build of 3.2).
+
 Release 3.2
 ===========
 
-Release 3.2 is the released design, built from commit d408a97. It holds the
+Release 3.2 was built from commit d408a97. It holds the
 core's data pins to 1.0 ns on a new layout and brings the whole testbench
 into the sign-off's twelve runs, with 3.1's RTL, function, pinout, pad order,
 outline and every target (*Easelo-RNC design review*, R40 to R44). Run 059
@@ -706,14 +788,14 @@ Rebuilding the releases
 ``make released-builds`` rebuilds every earlier release from its own
 commit, in its own folder under ``build/released/``, and runs that commit's
 ``make signoff`` there with no lock beside it (the lock was compared when
-each was released, runs 028, 040, 045 and 054). The README's status lists
+each was released, runs 028, 040, 045, 054 and 060). The README's status lists
 which commit rebuilds each release and how.
 
 Releases 1.0, 1.1 and 1.2 are all rebuilt from commit 7578652, whose own
 ``make signoff`` builds the three and signs them off side by side, 1.1 and
-1.2 as metal-only fixes with the patches of its ``eco/``. 185ea65 is checked
-out as a worktree because its proof chain reads 2.0's RTL from the
-repository. The rebuilds run one after the other, never together, because
+1.2 as metal-only fixes with the patches of its ``eco/``. 185ea65 and
+d408a97 are checked out as worktrees because their proof chains read 2.0's
+RTL from the repository. The rebuilds run one after the other, never together, because
 of their memory: 7578652's three sign-offs side by side took 40.0 GiB
 of resident memory in run 063. At 4 threads each takes 40 to 55 min, and
 7578652 about 75 min.
@@ -723,20 +805,24 @@ the final DEFs and per-layer digests of the merged GDS files equal to those
 recorded, and own-check failures that are all rows of that commit's
 ``signoff/pending``. The sums are ``released/7578652.sums`` from the run 028
 build, ``released/25d3e41.sums`` from the run 040 build,
-``released/b7e61d6.sums`` from the run 045 build and
-``released/185ea65.sums`` from the run 054 build, which equals 3.0's. For
+``released/b7e61d6.sums`` from the run 045 build,
+``released/185ea65.sums`` from the run 054 build, which equals 3.0's, and
+``released/d408a97.sums`` from a build of run 067 whose netlist and DEF
+repeat run 060's. For
 7578652 the listed failures are the 1.0 MII hold and synchronizer scope,
-and the spare reach of 1.1 and 1.2. Releases 2.0, 3.0 and 3.1 failed no own
+and the spare reach of 1.1 and 1.2. Releases 2.0 to 3.2 failed no own
 check, so any failure of their rebuilds fails the target.
 ``RELEASED_COMMITS=185ea65`` rebuilds and judges 3.1 alone, ``make
 released-judge`` judges finished folders again, and ``make
 released-judge-bad`` shows the judge failing on five bad inputs of 7578652,
-three of 25d3e41, four of b7e61d6 and five of 185ea65. Each release's
+three of 25d3e41, four of b7e61d6 and five each of 185ea65 and d408a97. Each release's
 layout, views and figures come from its folder's ``build/``, in
-``flow/final`` for 1.0, 2.0, 3.0 and 3.1, ``eco1/flow/final`` for 1.1 and
+``flow/final`` for 1.0 and 2.0 to 3.2, ``eco1/flow/final`` for 1.1 and
 ``eco2/flow/final`` for 1.2, and the commit's ``make views`` writes its
 views. Runs 047 and 058 gave the first figures of the rebuilds with this
 repository's ``released/released.mk``. Run 063 ran it once over all four
 commits from a clean checkout, in 3 h 34 min at 4 threads: every commit
 was judged equal to its recorded sums and digests, and the judge failed on
-each of the seventeen bad inputs.
+each of the seventeen bad inputs. Run 067 added d408a97 and rebuilt it
+alone, in 1 h 41 min beside other runs, equal to its record and with its
+five bad inputs failing.

@@ -1250,9 +1250,10 @@ Hazards of the gates:
 - A gate adds insertion and skew at its flops. The tree is built below each
   gate and balanced with the rest, within 3.5 ns of insertion and 0.7 ns of
   skew (2.517 ns and 0.361 ns at the slow corner on run 044, 2.691 ns and
-  0.505 ns on release 3.2's layout, run 056).
+  0.505 ns on release 3.2's layout, run 056, 2.491 ns and 0.373 ns on
+  release 3.3's, run 065).
 - Hold is thin (0.067 ns at the fast corner on run 031, 0.075 ns on run
-  044, 0.093 ns on run 056), so the tree and the repair are judged at the fast corner.
+  044, 0.093 ns on run 056, 0.091 ns on run 065), so the tree and the repair are judged at the fast corner.
 - Registers that are loaded in every clock keep a free clock, and so do the
   synchronizers, the clock divider, the MII and TDM output flops with their
   retiming flops, and the SPI registers, whose clock runs only during a

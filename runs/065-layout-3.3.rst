@@ -22,6 +22,7 @@ command                                                            time       re
 ``make -k THREADS=6`` with the own checks of ``make signoff``      43.4 min   every check and bad input as
                                                                               required, exit 0, 1.5 GiB
 ``make picture final-picture views``                               0.9 min    pictures and views written
+``make report-masks`` against the 3.2 GDS rebuilt for run 067      24.2 min   15 layers changed, 5.0 GiB
 =================================================================  =========  ==================================
 
 The own checks ran beside the release-builds run of 3.2 and a sign-off
@@ -113,5 +114,11 @@ ring receive setup slack falls by 0.57 ns with the new placement and stays
 1.6 ns inside the pin's budget. Every line of the log that says FAIL
 belongs to a bad input that must fail.
 
-Not run here: the sign-off from a clean checkout and the release run,
-which run 066 makes, and ``make report-masks``.
+The masks that change against 3.2 are those that 3.2 changed against 3.0::
+
+    MASKS changed: Activ Cont GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 NWell Recog Via1 Via2 Via3 Via4 pSD
+    MASKS unchanged: DigiBnd EXTBlock EdgeSeal Passiv SRAM SalBlock Substrate TEXT ThickGateOx TopMetal1 TopMetal2 TopVia1 TopVia2 dfpad prBoundary
+
+The report ran beside two sign-offs, which slowed it from run 061's 9.5
+min. Not run here: the sign-off from a clean checkout and the release run,
+which run 066 makes.

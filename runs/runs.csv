@@ -63,3 +63,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 063-released-builds-one-run,release,n/a,n/a,n/a,n/a,n/a,n/a,make released-builds from a clean checkout of 4cee5f8 over 7578652 25d3e41 b7e61d6 185ea65 in one invocation at 4 threads: 3 h 34 min exit 0; every commit RELEASED PASS with DEF sums and GDS digests as recorded; 17 bad inputs fail; largest process 8.36 GiB and tree 40.0 GiB
 064-test-mode-mux-faults,checks,n/a,n/a,n/a,n/a,n/a,n/a,reset-mux count mended to every mux on test_mode and the cone feeding only its unselected input: 102 faults at 20 muxes on the routed netlist of run 065's 3.3 layout (old script 6 at 2); 106 on 3.2's rebuilt netlist; 82 on the stitched netlist; three bad inputs pass
 065-layout-3.3,signoff,1.29,0.00,0.09,0,0,717628,3.3 layout from synthesis with the bypass-abort mend: SIGNOFF PASS (29 passed) with --record; every own check passes; excepted endpoints 571 to 531 from scan links between spi_sck and ring_clk flops; mutants 27 of 30 and 18 of 20
+066-release-3.3,release,1.29,0.00,0.09,n/a,0,717628,make signoff from a clean checkout of a8d5675 beside the lock: SIGNOFF PASS (30 passed) with every own check in 85 min beside other runs; --release SIGNOFF PASS; DEF and GDS digests equal run 065; release 3.3 is the released design; clock-path limit still dropped
+067-released-builds-3.3,release,n/a,n/a,n/a,n/a,n/a,n/a,release 3.2 joins the released builds as a worktree of d408a97: sums from a make gds build whose netlist and DEF repeat run 060; make released-builds RELEASED_COMMITS=d408a97 THREADS=4 in 1 h 41 min beside other runs; RELEASED PASS; five bad inputs fail
