@@ -62,6 +62,14 @@ The own checks gave the lines of run 065 again, among them::
 Every other line of the log that says FAIL belongs to a bad input that
 must fail.
 
+Test command
+------------
+
+``make ci`` in a fresh clone of 9afa570 with an empty ``HOME`` and
+``THREADS=4`` passed in 21.7 min, with nothing else running, and its
+largest process took 1.1 GiB. Run 061 gave 12 min on 3.2; the proof chain
+alone now takes about 7 min of it, against 4 min in run 053.
+
 Clock-path limit
 ----------------
 
