@@ -330,20 +330,36 @@ SRAM layouts (``flow/stream.py``). The kit's seal ring is added around the
 die, and ``flow/fill.py`` adds fill in tiles to the top cell inside the seal
 ring:
 
-==================  ==========  ==========  =============================
-Layer               Tile (um)   Gap (um)    Keeps clear of
-==================  ==========  ==========  =============================
-Metal1 in the rows  1.2 x 2.2   0.6         logic cells and rails, 0.5 um
-Metal1 elsewhere    2.6         0.5         cells and wires, 0.5 um
-Metal2 to Metal5,   2.8         0.5         wires, vias and pads, 0.5 um;
-in the core                                 SRAMs up to Metal4
-Metal2 outside      2.8         0.5         wires, vias and pads, 0.5 um
-Metal3 to Metal5    2.0         1.2         wires, vias and pads, 1.0 um
+====================  ==============  ==========  ================================
+Layer                 Tile (um)       Gap (um)    Keeps clear of
+====================  ==============  ==========  ================================
+Metal1 in the rows    1.2 x 2.2       0.6         logic cells and rails, 0.5 um
+Metal1 elsewhere      2.6             0.5         cells and wires, 0.5 um
+Metal2 to Metal5,     2.8             0.5         wires, vias and pads, 0.5 um;
+in the core                                       SRAMs up to Metal4
+Metal1 to Metal4,     1.0             0.5         drawn metal and the tiles
+what is left in                                   above, 0.5 um; on Metal1 also
+the core                                          inside the cells
+Metal2 to Metal4,     strips 1.0 to   0.5         drawn metal and other fill,
+channels in the core  4.5 wide                    0.5 um
+Metal2 outside        2.8             0.5         wires, vias and pads, 0.5 um
+Metal3 to Metal5      2.0             1.2         wires, vias and pads, 1.0 um
 outside
-TopMetal1 and 2     4.8         3.2         the grid, 3.5 um
-Activ, GatPoly      3.4 x 4.1,  1.1         every cell, pad and SRAM,
-                    1.8 x 3.6               1.5 um
-==================  ==========  ==========  =============================
+TopMetal1 and 2       5.4             3.4         the grid, 3.5 um
+Activ and GatPoly     4.6 x 4.6 and   1.1         every cell, pad and SRAM,
+                      2.6 x 4.4 in                1.5 um
+                      one tile
+Activ along the       2.0             0.6         the same, and the tiles above
+free area's edges                                 by 1.1 um
+====================  ==============  ==========  ================================
+
+In the Activ and GatPoly tile the block and the bar stand 1.1 um apart, and
+the tiles repeat every 9.4 um by 5.2 um, which leaves 0.6 um between Activ
+blocks and 0.8 um between GatPoly bars. Each tile keeps to the kit's filler
+rules on its layer: at least 1 um wide on Metal1 to Metal5 (MnFil.a1) and
+under 5 um (MnFil.a2), at least 5 um and at most 10 um on the top metals
+(TMnFil.a, TMnFil.a1), and at most 5 um on Activ and GatPoly (AFil.a,
+GFil.a).
 
 The kit's density rules hold every layer to 35% over the die (25% for the
 top metals, 15% for GatPoly) and to 25% in every window of 800 um. The core

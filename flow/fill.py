@@ -183,8 +183,11 @@ for name, (number, metal_box, metal_gap, metal_spacing) in ring_fill.items():
              metal_box + metal_gap, metal_box + metal_gap)
 
 # TOP METALS
-top_box = 4.8                   # under 5 um, so TM2.bR does not apply
-top_gap = 3.2
+# Square tiles between the least and the largest filler width of TMnFil.a
+# (5 um) and TMnFil.a1 (10 um), apart by more than the 3 um of TMnFil.b.
+# The wide-line spacing of TM2.bR reads drawn TopMetal2 only, not filler.
+top_box = 5.4
+top_gap = 3.4
 top_metal_spacing = 3.5         # from drawn top metal, over the 3 um of TMnFil.c
 for number, name in ((126, "TopMetal1"), (134, "TopMetal2")):
     keep_out = drawn(number, 0, kit_cells).sized(microns(top_metal_spacing)) + large.sized(microns(top_metal_spacing))
