@@ -172,9 +172,11 @@ names = ["mii_rx_er"]
 reason = "the packet engine never signals a receive error, so mii_rx_er is tied low"
 
 # DECKS
-# A release leaves out the extra rules over 10,000 cells, and so do our runs.
+# Every run but a release judges the kit's extra rules too, which hold the
+# filler widths and spaces of every layer; a release of over 10,000 cells
+# leaves them out.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # POWER
 # The peak workload run: every payload position replaced in both directions,
