@@ -17,9 +17,9 @@ if one of them is missing. The views go to ``$(VIEWS)``, by default the
 ``views`` folder of the build, and are not kept in the repository. On the
 released layout the whole target takes about 20 s on four threads.
 
-The views of release 3.3 were written by ``make views`` in run 066, from the
+The views of release 3.4 were written by ``make views`` in run 069, from the
 layout that the clean-checkout sign-off of the same run built and signed off
-(commit a8d5675). Where the views of earlier releases come from is given in
+(commit 660921e). Where the views of earlier releases come from is given in
 *Easelo-RNC release notes*.
 
 .. list-table::
@@ -35,51 +35,51 @@ layout that the clean-checkout sign-off of the same run built and signed off
      - a copy of the merged GDS of ``make gds`` (stream, seal ring and fill),
        as checked by DRC and LVS
      -
-     - run 060
+     - run 069
    * - LEF
      - ``easelo_rnc.lef``
      - ``write_abstract_lef`` in ``flow/views.tcl``, the die abstract with
        the 70 signal pads and the four supplies as pins
      -
-     - run 060
+     - run 069
    * - Liberty [S]_
      - ``easelo_rnc_<corner>.lib``
      - ``write_timing_model`` in ``flow/views.tcl``, one layout session for
        each corner, from that corner's SPEF
      - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``; ``func``
-     - run 060
+     - run 069
    * - netlist
      - ``easelo_rnc.v``
      - ``write_verilog`` in ``flow/views.tcl``, ``easelo_rnc`` with pads,
        macros, spare, decap and antenna cells, without bond pads, corner
        cells and fill
      -
-     - run 060
+     - run 069
    * - SPEF
      - ``easelo_rnc_<corner>.spef``
      - ``extract_parasitics`` with the platform's rules in ``flow/views.tcl``.
        The capacitance unit is 1.12 pF at slow and 0.88 pF at fast, the
        spread that sign-off puts on the same rules.
      - slow (maximum C), typical, fast (minimum C)
-     - run 060
+     - run 069
    * - SDC
      - ``easelo_rnc_<mode>.sdc``
      - ``write_sdc`` after ``read_sdc`` of ``constraints/<mode>.sdc``, as
        sign-off reads them
      - ``func``, ``shift``, ``capture``
-     - run 060
+     - run 069
    * - spare map
      - ``spare_map.csv``, ``spare_map.rst``, ``spare_map.png``
      - ``flow/spare_map.tcl`` in the layout tool on the final database, and
        ``flow/spare_picture.py`` in KLayout
      -
-     - run 060
+     - run 069
    * - pinout page
      - ``pinout.rst``
      - ``scripts/pinout_page.py``, which ``make pinout-page`` also runs for
        the documents
      -
-     - run 060
+     - run 069
 
 .. [S] Rests on the kit's SRAM models. SRAM timing and power come from the
    kit's Liberty views, and the fast SRAM view is characterised at -55 C while
@@ -259,10 +259,10 @@ of the views lists every group with its centre, cells, masters, tied pins and
 clock net, marks each cell free or in use, and shows the groups and their
 150 um reach over the floorplan.
 
-Release 3.3 has 129 groups, all free. Every point of the standard-cell rows
-is within 142.3 um of a group, every point inside the 512x32 and 256x32
-memories within 142.4 um, and the rest of the core within 128.4 um (own
-check, run 066). The centres of the two 1024x32 memories are out of reach,
+Release 3.4, on release 3.3's layout, has 129 groups, all free. Every
+point of the standard-cell rows is within 142.3 um of a group, every point
+inside the 512x32 and 256x32 memories within 142.4 um, and the rest of the
+core within 128.4 um (own check, run 069). The centres of the two 1024x32 memories are out of reach,
 as listed under known misses. Each earlier release has its own spare map,
 and releases 1.1 and 1.2 used groups of the 1.0 layout (*Easelo-RNC release
 notes*).
@@ -271,7 +271,8 @@ notes*).
    :width: 480
 
 The picture is the spare map that ``make views`` drew for release 3.3 in
-run 065, copied from the views into ``doc/``. It shows each group with its number and its 150 um reach over the
+run 065, copied from the views into ``doc/``; release 3.4's of run 069 is
+the same file. It shows each group with its number and its 150 um reach over the
 floorplan.
 
 A fix is made in the layout tool on the final database:
@@ -342,8 +343,8 @@ Known misses
 ============
 
 - The spare-cell rule cannot hold at the centres of the 1024x32 memories.
-  On release 3.3, 102,200 um2 inside the two memories lies beyond 150 um of
-  any group, worst 216.6 um (run 066), and 96,600 um2 did on release 1.0
+  On releases 3.3 and 3.4, 102,200 um2 inside the two memories lies beyond
+  150 um of any group, worst 216.6 um (run 069), and 96,600 um2 did on release 1.0
   (run 019). About 33,000 um2 at the centre of each is beyond 150 um of any
   point where a cell can stand.
 - Since ECO 1 used the flops of spare groups 37 and 54, 60,700 um2 of the

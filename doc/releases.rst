@@ -2,16 +2,18 @@
 Easelo-RNC release notes
 =========================
 
-Easelo-RNC has had eight releases. Releases 1.0 to 1.2 share one mask set
+Easelo-RNC has had nine releases. Releases 1.0 to 1.2 share one mask set
 below Metal1, since 1.1 and 1.2 are metal-only fixes. Release 2.0 is a new
 mask set with 1.2's outline, release 3.0 a new mask set on a smaller die,
-and releases 3.1 to 3.3 keep 3.0's die, pad ring and pad coordinates. The
-open items of the released design are listed in the README, and ``runs/``
-holds the record of every run named here.
+releases 3.1 to 3.3 keep 3.0's die, pad ring and pad coordinates, and
+release 3.4 is 3.3's layout with new top-metal fill. The open items of the
+released design are listed in the README, and ``runs/`` holds the record
+of every run named here.
 
 =======  ========  =========================================  ===========  ===============
 release  commit    kind                                       runs         design review
 =======  ========  =========================================  ===========  ===============
+3.4      660921e   3.3's layout with new top-metal fill       068, 069     none
 3.3      a8d5675   new base and metal masks on 3.0's die      064 to 067   none
 3.2      d408a97   new base and metal masks on 3.0's die      055 to 060   R40 to R44
 3.1      185ea65   3.0's layout with proofs, runs and limits  047 to 054   R35 to R39
@@ -22,10 +24,57 @@ release  commit    kind                                       runs         desig
 1.0      fb7fb31   first layout                               000 to 020   R1 to R12
 =======  ========  =========================================  ===========  ===============
 
+Release 3.4
+===========
+
+Release 3.4 is the released design, built from commit 660921e. It is
+release 3.3's layout, from the same final DEF, with top-metal fill that
+meets the kit's filler rules. Run 068 measured 3.3's GDS and the mended
+fill with the kit's extra rules, and run 069 signed 3.4 off from a clean
+checkout beside the locked files, with and without ``--release``.
+
+Changes
+-------
+
+- The TopMetal1 and TopMetal2 fill tiles are 5.4 um squares 3.4 um apart.
+  They were 4.8 um squares, under the 5 um minimum filler width of TM1Fil.a
+  and TM2Fil.a, on every one of the 25,129 and 27,269 tiles. The tiles on
+  every other layer are unchanged.
+- Every sign-off run but a release now runs the kit's extra rules, which
+  hold the filler rules of every layer, beside its main rules. A release
+  run of a design of over 10,000 cells still leaves them out, so the
+  sign-off of the same commit without ``--release`` judges them.
+- ``scripts/cut_window.py`` and ``scripts/window_markers.py`` cut a window
+  out of the merged GDS and count the markers of the kit's decks away from
+  the cut, so that both decks can look inside the kit's cells on a part of
+  the die in minutes (run 068).
+
+For the board, the host and the package
+---------------------------------------
+
+Only the TopMetal1 and TopMetal2 masks change against 3.3, and on them
+only the fill (``make report-masks`` against the 3.3 GDS, run 068). The
+netlist, the final DEF, the pads, the bond pads, the seal ring and every
+other mask are 3.3's, and so are the function, the timing and the power.
+A bond diagram or package made for 3.0 to 3.3 applies unchanged.
+
+Releases 1.0 to 3.3 carry the same 4.8 um top-metal fill, under the kit's
+minimum filler width. Their rebuilds (section Rebuilding the releases)
+repeat their records and so repeat that fill.
+
+Closed in release 3.4
+---------------------
+
+- The top-metal fill meets TM1Fil.a and TM2Fil.a; the sign-off's DRC with
+  the extra rules fails on the 3.3 GDS and passes on 3.4's (run 068).
+
+The release rests on runs 068 (the kit's rules on both GDS files and on
+cut windows) and 069 (the clean checkout and the release run).
+
 Release 3.3
 ===========
 
-Release 3.3 is the released design, built from commit a8d5675. It mends
+Release 3.3 was built from commit a8d5675. It mends
 the ring receiver, which did not count a frame cut by bypass, on a new
 layout with 3.2's flow, floorplan, pinout, pad order and outline. Run 065
 built the layout and recorded its sign-off figures, and run 066 signed it
