@@ -111,6 +111,30 @@ core east    TM1Fil.a, TM2Fil.a                     none
 core west    TM1Fil.a, TM2Fil.a                     none
 ===========  =====================================  ==================================
 
+Six further windows ran on the mended GDS alone, with the same command:
+two on the west pad row, over input, output and supply pads (0, 1350 to
+400, 1750 and 0, 1950 to 400, 2350), the northeast corner (2322, 2322 to
+2722, 2722), a 1024x32 SRAM's edge (600, 1700 to 1000, 2100), and a
+512x32 SRAM, once cut through (1600, 1000 to 2000, 1400) and once whole
+with 20 um round it (1596, 1001 to 2322, 1261):
+
+=====================  ==========================================================
+window                 mended GDS
+=====================  ==========================================================
+west pads, lower       Pad.fR, Pad.kR, Pad.d1R; Seal.n 1
+west pads, upper       Pad.fR, Pad.kR, Pad.d1R; Seal.n 1
+northeast corner       Pad.fR, Pad.kR, Pad.d1R; Seal.n 7
+1024x32 edge           none
+512x32, cut            M2.c1 1, in the SRAM's row decoder, 30 um from the cut
+512x32, whole          none
+=====================  ==========================================================
+
+The M2.c1 marker comes from the cut through the macro: with the whole
+macro inside the window the same rules find nothing, and the maximal deck
+on the kit's layout of the 512x32 macro alone gives no marker either.
+Each of these windows took 230 to 860 s, and the whole macro's 668 s at
+four threads.
+
 On the 3.3 GDS the filler markers stand once in each window, in the fill
 cell that every tile instance shares; the sign-off's run above counts them
 on every tile. Each window took 200 to 700 s and at most 1.3 GB.
@@ -141,8 +165,8 @@ moves every pad coordinate of the pinout; it was not done here.
 Not run
 -------
 
-- The windows cover 0.64 mm2 of the 7.41 mm2 die; the rest is covered by
-  the sign-off's run of both decks on the whole GDS, which does not look
-  inside the kit's cells.
+- The ten windows cover about 1.6 mm2 of the 7.41 mm2 die (1.5 mm2 without
+  their overlap); the rest is judged only by the sign-off's run of both
+  decks on the whole GDS, which does not look inside the kit's cells.
 - Timing, power and LVS are unchanged by fill and were not run here; run
   069 signs the mended GDS off whole.

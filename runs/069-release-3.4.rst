@@ -88,6 +88,15 @@ map equal to ``doc/spare_map.png``; its GDS view is the merged GDS of this
 build. ``make final-picture`` drew ``doc/final.png`` again, where only the
 top-metal fill differs from 3.3's picture.
 
+Test command
+------------
+
+``make ci`` ran from a fresh clone of 2f81ba5, which holds this release's
+fill, configuration and window scripts, with an empty HOME and only PATH,
+the kit and flow paths and ``THREADS=4`` in the environment. It passed in
+17.3 min with 1.1 GiB, beside the window runs of run 068. Later commits
+change the documents and the tool notes only.
+
 Clock-path limit
 ----------------
 
@@ -102,8 +111,5 @@ keeps its ``tool:`` reason.
 Not run
 -------
 
-- ``make ci`` from a fresh clone; the commits of this release change the
-  fill, the sign-off configuration, two scripts outside the test command
-  and the documents.
 - ``make released-builds``: releases 1.0 to 3.2 build from their own
   commits and are unchanged, and 3.3 has not joined them.

@@ -65,5 +65,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 065-layout-3.3,signoff,1.29,0.00,0.09,0,0,717628,3.3 layout from synthesis with the bypass-abort mend: SIGNOFF PASS (29 passed) with --record; every own check passes; excepted endpoints 571 to 531 from scan links between spi_sck and ring_clk flops; mutants 27 of 30 and 18 of 20
 066-release-3.3,release,1.29,0.00,0.09,n/a,0,717628,make signoff from a clean checkout of a8d5675 beside the lock: SIGNOFF PASS (30 passed) with every own check in 85 min beside other runs; --release SIGNOFF PASS; DEF and GDS digests equal run 065; release 3.3 is the released design; clock-path limit still dropped
 067-released-builds-3.3,release,n/a,n/a,n/a,n/a,n/a,n/a,release 3.2 joins the released builds as a worktree of d408a97: sums from a make gds build whose netlist and DEF repeat run 060; make released-builds RELEASED_COMMITS=d408a97 THREADS=4 in 1 h 41 min beside other runs; RELEASED PASS; five bad inputs fail
-068-top-metal-fill,drc,n/a,n/a,n/a,n/a,0,n/a,the kit's extra rules on release 3.3's merged GDS: TM1Fil.a 25129 and TM2Fil.a 27269 markers (every 4.8 um top-metal tile); with 5.4 um tiles sign-off drc with the extra rules passed (863 rules); masks TopMetal1 and TopMetal2 changed; both decks on four cut windows show only the kit's pad cells (Pad.fR; Pad.kR; Pad.d1R) and the SRAM's offgrid pins besides the cut seal ring
+068-top-metal-fill,drc,n/a,n/a,n/a,n/a,0,n/a,the kit's extra rules on release 3.3's merged GDS: TM1Fil.a 25129 and TM2Fil.a 27269 markers (every 4.8 um top-metal tile); with 5.4 um tiles sign-off drc with the extra rules passed (863 rules); masks TopMetal1 and TopMetal2 changed; both decks on ten cut windows show only the kit's pad cells (Pad.fR; Pad.kR; Pad.d1R) and the SRAM's offgrid pins besides the seal ring and an SRAM that the cut breaks
 069-release-3.4,release,1.29,0.00,0.09,n/a,0,717628,make signoff from a clean checkout of 660921e beside the lock with the kit's extra rules: SIGNOFF PASS (30 passed) with every own check in 84.4 min at 8 threads beside other runs; --release SIGNOFF PASS without the extra rules; DEF equal to run 065 and GDS digests equal to run 068's mended fill; release 3.4 is the released design; clock-path limit still dropped
